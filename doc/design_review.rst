@@ -1,0 +1,158 @@
+=============
+Design Review
+=============
+
+The Jonesboro-IMW plan was reviewed twice, by working concrete cases through
+it. Both reviews worked by reading the plan and the requirements, and nothing
+was run for them. Findings R1 to R12 come from the first review and S1 to S6
+from the second. Every fix below is now in the Design Specification or the
+Interface Specification. None of the runs named in the last column has been
+made yet.
+
+The findings are listed below.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 14 40 8 26 12
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1. Back-to-back copies collide on the beat chain
+     - Slot events 8 cycles apart grant slice 0 and then slice 1. Slice 0's
+       beat 7 and slice 1's beat 0 reach slice 1's chain register on the same
+       edge (or the egress FIFO, with slice 2), and a beat is lost.
+     - serious
+     - Inner slices start their bank reads one cycle later, so every copy
+       reaches the top on c9 to c16.
+     - ``test=spacing``, collision assertions
+   * - R2. Grant and offer budgets exceed one cycle for the end slices
+     - With one slice budget of 30% for ``inner_grant``, slice 0 sees the grant
+       at about 50% plus the channel and may still use 70% inside, about 120%
+       in all, while each level passes alone.
+     - serious
+     - Budgets set for the worse placement and summed at all four placements.
+     - flat timing across the hierarchy
+   * - R3. Credit counted in the fabric domain but checked in the core
+     - With one credit left, the grants for two consecutive slots both see it,
+       because the decrement at transmission reaches the core about 120 ns
+       later. One copy overruns the fabric.
+     - serious
+     - The count lives in ``clk_core`` and is taken at the grant. The
+       transmitter passes its pulse total as a Gray code.
+     - ``test=credit``
+   * - R4. Calendar swap lands two slots into the frame
+     - The core reads entry ``s + 2`` at slot ``s``, so entries 0 and 1 of the
+       new frame come from the old calendar.
+     - serious
+     - The swap takes effect when the read address wraps from 255 to 0.
+     - ``test=swap``
+   * - R5. Early or repeated frame start breaks the 8-cycle spacing
+     - A frame start 20 ns into a slot restarts the timer. Two events come 2
+       cycles apart, the second residue read meets the first write, and a cell
+       with mask {3, 5} keeps a bit and leaks its buffer.
+     - serious
+     - Frame starts act at a slot boundary and are counted when misplaced.
+       Copies for removed slots are discarded, and close events are ignored.
+     - ``test=frame``
+   * - R6. A march during traffic corrupts residues
+     - The march leaves every residue word at 0 while the queues keep their
+       pointers, so the next grant frees a cell that still has queued copies.
+     - serious
+     - The MBIST start acts as a traffic reset, and traffic restarts from reset
+       when the march ends.
+     - ``test=bist``
+   * - R7. Configuration cells deadlock or starve
+     - A class missing from the calendar fills its queue. A port 0 data cell for
+       it blocks the configuration cell that would schedule it, and under full
+       load no slot is ever idle for a configuration read.
+     - serious
+     - A reserved configuration buffer, a port 0 timeout, and a forced slot for
+       a configuration item that has waited a frame.
+     - ``test=config_starve``
+   * - R8. First-beat rule
+     - A whole copy cannot be in the egress FIFO at its slot start, because
+       beat 7 is written 148 to 165 ns after the event.
+     - minor
+     - Only the first beat must be there, and the core writes faster than the
+       fabric reads.
+     - underrun assertion, ``test=spacing``
+   * - R9. Slice clock pin over bank 1
+     - The middle of the slice's north edge lies over bank 1, where Metal1 to
+       Metal4 are blocked.
+     - minor
+     - All north pins, ``clk_core`` included, sit on the inner 300 um.
+     - floorplan settings check in CI
+   * - R10. Outline arithmetic
+     - The regions added to 5,175 um plus channels against a stated 5,150 um,
+       and the slice had no margin.
+     - minor
+     - About 5,275 x 1,030 um with 30 um channels and a 5 um slice margin,
+       redone after the first synthesis.
+     - utilization and channel width check
+   * - R11. Six chains cannot hold ``FIFO_DEPTH`` 24
+     - About 4,230 flops exceed 6 x 700.
+     - minor
+     - Seven chains per slice.
+     - scan settings check in CI, scan shift simulation
+   * - R12. One BIST fail bit per slice
+     - A single fail bit cannot tell a bank from the residue.
+     - minor
+     - ``bist_fail[2:0]`` per slice.
+     - ``test=bist``
+   * - S1. Discarded copies lose their credits
+     - With 16 fabric buffers, each realignment discards the copies granted for
+       the next two slots. No pulse ever returns their credits, so after eight
+       realignments every slot is sent idle.
+     - serious
+     - Discarded copies return their credits through the C counter.
+     - ``test=frame``
+   * - S2. A reset of one domain leaves FIFOs, framing and credits out of step
+     - ``rst_core_n`` alone in mid-cell clears the rx FIFO's read pointer but not
+       its write pointer, so old beats are replayed and a mid-cell beat is taken
+       as a header. The core also adds false credits from the fabric's running
+       total, or restarts full while the fabric still holds cells.
+     - serious
+     - Combined resets on both sides of every asynchronous FIFO, a cell writer
+       that abandons a cut cell, and the credit count reloaded from the
+       transmitter's K counter after a traffic or fabric reset.
+     - ``test=reset_core``, ``test=reset_port``, ``test=reset_fab``,
+       ``test=bist``
+   * - S3. The one-frame timeout drops good cells on every port
+     - A class with one slot per frame and full queues in all four slices serves
+       each slice once in four frames. A cell for it on port 1 waits up to four
+       frames for room but is dropped after one, with its other copies.
+     - serious
+     - The timeout is on port 0 only and counts 8 frame ticks, each sent only
+       when credit is available, which is above the longest round-robin wait of
+       a scheduled class.
+     - ``test=admission``
+   * - S4. Slot boundaries never align to the frame start
+     - The slot timer starts at reset release in any phase. A frame start in
+       cycle 3 of a slot acts 5 cycles later and every later one falls at the
+       same place, so copies straddle the fabric's slots and each frame start
+       counts as an error.
+     - serious
+     - A frame start out of phase lengthens the current slot with idle cycles,
+       so slot 0 starts exactly 8 ``clk_fab`` cycles after it.
+     - ``test=frame``
+   * - S5. Traffic runs on an unwritten or overwritten calendar
+     - After power-up the calendars hold random words, so cells from ports 1 to
+       3 are sent in slots the card was never given. After a march they hold
+       the test pattern.
+     - serious
+     - A calendar valid flag, cleared by a traffic reset and set by the first
+       swap. No data copy is sent while it is clear.
+     - ``test=calendar_invalid``, ``test=bist``
+   * - S6. Scan capture between clock domains is not timed
+     - The capture pulse clocks every domain at once. A ``clk_rx`` Gray pointer
+       flop with short latency feeds a ``clk_core`` synchronizer with long
+       latency, and the new value is captured where the pattern expects the
+       old. ``func`` leaves the path untimed and ``shift`` removes it.
+     - serious
+     - Not built yet. A hold analysis of the capture cycle (``clk_scan`` on
+       every clock port, ``test_mode`` 1, ``scan_en`` 0) is added to the flow
+       as a third timed view, planned for the clock-tree stage.
+     - capture hold view (planned)

@@ -1,0 +1,739 @@
+=====================================
+Jonesboro-IMW Design Specification
+=====================================
+
+1. Description
+==============
+
+Jonesboro-IMW is the ingress multicast writer of a time-slotted cell-switch
+line card for a regenerative satellite payload. It takes 64-byte cells from
+four 1 Gb/s port framers and stores each cell once. It then sends one copy of
+the cell on a 64-bit fabric bus for every destination class set in the cell's
+mask, in the slots that a 256-slot frame calendar gives to that class. The
+block is built in IHP SG13G2 and its core runs at 115 MHz.
+
+The block has two levels. Four identical slices, one per port, are hardened
+once as ``imw_slice`` and placed four times. The top level ``imw_top`` joins
+them and holds the slot schedule, the fabric transmitter, the configuration
+unit and the test access port. The design contains 14 SRAM macros and about
+83,200 placed instances (4 x 17,400 in the slices and 13,600 at the top, an
+estimate).
+
+This document gives the implementation with its floorplan and clocking. What
+is seen at the ports and registers is specified in the Jonesboro-IMW Interface
+Specification, which governs where the two differ. Every size, area and delay
+marked as an estimate comes from the first size estimate and is redone after
+the first synthesis. No physical result exists yet.
+
+A port delivers one cell per 32 port cycles (512 ns). The fabric carries one
+copy per slot of 8 ``clk_fab`` cycles (80 ns), and a frame of 256 slots lasts
+2,048 ``clk_fab`` cycles. Each slice holds 128 cell buffers and 16 class queues
+of ``FIFO_DEPTH`` entries (16, with 8 to 24 accepted).
+
+2. Architecture
+===============
+
+2.1 Data flow
+-------------
+
+A port's 16-bit words are packed into 64-bit beats in the port clock and pass
+to the core clock through the rx-to-core FIFO. The cell writer takes a free
+cell buffer, writes the even beats to bank 0 and the odd beats to bank 1 at
+address ``pointer * 4 + b / 2``, writes the class mask to the residue macro and
+then pushes the pointer into every class queue of the mask in one cycle.
+
+The top reads one calendar entry per slot and grants one slice's offer for
+the slot's class. The granted slice pops the class head, reads the 8 beats and
+clears the class bit in the cell's residue. The cell is freed when the mask
+reaches zero. The beats travel to the top along the beat chain, one register
+per slice, and enter the egress FIFO, from which the fabric transmitter sends
+them in their slot.
+
+2.2 Units
+---------
+
+The units of both levels are listed below. Each unit is one module.
+
+.. table:: Units
+
+   ====================  =====  ============  ======================================================
+   Module                Level  Clock         Function
+   ====================  =====  ============  ======================================================
+   ``imw_rx_assembler``  slice  ``clk_rx``    packs words into beats, frames cells on ``rx_first``
+   ``imw_async_fifo``    both   two clocks    Gray-pointer FIFO in flops (rx 8 x 65, egress 32 x 72)
+   ``imw_cell_writer``   slice  ``clk_core``  admission, bank writes, residue write, enqueue
+   ``imw_free_list``     slice  ``clk_core``  pointers 0 to 126, one pop and one push per cycle
+   ``imw_class_queues``  slice  ``clk_core``  16 FIFOs of ``FIFO_DEPTH`` 7-bit pointers in flops
+   ``imw_copy_reader``   slice  ``clk_core``  pops on a grant, reads 8 beats, updates the residue
+   ``imw_beat_chain``    slice  ``clk_core``  registered mux of own beats, neighbour beats, events
+   ``imw_slice_bist``    slice  ``clk_core``  march of the three slice macros
+   ``imw_slot_engine``   top    ``clk_core``  slot events, calendar read, arbiter, credit count
+   ``imw_calendar``      top    ``clk_core``  active and shadow calendars, swap
+   ``imw_egress``        top    both          egress FIFO and its core-side write staging
+   ``imw_fabric_tx``     top    ``clk_fab``   slot timer, frame alignment, credit counters
+   ``imw_config_unit``   top    ``clk_core``  register map, answers, event counters
+   ``imw_tap``           top    ``tck``       IEEE 1149.1 controller and the MBIST register
+   ``imw_top_bist``      top    ``clk_core``  march of the two calendars
+   ====================  =====  ============  ======================================================
+
+The macros, clock gates and synchronizers sit behind the wrappers
+``imw_sram_1p_512x64``, ``imw_sram_2p_256x16``, ``imw_sram_1p_256x16``,
+``imw_clock_gate``, ``imw_sync``, ``imw_pulse_sync`` and ``imw_reset_sync``.
+``imw_march_engine`` runs March C- through one macro's BIST port. The only
+parameter is ``FIFO_DEPTH`` of ``imw_slice``, and the top never overrides it.
+
+3. Clocks, Modes and Boundary Timing
+====================================
+
+3.1 Clocks
+----------
+
+The clocks are listed below with their uncertainties at the slow corner
+(1.08 V, 125 C). The four functional groups are asynchronous to each other.
+
+.. table:: Clocks
+
+   ============  =====================  =========  ===========  ==========  =========
+   Clock         Source                 Frequency  Period (ns)  Setup (ns)  Hold (ns)
+   ============  =====================  =========  ===========  ==========  =========
+   ``clk_core``  chip clock pin         115 MHz    8.695        0.3         0.05
+   ``clk_rxN``   each port framer       62.5 MHz   16.0         0.5         0.05
+   ``clk_fab``   fabric interface       100 MHz    10.0         0.3         0.05
+   ``tck``       chip test access port  10 MHz     100.0        2.0         0.05
+   ``clk_scan``  chip scan clock        25 MHz     40.0         0.5         0.05
+   ============  =====================  =========  ===========  ==========  =========
+
+3.2 Modes
+---------
+
+The design is timed in the modes below, each at the slow, typical
+(1.2 V, 25 C) and fast corners with 5% on-chip variation.
+
+.. table:: Timing modes
+
+   ===========  ===============================================  =====================================  ==============
+   Mode         Clocks                                           Case analysis                          Checks
+   ===========  ===============================================  =====================================  ==============
+   ``func``     ``clk_core``, ``clk_rxN``, ``clk_fab``,          ``scan_en`` and ``test_mode`` at 0     setup and hold
+                ``tck`` as in section 3.1
+   ``shift``    ``clk_scan`` on every clock port                 ``scan_en`` and ``test_mode`` at 1     setup and hold
+   capture      ``clk_scan`` on every clock port                 ``test_mode`` at 1, ``scan_en`` at 0   hold (planned)
+   ===========  ===============================================  =====================================  ==============
+
+The capture view times the paths between clock domains that the capture
+pulse clocks together. They are asynchronous in ``func`` and cut by
+``scan_en`` in ``shift``, so neither signed mode covers them. The view is
+planned for the clock-tree stage and closed inside the hold-buffer budget.
+
+3.3 Boundary timing
+-------------------
+
+The external delays in ``func`` are listed below. In ``shift`` every input and
+output has 0 to 10 ns against ``clk_scan``.
+
+.. table:: Boundary timing in func
+
+   ==========================================  ===========  ==========================================
+   Ports                                       Clock        Delay
+   ==========================================  ===========  ==========================================
+   ``rxN_data``, ``rxN_valid``, ``rxN_first``  ``clk_rxN``  input 0.8 ns min, 6.4 ns max
+   ``rxN_ready``                               ``clk_rxN``  output 7.0 ns
+   ``fab_data``, ``fab_ctrl``                  ``clk_fab``  output 4.5 ns, hold requirement 0.3 ns
+   ``fab_credit``, ``fab_frame_start``         ``clk_fab``  input 0.5 ns min, 4.5 ns max
+   ``tms``, ``tdi``                            ``tck``      input 45 ns after the rising edge
+   ``tdo``, ``tdo_en``                         ``tck``      required 20 ns before the next rising edge
+   ==========================================  ===========  ==========================================
+
+The port inputs leave 16.0 - 6.4 - 0.5 = 9.1 ns, and ``rxN_ready`` leaves
+8.5 ns from the clock pin to the output pin. The fabric outputs and inputs
+each leave 10.0 - 4.5 - 0.3 = 5.2 ns. ``tdo`` is launched on the falling
+``tck`` at 50 ns and has 30 ns to its pin. The minimum input delays of 0.5 ns
+and 0.8 ns are below the insertion delay of their trees, so these inputs are
+expected to need hold delay on their way to the first register.
+
+4. Memories
+===========
+
+The 14 macros are the kit's and are fixed by the mission. They are listed
+below.
+
+.. table:: Memories
+
+   ==================  ===================================  =====  ===============  =================================================
+   Instance            Macro                                Count  Size (um)        Use
+   ==================  ===================================  =====  ===============  =================================================
+   ``u_bank0..1``      ``RM_IHPSG13_1P_512x64_c2_bm_bist``  8      784.48 x 191.34  cell beats, 4 of each of 128 cells per bank
+   ``u_residue``       ``RM_IHPSG13_2P_256x16_c2_bm_bist``  4      419.95 x 136.97  residue mask, read on port A, written on port B
+   ``u_calendar0..1``  ``RM_IHPSG13_1P_256x16_c2_bm_bist``  2      236.80 x 118.78  frame calendar, active and shadow
+   ==================  ===================================  =====  ===============  =================================================
+
+Banks and residues sit in every slice, the calendars in the top. ``A_DLY`` and
+``B_DLY`` are tied to 1. The residue uses 128 of its 256 words, and the march
+covers all 256. At the slow corner the bank's clock-to-output time is 6.4 ns
+and that of the residue and calendar is 5.0 ns. Every macro output is
+therefore registered in the first flop after its pins, with no logic between,
+and that flop is placed beside the pins. The residue's port B BIST pins are
+tied inactive, and the march runs through port A.
+
+5. Slice
+========
+
+5.1 Assembly and admission
+--------------------------
+
+The rules of admission are given in the Interface Specification, section 4.3.
+The rx assembler writes beat ``b`` after word ``4b + 3`` into the rx FIFO with
+a first flag. A new ``rx_first`` before 32 words drops the partial beat,
+starts the new cell and raises a framing event. The cell writer waits for a
+first beat at the FIFO head, decides on beat 0 without popping it, and
+discards beats outside a cell. A data cell waits until the prefetched free
+pointer is valid and every class of its mask has room. Only slice 0 counts
+frame ticks while a data cell waits, and it drops the cell as a timeout after
+8 ticks. Ports 1 to 3 rely on ``rx_ready`` alone. A configuration cell in
+slice 0 waits for buffer 127 and raises offer bit 16 until the copy reader
+has read all 8 beats.
+
+5.2 Storage, queues and beat chain
+----------------------------------
+
+The free list holds pointers 0 to 126, all free after a traffic reset, and
+takes one pop and one push per cycle. A bank read for a copy goes ahead of a
+bank write, which waits one cycle. The residue write of a grant at c7 goes
+ahead of a new cell's mask write on port B, which follows one cycle later.
+The pointer is pushed into every class queue of the mask in the cycle after
+the mask write.
+
+Each slice has one chain register driving ``inner_beat_data`` and
+``inner_beat_ctrl``. In each cycle it takes the slice's own beat, else the
+outer neighbour's beat or event, else one of its own pending events, else
+idle. Each slice keeps a 2-bit count per event kind, saturating at 3, and
+inserts an event when the chain is idle. The configuration unit adds each
+event to its ``DROPS_s_k`` counter. The event encoding is given in the
+Interface Specification, section 9.3.
+
+6. Slot Schedule
+================
+
+6.1 Slot events
+---------------
+
+The fabric transmitter owns slot time. At each slot start it toggles a slot
+event into ``clk_core`` and holds the bus ``{aligned, seq[1:0], slot[7:0]}``
+stable for the whole slot. The core detects the toggle through a two-flop
+synchronizer and an edge detector and captures the held bus at the event. It
+ignores an event that comes less than 8 core cycles after the previous
+accepted one. A slot of 80 ns is 9.2 core cycles, so the guard acts only on a
+fault.
+
+At the event for slot ``s`` the core prepares the copy for slot ``s + 2``,
+which leaves 160 ns from the event to the copy's first beat on the bus.
+
+6.2 Slot pipeline
+-----------------
+
+The slot pipeline is fixed in ``clk_core`` cycles from the calendar read, as
+listed below.
+
+.. table:: Slot pipeline
+
+   ======  =====  ===============================================================================
+   Cycle   Place  Action
+   ======  =====  ===============================================================================
+   c0      top    calendar address ``slot + 2`` registered, read started on the active calendar
+   c1      top    calendar word (enable, class) registered beside the macro
+   c2      top    offers registered every cycle, round robin per class among the four slices,
+                  credit check, grant registered and driven on ``inner_grant`` for one cycle
+   c3      slice  grant captured in every slice within 300 um of the inner edge
+   c4      slice  class queue head popped, pointer registered
+   c5      slice  residue read started on port A, end slices start the bank read of beat 0
+   c6      slice  residue word registered, class bit cleared, zero detected, inner slices
+                  start the bank read of beat 0
+   c7      slice  residue written on port B, pointer returned to the free list on zero
+   ======  =====  ===============================================================================
+
+The residue write ends within eight cycles of the calendar read. Events are at
+least 8 cycles apart, so the next slot reads the residue at c13 or later and no
+bypass is needed, even when one cell is granted for two classes in consecutive
+slots. The round robin keeps a 2-bit last-granted slice per class. At the
+decision for slot 0 a frame tick follows the grant on the grant bus at c3 when
+a credit is available. The grant encoding is given in the Interface
+Specification, section 9.2.
+
+6.3 Beat cycles
+---------------
+
+The inner slices start their bank reads one cycle after the end slices, so
+every copy reaches the top on cycles c9 to c16 whatever slice sends it. The
+cycles of beats 0 to 7 are listed below.
+
+.. table:: Beat cycles
+
+   ===========================  ==================  ====================
+   Stage                        End slice (0 or 3)  Inner slice (1 or 2)
+   ===========================  ==================  ====================
+   bank read started            c5 to c12           c6 to c13
+   first flop beside the macro  c6 to c13           c7 to c14
+   own chain register           c7 to c14           c8 to c15
+   neighbour's chain register   c8 to c15           not used
+   top input register           c9 to c16           c9 to c16
+   egress FIFO write            c10 to c17          c10 to c17
+   ===========================  ==================  ====================
+
+Two copies 8 cycles apart therefore never meet in a chain register or at the
+egress FIFO. The configuration read of buffer 127 uses the end-slice timing
+with ``ctrl`` bit 3 set, and the top passes those beats to the configuration
+unit. An answer is written into the egress FIFO on c10 to c17 of the slot
+that granted it. Each egress entry holds the beat and ``{tag[1:0],
+class[3:0], response, first}``, where the tag is ``(seq + 2) mod 4`` of the
+event, carried from the grant by a fixed delay line.
+
+6.4 First-beat margin
+---------------------
+
+Only the first beat must be in the egress FIFO at its slot start, because the
+core writes a beat every 8.7 ns and the fabric reads one every 10 ns. The
+event reaches c0 about 3 core cycles (26 ns) after the slot start. Beat 0 is
+written at c10 (87 ns later), and the write pointer crosses into ``clk_fab``
+in about 30 ns. The first beat is therefore visible about 143 ns after the
+slot start, against 150 ns at which the transmitter examines the FIFO head for
+slot ``s + 2`` (estimate, to be confirmed in simulation).
+
+6.5 Credits
+-----------
+
+The credit count lives in ``clk_core`` and is decremented at the grant. It is
+built from the three 8-bit counters below.
+
+.. table:: Credit counters
+
+   =======  ============  ==========================================  ================================
+   Counter  Clock         Counts                                      Reset
+   =======  ============  ==========================================  ================================
+   C        ``clk_fab``   ``fab_credit`` pulses and discarded copies  ``rst_fab_n``
+   K        ``clk_fab``   copies sent to their last beat and          ``rst_fab_n``
+                          discarded copies
+   G        ``clk_core``  data and answer grants                      loaded from K when the core-side
+                                                                      egress reset ends
+   =======  ============  ==========================================  ================================
+
+C and K cross to the core as Gray codes through ``imw_sync``. A slot may be
+granted when ``C - G`` modulo 256 is above zero. C minus K is the number of
+fabric buffers free, and the grants in flight lie between K and G. A
+discarded copy adds one to C in a cycle without a pulse, so that the Gray code
+moves one step at a time, and a pulse in the same cycle goes first. After a
+traffic or fabric reset G is loaded from K, so copies dropped by the reset are
+neither sent nor charged and the count is true. The count never exceeds 255.
+Frame errors and discards cross the same way as 8-bit Gray counters, which the
+configuration unit extends to its 16-bit saturating registers.
+
+6.6 Frame alignment and slot tags
+---------------------------------
+
+The frame rules seen at the ports are given in the Interface Specification,
+section 5.1. The transmitter counts 8 cycles per slot with ``slot[7:0]`` and
+``seq[1:0]``. After ``rst_fab_n`` it runs unaligned. A frame start sampled at
+edge ``n`` is in phase when the transmitter is aligned and edge ``n`` launches
+beat 0 of slot 255. Any other frame start completes the current slot, adds
+idle cycles up to edge ``n + 8`` and starts slot 0 there with a sequence number
+3 above that of the slot in progress. No slot is shortened, so events stay at
+least 80 ns apart.
+
+At each slot start with sequence number ``t`` the transmitter compares the tag
+of the FIFO head with ``t``, as listed below.
+
+.. table:: Head of the egress FIFO at a slot start
+
+   ===================  =======================  ====================================================
+   ``(tag - t) mod 4``  Meaning                  Action
+   ===================  =======================  ====================================================
+   0                    copy for this slot       send its 8 beats, one per cycle
+   1                    copy for the next slot   leave it, send an idle slot
+   2 or 3               copy for a removed slot  drop its 8 beats, count a discard, return its credit
+   ===================  =======================  ====================================================
+
+When a frame start arrives in the slot with sequence number ``p``, the two
+copies already prepared carry tags ``p + 1`` and ``p + 2``, and slot 0 gets
+``p + 3``. Both copies then fall into the last row whether they are seen at
+slot 0 or slot 1. The first copy prepared after the realignment is for slot 2,
+so slots 0 and 1 are idle. An empty FIFO gives an idle slot.
+
+6.7 Calendar validity and swap
+------------------------------
+
+The slot engine reads the active calendar at c0 and the configuration unit
+owns the shadow calendar. A swap requested by ``CONTROL.SWAP`` is applied at
+the decision for slot 0, made at the event of slot 254. The active select
+flips before the read of address 0, the request clears and the calendar valid
+flag is set. A traffic reset, and so a march test, clears the flag. While it
+is clear every slot is treated as disabled and left free for configuration,
+so no data copy is sent from an unwritten or overwritten calendar. The
+observable rules are given in the Interface Specification, section 6.3.
+
+6.8 Configuration unit
+----------------------
+
+The configuration unit takes the 8 beats of a configuration cell from the
+chain and executes each operation one cycle after its beat arrives. It builds
+the answer in an 8 x 64 buffer, and the answer is ready after the last
+operation. A counter of slot decisions runs while an answer is ready or
+offer bit 16 is high with no answer waiting. At 256 it forces the next slot,
+which bounds the latency to about two frames under any load. The rules of
+choice, the register map and the answer format are given in the Interface
+Specification, sections 6.4, 7.2 and 7.3.
+
+7. Resets
+=========
+
+Each domain's reset is synchronized by ``imw_reset_sync``, which passes the
+reset pin through when ``test_mode`` is 1. The combined resets below make
+both sides of every asynchronous FIFO clear whenever either domain resets, and
+keep every port quiet while the logic behind it is in reset.
+
+.. table:: Combined resets
+
+   ===============================  ============  =========================================================
+   Logic                            Clock         Held in reset by any of
+   ===============================  ============  =========================================================
+   slice and top BIST               ``clk_core``  ``rst_core_n``
+   slice and top traffic logic      ``clk_core``  ``rst_core_n``, the registered BIST traffic hold
+   rx assembler, rx FIFO write      ``clk_rx``    ``rst_rx_n``, ``rst_core_n``, the traffic hold
+   rx FIFO read, cell writer flush  ``clk_core``  ``rst_rx_n``, the slice traffic reset
+   egress FIFO write                ``clk_core``  the top traffic reset, ``rst_fab_n``, then 16 more cycles
+   egress FIFO read                 ``clk_fab``   ``rst_fab_n``, ``rst_core_n``, the traffic hold
+   fabric transmitter, C and K      ``clk_fab``   ``rst_fab_n``
+   test access port                 ``tck``       ``trst_n``
+   ===============================  ============  =========================================================
+
+``rx_ready`` is low while the rx-side reset is active. The cell writer sees the
+core-side rx FIFO reset as a synchronous flush and abandons a cell in
+progress. It keeps its prefetched pointer, writes no residue and enqueues
+nothing. The egress write reset is held 16 cycles after release so that grants
+already in the slice pipeline (c2 to c17) drain and are dropped. When it ends,
+G is loaded from K. What a reset of each domain alone does at the ports is
+given in the Interface Specification, section 3.2.
+
+8. Test
+=======
+
+8.1 Scan chains
+---------------
+
+Full scan replaces every flop after synthesis. A chain holds at most 700
+flops, never changes clock tree except through a lockup latch
+(``sg13g2_dllrq_1``) and never ends on the first stage of a synchronizer.
+Each slice has seven chains. A slice holds about 3,300 flops at
+``FIFO_DEPTH`` 16 (about 470 per chain) and about 4,230 at depth 24 (about 604
+per chain), because the class queues hold 16 x ``FIFO_DEPTH`` x 7 flops. Six
+chains would need 705 flops each at depth 24. The top has six chains, which
+hold up to 4,200 flops, and its egress FIFO alone holds 2,304. These counts
+are estimates. Every clock gate is enabled by ``scan_en``.
+
+8.2 Test access port and MBIST
+------------------------------
+
+The test access port follows IEEE 1149.1. The data register captures and
+shifts on the rising ``tck`` and updates on the falling ``tck``, and ``tdo``
+changes on the falling ``tck``. Its instructions and the MBIST register are
+given in the Interface Specification, section 8.
+
+The MBIST start is a level in ``tck``. It is synchronized into ``clk_core`` at
+the top and drives ``bist_start`` of the four slices and of ``imw_top_bist``.
+Each BIST unit holds traffic from the start edge until its done. Done is the
+AND of the five units' done bits and is synchronized into ``tck``. The 14 fail
+bits are sampled in ``tck`` only while the synchronized done is 1. March C- has
+10 operations per word, so a march of the 512-word banks takes about 5,200
+core cycles (45 us). During the march the slot engine grants nothing, every
+``rx_ready`` is low and the egress FIFO is cleared. Afterwards the free lists,
+queues, credits and slot engine restart from reset, and the calendar is
+invalid until it is written and swapped again.
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The outline is an estimate of about 5,275 x 1,030 um (5.43 mm2, ratio 5.1).
+It sits between the port framers on the north side and the fabric interface
+on the south side. Its regions from west to east are listed below.
+
+.. table:: Outline from west to east (estimate)
+
+   ===========  ==============  ==========  ===============================
+   Region       x (um)          Width (um)  Contents
+   ===========  ==============  ==========  ===============================
+   west pocket  0 to 25         25          test port buffers, slice 0 ties
+   slice 0, R0  25 to 1,150     1,125       slice
+   channel      1,150 to 1,180  30          straight feedthrough wires only
+   slice 1, R0  1,180 to 2,305  1,125       slice
+   top strip    2,305 to 2,970  665         top logic and both calendars
+   slice 2, MY  2,970 to 4,095  1,125       slice
+   channel      4,095 to 4,125  30          straight feedthrough wires only
+   slice 3, MY  4,125 to 5,250  1,125       slice
+   east pocket  5,250 to 5,275  25          slice 3 ties
+   ===========  ==============  ==========  ===============================
+
+The widths add up to 25 + 4 x 1,125 + 2 x 30 + 665 + 25 = 5,275 um. A 30 um
+north band with standard-cell rows runs across the full width and carries the
+port buffers, the ``clk_core`` trunk, resets, scan enables, BIST lines and the
+test access port route. The top strip is 1,000 um high and sits below the band,
+which makes the outline 1,030 um high. The slices are 990 um high and leave
+10 um. Both channels are under the 40 um limit. The tie cells in the pockets
+drive the end slices' outer inputs.
+
+9.2 Slice area and utilization
+------------------------------
+
+Utilization is standard-cell area over the core area outside the macro halos.
+The slice estimate is 3,300 scan flops at 69 um2 and 14,100 other cells at
+9 um2, which give 354,600 um2 of standard cells and need 681,900 um2 of rows
+at 52%. The two banks with 10 um halos take 340,000 um2 (804.5 x 211.3 um
+each) and the residue 69,100 um2 (440.0 x 157.0 um), so the core must hold
+about 1,091,000 um2. A core of 1,115 x 980 um (1,092,700 um2) with a 5 um
+margin makes the slice 1,125 x 990 um, and its starting utilization is
+354,600 / (1,092,700 - 409,100) = 51.9%. At the slice's mean of 20.4 um2 per
+cell, the top's 13,600 cells take about 277,000 um2, which is 47% of the top
+strip outside the calendar halos. All these figures are estimates.
+
+9.3 Placement
+-------------
+
+In the slice's own frame the port edge is north, the inner edge faces the top
+strip and the outer edge faces the end of the outline. Slices 0 and 1 are
+placed R0 with the inner edge east, and slices 2 and 3 MY with the inner edge
+west. Bank 1 is placed R0 against the north and outer edges with its pins
+facing south, and bank 0 MX against the south and outer edges with its pins
+facing north. The residue sits against the outer edge between them with its
+pins facing the logic. The queues fill the band between the banks and the
+strip toward the inner edge, and the rx assembler sits in the north corner on
+the inner side. Macros are placed R0, MX, MY or R180 only, with 10 um halos.
+The top strip keeps both calendars in its north half with pins facing south,
+the slot engine and arbiter at its centre, and the egress FIFO and fabric
+transmitter at its south edge beside the fabric pins.
+
+9.4 Pins
+--------
+
+The macro strips block Metal1 to Metal4, so north-to-south port traffic never
+crosses a bank and pins follow the data flow. The pin counts per edge are
+listed below against the edge lengths. The port lists are given in the
+Interface Specification, sections 2 and 9.
+
+.. table:: Pins per edge
+
+   ===========================  ===============================  ====  ===============
+   Edge                         Length used (um)                 Pins  Mean pitch (um)
+   ===========================  ===============================  ====  ===============
+   slice north                  300 (inner part, beside bank 1)  46    6.5
+   slice inner                  990                              113   8.8
+   slice outer                  about 420 free of macros         96    4.4
+   top north, above each slice  1,125 (above the slice)          35    32
+   top south                    665 (top strip)                  92    7.2
+   top west                     1,030                            6     172
+   ===========================  ===============================  ====  ===============
+
+The top's north edge carries 140 pins and the whole block 238. The densest
+edge uses about one track in ten of Metal2 (0.48 um) or Metal3 (0.42 um). The
+outer edge is free of macros on Metal1 to Metal4 only between the banks and
+the residue (990 - 10 - 2 x 201.3 - 157.0 = about 420 um), and Metal5 is also
+free over the banks. The inner pins line up with the neighbour's outer pins,
+so they use the same positions.
+
+9.5 Channels
+------------
+
+Each channel carries 96 wires between an end slice's inner edge and its
+neighbour's outer edge (72 beat, 17 offer and 7 grant). The end slice's
+``inner_far_offer`` has no partner and is left open. The wires cross the
+channel straight on the horizontal layers. Metal3 and Metal5 (0.42 um pitch)
+each give 2,333 tracks along the 980 um core height, less the Metal5 power
+straps. Metal2 and Metal4 (0.48 um pitch) each give 62 tracks across the
+30 um width, which straight crossings do not need. The 96 wires take 4% of
+the Metal3 tracks alone (about 40 um of edge), so wiring does not set the
+channel width.
+
+9.6 Power grid and IR drop
+--------------------------
+
+The slices route on Metal1 to Metal5. Their grid is Metal1 rails, Metal5
+horizontal straps and TopMetal1 vertical straps, with Metal5 stripes across
+the SRAMs' Metal4 supply pins, and their supply pins are on TopMetal1. The top
+routes signals up to TopMetal1, and its TopMetal2 horizontal straps join every
+slice's TopMetal1 pins. The 3% static IR-drop limit per rail is split into
+2.0% in the slice and 1.0% in the top, because the drops of the two levels
+add. The power figure comes from the workload run's activity and is not known
+yet.
+
+10. Clock Trees
+===============
+
+The ``clk_core`` pin is at the south centre. The top tree runs up the strip
+(about 1,000 um) and along the north band to each slice's ``clk_core`` pin on
+the inner part of its north edge, and to the top's own registers and
+calendars. The pins of slices 1 and 2 lie about 0.3 to 0.6 mm from the centre
+and those of slices 0 and 3 about 1.5 to 1.8 mm, so the top balances its four
+branches to one arrival. Each slice builds its own tree, which is the same in
+all four placements.
+
+Insertion from the ``clk_core`` pin to any flop or macro clock pin is at
+most 5.1 ns, and about 3.5 ns is expected (estimate). The sinks of all five
+trees lie within 0.7 ns. The macro clock pins are scheduled 0.2 to 0.4 ns
+ahead of the register sinks inside that 0.7 ns, which serves the 6.4 ns bank
+read and the SRAM input hold of 0.85 to 1.05 ns at the slow corner. Skew in
+the port and fabric domains stays within 0.5 ns. Skew and insertion are
+measured on the flat design, because the sign-off figures count one level's
+registers only.
+
+Clock gates (``sg13g2_slgcp_1`` behind ``imw_clock_gate``) gate each class
+queue, each FIFO entry group and each large register group at both levels,
+such as the answer buffer and the configuration cell registers.
+
+11. Timing Budgets
+==================
+
+11.1 Slice port budgets
+-----------------------
+
+One hardened slice serves both the inner and the end placement, so each
+budget is set for the worse of the two. The budgets are listed below in
+percent of the ``clk_core`` period at the slice pin.
+
+.. table:: Slice port budgets
+
+   ===============================================  =============================================================  ==========
+   Path                                             Budget                                                         ns
+   ===============================================  =============================================================  ==========
+   registered outputs                               leave by 25% (``inner_beat_*``, ``inner_offer``, BIST status)  2.17
+   inputs from a neighbour's or the top's register  arrive by 35%                                                  3.04
+   ``inner_grant`` to the grant register            arrive by 55%, register within 300 um of the inner edge        4.78
+   ``inner_grant`` to ``outer_grant``               at most 20% pin to pin                                         1.74
+   ``outer_offer`` in, ``inner_far_offer`` out      arrive by 30%, leave by 50%                                    2.61, 4.35
+   ===============================================  =============================================================  ==========
+
+11.2 Sums at the four placements
+--------------------------------
+
+The budgets add up along each cross-boundary path as listed below. Slices 0
+and 3 are alike, and so are slices 1 and 2.
+
+.. table:: Budget sums
+
+   =====  ==========================  ==============================================================
+   Path   Slice 1 or 2                Slice 0 or 3
+   =====  ==========================  ==============================================================
+   grant  top 30% + slice 45% = 75%   top 30% + feedthrough 20% + channel 5% + slice 45% = 100%
+   offer  slice 25% + top 75% = 100%  slice 25% + channel 5% + feedthrough 20% + top 50% = 100%
+   beat   slice 25% + top 75% = 100%  arrival by 35% (slice 25% + channel 5%) + neighbour 65% = 100%
+   =====  ==========================  ==============================================================
+
+The grant to an end slice has no margin beyond what each part keeps inside its
+own budget. It runs from the top's grant register at the strip centre to the
+grant register in slice 0, about 1.8 mm in a straight line, and the budget
+allows about 2.4 mm of route. The project's flat timing across the hierarchy
+checks these sums at all four placements.
+
+11.3 Macro reads
+----------------
+
+At the slow corner a bank read leaves 8.695 - 0.3 - 6.4 x 1.05 = 1.68 ns, and
+about 1.4 ns for the wire after the capture flop's setup of 0.2 to 0.3 ns. The
+macro clock's advance of 0.2 to 0.4 ns adds to this. The residue and calendar
+reads (5.0 ns) leave about 2.9 ns in the same way. The calendar word is
+registered before the arbiter, so the arbiter has the whole of c2.
+
+11.4 Hold and the hold-buffer budget
+------------------------------------
+
+Hold is met in every mode of section 3.2 at the slow, typical and fast corners
+with 5% on-chip variation and 50 ps uncertainty. This covers every slice
+boundary in all four placements, every macro pin and every scan segment. The
+typical corner is timed by the project's own script. Hold is designed in:
+macro clocks arrive early, slice boundary inputs are captured behind at least
+one cell, and chains change trees only through a lockup latch. Hold buffers
+and delay cells stay under 10% of standard-cell area at each level. That is
+35,460 um2 in the slice, where about 20,000 um2 is expected, and about
+27,700 um2 at the top (estimates).
+
+12. Known Hazards
+=================
+
+The hazards below follow from the structure of the design.
+
+* The end slices' beats cross two tiles to the centre, through the
+  neighbour's chain register.
+* The round-robin grant spans half the outline in one cycle, and its budget
+  to an end slice sums to exactly one period.
+* The macro strips block Metal1 to Metal4, so pin sides, channels and the
+  outer-edge pin positions follow the data flow.
+* In ``shift`` every tree meets on one clock with unequal latency, so slice
+  boundary pins and cross-tree chain segments compete for the hold budget.
+* In capture the paths between domains are clocked together, and only the
+  capture view times them.
+* The same cell can be granted in consecutive slots for two classes, which the
+  residue timing of section 6.2 covers.
+* On ports 1 to 3 a cell for a class that the calendar never schedules holds
+  its port until the calendar changes.
+* The first beat of a copy reaches the fabric side with a few nanoseconds to
+  spare (estimate, section 6.4).
+
+13. Verification Plan
+=====================
+
+13.1 Testbench runs
+-------------------
+
+The self-checking top-level testbench is written from the Interface
+Specification. Its runs are listed below. None of them is built yet.
+
+.. table:: Testbench runs (planned)
+
+   ============================  =============================================================================
+   Run                           Coverage
+   ============================  =============================================================================
+   ``test=workload``             sustained multicast load, measuring fabric cycles per copy (at most 8) and
+                                 port cycles per cell (at most 32), and giving the activity for power
+   ``test=spacing``              ``clk_fab`` at the core period so slot events are 8 core cycles apart, with
+                                 copies alternating between end and inner slices
+   ``test=credit``               credits at 0 and 1 with grants in flight, and ``fab_credit`` pulses back to
+                                 back
+   ``test=swap``                 register map, and swaps requested at slots 253, 254 and 255
+   ``test=frame``                early, late and repeated frame starts, discards and credit recovery, and
+                                 the delay from a frame start to slot 0
+   ``test=bist``                 march started from the test access port in mid-traffic, calendar invalid
+                                 afterwards, and a fault in one macro reporting its own fail bit
+   ``test=config_starve``        an unscheduled class on port 0 ahead of a configuration cell, and
+                                 configuration under saturating load
+   ``test=reset_core``           ``rst_core_n`` alone in mid-traffic, with an access in the first cycle after
+   ``test=reset_port``           ``rst_rxN_n`` alone in mid-traffic, with an access in the first cycle after
+   ``test=reset_fab``            ``rst_fab_n`` alone in mid-traffic, with an access in the first cycle after
+   ``test=admission``            drops, rejections and framing errors, and the timeout on port 0 only
+   ``test=calendar_invalid``     traffic before any calendar is loaded
+   ============================  =============================================================================
+
+Every run carries the assertions of the RTL. They flag a collision in a chain
+register or at the egress FIFO, an egress FIFO overflow, a pop of an empty
+class queue, a push into a full one, and a fabric underrun inside a copy.
+
+13.2 Project checks
+-------------------
+
+Sign-off is the installed sign-off command, configured for ``imw_slice`` and
+``imw_top``. The project's own checks cover the rest and are listed below.
+None of them is built yet.
+
+.. table:: Project checks (planned)
+
+   ===================================================  ===================================================
+   Check                                                Target
+   ===================================================  ===================================================
+   scan shift simulation                                every chain of both levels shifts a pattern through
+   four-state reset simulation in Icarus                no control output unknown after reset
+   flat timing across the hierarchy                     budget sums of section 11.2 at all four placements
+   typical-corner hold                                  hold at 1.2 V, 25 C in every mode
+   capture hold view                                    hold of the capture cycle, section 3.2
+   clock insertion and skew on the flat design          targets of section 10 across the five trees
+   hold-buffer share per level                          under 10% of standard-cell area
+   slice utilization and channel widths                 52% at the start, channels under 40 um
+   floorplan and scan settings in CI                    utilization, keep-outs, pin sides, macro
+                                                        orientation, chains and routing layers
+   ===================================================  ===================================================
