@@ -1,0 +1,56 @@
+# ----------------------------------------------------------------
+# imw_slice_shift.sdc : imw_slice scan shift constraints
+# ----------------------------------------------------------------
+
+# ----------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------
+# The chip scan clock drives both clock ports, so the port and core trees meet on one clock.
+set scan_period 40.0
+create_clock -name clk_scan -period $scan_period [get_ports {clk_core clk_rx}]
+set_clock_uncertainty -setup 0.5 [get_clocks clk_scan]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_scan]
+
+# ----------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------
+# Shift: every scan flop takes SCD, clock gates are open and resets come straight from the pins
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# ----------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------
+# Drivers, loads and limits
+# ----------------------------------------------------------------
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk_core clk_rx}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+set_load 0.020 [all_outputs]
+set_max_fanout 8 [current_design]
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------
+# clk_scan: every port
+# ----------------------------------------------------------------
+set scan_outside [at_mean_arrival clk_scan]
+set scan_inputs [get_ports {scan_in[*] bist_start slice_id[*] inner_grant[*] outer_beat_data[*] outer_beat_ctrl[*]
+  outer_offer[*] rx_data[*] rx_valid rx_first}]
+set_input_delay {*}$scan_outside -max [expr {0.25 * $scan_period}] $scan_inputs
+set_input_delay {*}$scan_outside -min 0.0 $scan_inputs
+set_output_delay {*}$scan_outside -max [expr {0.25 * $scan_period}] [all_outputs]
+set_output_delay {*}$scan_outside -min 0.0 [all_outputs]
+
+# ----------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------
+# The tester holds both resets inactive while it shifts and changes them only between shift and capture;
+# with test_mode high they reach every register directly, so they keep a bound and no hold check.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_rx_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_rx_n}]

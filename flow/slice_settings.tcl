@@ -1,0 +1,100 @@
+# ----------------------------------------------------------------
+# slice_settings.tcl : imw_slice flow settings by stage
+# ----------------------------------------------------------------
+
+# ----------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------
+set kit_root            $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_lef            $kit_root/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set tech_lef            $kit_root/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lib(slow)      $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(fast)      $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set sram_masters        {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
+set sram_lef            {}
+set sram_lib(slow)      {}
+set sram_lib(fast)      {}
+foreach master $sram_masters {
+  lappend sram_lef        $kit_root/sg13g2_sram/lef/$master.lef
+  lappend sram_lib(slow)  $kit_root/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  lappend sram_lib(fast)  $kit_root/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+set flow_threads        4
+
+# ----------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------
+set design_top          imw_slice
+set design_parameters   {FIFO_DEPTH=16}
+set synth_period_ps     8695
+set synth_driver        sg13g2_buf_4
+set synth_load_ff       6.0
+set tie_high            {sg13g2_tiehi L_HI}
+set tie_low             {sg13g2_tielo L_LO}
+set feed_buffer         {sg13g2_buf_1 A X}
+set dont_use_cells      {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# ----------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------
+set place_site          CoreSite
+set row_height          3.78
+set site_width          0.48
+set track_x_pitch       0.48
+set track_y_pitch       0.42
+set core_rows           258
+set core_margin_x       5.28
+set core_margin_y       7.56
+set cell_utilization    0.52
+set macro_halo          10.0
+set north_pin_span      300.0
+set north_pin_layer     Metal2
+set side_pin_layer      Metal3
+set pin_edge_margin     10.0
+
+# ----------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------
+set scan_chain_count    7
+set scan_chain_limit    700
+set scan_enable_port    scan_en
+set scan_in_port        scan_in
+set scan_out_port       scan_out
+set lockup_master       sg13g2_dllrq_1
+set scan_band_height    30.0
+set scan_pairs          {
+  sg13g2_dfrbpq_1       sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2       sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1        sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2        sg13g2_sdfrbp_2
+}
+
+# ----------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------
+set rail_width          0.44
+set tm1_strap_width     2.2
+set tm1_strap_pitch     75.6
+set tm1_strap_offset    13.6
+set sram_strap_width    2.0
+set sram_strap_pitch    40.0
+set sram_strap_offset   10.0
+
+# ----------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------
+set min_route_layer     Metal2
+set max_route_layer     Metal5
+set route_adjustments   {
+  Metal2                0.65
+  Metal3                0.50
+  Metal4                0.15
+  Metal5                0.15
+}
+set place_density       0.62
+set timing_driven       1
+set routability_driven  1
+set port_buffer         sg13g2_buf_2
+set slew_margin         20
+set cap_margin          20
+set report_corner       slow
