@@ -181,7 +181,7 @@ An accepted data cell gets one copy for every class set in its mask. Its cell
 buffer is freed when its last copy has been read.
 
 Each slice holds 128 cell buffers. Buffer 127 is the configuration buffer and
-is used only by slice 0. Each class queue holds ``FIFO_DEPTH`` (16) cells.
+is used only by slice 0. Each class queue holds ``FIFO_DEPTH`` (22) cells.
 
 4.4 Port rate
 -------------

@@ -20,12 +20,13 @@ foreach master $sram_masters {
   lappend sram_lib(fast)  $kit_root/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
 set flow_threads        4
+set route_threads       8
 
 # ----------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------
 set design_top          imw_slice
-set design_parameters   {FIFO_DEPTH=16}
+set design_parameters   {}
 set synth_period_ps     8695
 set synth_driver        sg13g2_buf_4
 set synth_load_ff       6.0
@@ -98,3 +99,28 @@ set port_buffer         sg13g2_buf_2
 set slew_margin         20
 set cap_margin          20
 set report_corner       slow
+
+# ----------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------
+# The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at most 8 sinks.
+set cts_buffers         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_buffer_pattern  sg13g2_buf_*
+set cts_root_buffer     sg13g2_buf_16
+set cts_cluster_size    8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set sram_clock_net      clk_core
+set sram_clock_lead     0.30
+set sram_tap_buffer     sg13g2_buf_8
+set sram_tap_window     0.80
+set sram_tap_trials     6
+
+# ----------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------
+# Setup reads about 0.6 ns worse at global route than after the tree, so the tree stage repairs with margin.
+set cts_setup_margin    0.30
+set hold_margin         0.05
+set hold_setup_margin   0.10
+set hold_buffer_percent 10

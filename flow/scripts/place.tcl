@@ -25,6 +25,8 @@ global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+source $::env(FLOW_DIR)/scripts/check_constraints.tcl
+
 # ----------------------------------------------------------------
 # Reports, slow corner
 # ----------------------------------------------------------------

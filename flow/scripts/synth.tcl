@@ -16,7 +16,7 @@ set parameter_args {}
 foreach parameter $design_parameters {
   lappend parameter_args -G $parameter
 }
-read_slang --threads $flow_threads --top $design_top {*}$parameter_args {*}$::env(SLICE_RTL)
+read_slang --ignore-assertions --threads $flow_threads --top $design_top {*}$parameter_args {*}$::env(SLICE_RTL)
 hierarchy -check -top $design_top
 
 # Coarse synthesis, flat, without assertions

@@ -2,7 +2,7 @@
 // imw_class_queues.sv : per-class pointer FIFOs of one slice
 // ----------------------------------------------------------------
 module imw_class_queues #(
-  parameter int FIFO_DEPTH = 16
+  parameter int FIFO_DEPTH = 22
 ) (
   input  logic        clk,
   input  logic        rst_n,

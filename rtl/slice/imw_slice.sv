@@ -2,7 +2,7 @@
 // imw_slice.sv : one ingress slice, port to beat chain
 // ----------------------------------------------------------------
 module imw_slice #(
-  parameter int FIFO_DEPTH = 16
+  parameter int FIFO_DEPTH = 22
 ) (
   input  logic        clk_rx,
   input  logic        rst_rx_n,

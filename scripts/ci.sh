@@ -1,0 +1,49 @@
+#!/bin/bash
+# ----------------------------------------------------------------
+# ci.sh : checks run on every landing
+# ----------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# Each step runs to the end, and the summary counts them.
+step() {
+  local name=$1
+  shift
+  echo "==== $name"
+  local start=$(date +%s)
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "==== $name: passed in $(( $(date +%s) - start )) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "==== $name: FAILED in $(( $(date +%s) - start )) s"
+  fi
+}
+
+# A sign-off run passes on SIGNOFF PASS, OPEN or PARTIAL, which exit 0.
+step "top: lock, design, bench, mutants" \
+  signoff run signoff/imw_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top
+step "slice: lock, design, bench" \
+  signoff run signoff/imw_slice.toml --only lock,design,bench --out build/signoff/ci_slice
+step "slice: flow to legal placement" make slice-place
+step "slice: early sign-off on the placed database" \
+  signoff run signoff/imw_slice.toml --early build/imw_slice/4_place.odb
+step "slice: constraints cover every endpoint" make slice-constraints
+step "slice: constraint check fails on a bad input" make slice-constraints-bad
+step "slice: floorplan and scan targets" make slice-check
+step "slice: floorplan check fails on a bad input" make slice-check-bad
+step "top: synthesis" make top-synth
+step "top: early sign-off on the synthesized netlist" \
+  signoff run signoff/imw_top.toml --early build/imw_top/1_synth.v
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
