@@ -1,0 +1,115 @@
+# ----------------------------------------------------------------
+# top_settings.tcl : imw_top flow settings by stage
+# ----------------------------------------------------------------
+
+# ----------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------
+set kit_root                $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_lef                $kit_root/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set tech_lef                $kit_root/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lib(slow)          $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(typical)       $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set cell_lib(fast)          $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set sram_masters            {RM_IHPSG13_1P_256x16_c2_bm_bist}
+set rtl_macros              {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
+set sram_corner(slow)       slow_1p08V_125C
+set sram_corner(typical)    typ_1p20V_25C
+set sram_corner(fast)       fast_1p32V_m55C
+set flow_threads            4
+
+# ----------------------------------------------------------------
+# Slice abstract, and the planned outline until the slice exists
+# ----------------------------------------------------------------
+set slice_master            imw_slice
+set slice_instances         {u_slice0 u_slice1 u_slice2 u_slice3}
+set slice_macros            {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
+set slice_width             1125.12
+set slice_height            989.10
+set slice_pin_span          300.0
+set slice_pin_margin        10.0
+set slice_north_layer       Metal2
+set slice_side_layer        Metal3
+set slice_side_pitch        2.52
+set slice_strap_width       2.2
+set slice_strap_pitch       75.6
+set slice_strap_offset      13.6
+
+# ----------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------
+set design_top              imw_top
+set synth_period_ps         8695
+set synth_driver            sg13g2_buf_4
+set synth_load_ff           6.0
+set tie_high                {sg13g2_tiehi L_HI}
+set tie_low                 {sg13g2_tielo L_LO}
+set feed_buffer             {sg13g2_buf_1 A X}
+set dont_use_cells          {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# ----------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------
+set place_site              CoreSite
+set row_height              3.78
+set site_width              0.48
+set track_x_pitch           0.48
+set track_y_pitch           0.42
+set pocket_width            25.0
+set channel_width           30.0
+set strip_width             665.0
+set strip_utilization       0.55
+set band_height             30.0
+set south_margin            0.0
+set macro_halo              10.0
+set pocket_cell_inset       4.0
+set calendar_gap            20.0
+set pin_layer_vertical      Metal2
+set pin_layer_horizontal    Metal3
+set pin_pitch               2.4
+
+# ----------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------
+set scan_chain_count        6
+set scan_chain_limit        700
+set scan_enable_port        scan_en
+set scan_in_port            scan_in
+set scan_out_port           scan_out
+set lockup_master           sg13g2_dllrq_1
+set scan_clock_order        {tck clk_fab clk_core}
+set scan_band_height        20.0
+set scan_pairs              {
+  sg13g2_dfrbpq_1           sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2           sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1            sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2            sg13g2_sdfrbp_2
+}
+
+# ----------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------
+set rail_width              0.44
+set tm1_strap_width         2.2
+set tm1_strap_pitch         75.6
+set tm1_strap_offset        30.0
+set tm2_strap_width         3.6
+set tm2_strap_pitch         40.0
+set tm2_band_inset          4.0
+set pocket_strap_width      1.0
+set pocket_strap_spacing    1.0
+set pocket_strap_offset     0.5
+set sram_strap_width        2.0
+set sram_strap_pitch        20.0
+set sram_strap_offset       5.0
+
+# ----------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------
+set min_route_layer         Metal2
+set max_route_layer         TopMetal1
+set place_density           0.60
+set timing_driven           1
+set routability_driven      1
+set tie_separation          5.0
+set report_corner           slow
