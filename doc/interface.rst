@@ -121,6 +121,25 @@ below. A traffic reset also clears the egress FIFO. After a traffic reset or a
 fabric reset, the core takes its credit count from the fabric transmitter
 (section 5.4), so the count is true whatever was in flight.
 
+A reset ends for the logic behind it at the second rising edge of that
+logic's clock after the reset pin rises, because the release passes a
+two-stage synchronizer. The table below gives, for each input, the first edge
+at which it is acted on. Edge 1 is the first rising edge after the reset pin
+rises.
+
+.. table:: First edge at which an input is acted on after its reset
+
+   ==============================  ===============  ==========================================================
+   Input                           Reset            First edge acted on
+   ==============================  ===============  ==========================================================
+   ``rxN_data``, ``rxN_valid``,    ``rst_rxN_n``    the first edge at which ``rxN_ready`` is high (edge 3 at
+   ``rxN_first``                   or core reset    the earliest); the handshake covers the wait
+   ``fab_credit``,                 ``rst_fab_n``    edge 3 of ``clk_fab``. The fabric holds both low on
+   ``fab_frame_start``                              edges 1 and 2, and pulses there are not counted.
+   ``tms``, ``tdi``                ``trst_n``       edge 3 of ``tck``. The controller stays in
+                                                    Test-Logic-Reset on edges 1 and 2 whatever ``tms`` is.
+   ==============================  ===============  ==========================================================
+
 After any reset, the first word offered by a port in the first cycle in which
 ``rxN_ready`` is high is accepted if it carries ``rxN_first``. Words before the
 first ``rxN_first`` are discarded.
