@@ -43,9 +43,37 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "imw_tb",
+    "files": [
+      "rtl/common/imw_sram_1p_256x16.sv",
+      "rtl/top/*.sv",
+      "model/imw_model_pkg.sv",
+      "tb/imw_fault_pkg.sv",
+      "tb/imw_tb_pins.sv",
+      "tb/imw_tb_pkg.sv",
+      "tb/imw_tb_tests_pkg.sv",
+      "tb/imw_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=spacing",
+      "+test=credit",
+      "+test=swap",
+      "+test=frame",
+      "+test=bist +fault_instance=u_slice2:u_bank1 +fault_bit=37",
+      "+test=config_starve",
+      "+test=reset_core",
+      "+test=reset_port",
+      "+test=reset_fab",
+      "+test=admission",
+      "+test=calendar_invalid"
+    ]
+  },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/imw_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_2P_256x16_c2_bm_bist"

@@ -119,3 +119,20 @@ scheme = "other"
 from = ["rst_core_n", "rst_rx_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so that the tester drives every register's reset from the pin"
+
+# ----------------------------------------------------------------
+# Macro models for simulation
+# ----------------------------------------------------------------
+# The testbench's own models behave as the kit's and can hold one bit stuck, for the march test's fail bits.
+# The calendar macro is the top's; the slice is tested where it stands, inside the top.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x16_c2_bm_bist.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x16_c2_bm_bist.sv"]

@@ -93,3 +93,19 @@ scheme = "reset"
 from = ["rst_core_n", "rst_fab_n", "trst_n", "top_hold"]
 modes = ["func"]
 reason = "asynchronous assertion, release through a two-stage reset synchronizer in each domain"
+
+# ----------------------------------------------------------------
+# Macro models for simulation
+# ----------------------------------------------------------------
+# The testbench's own models behave as the kit's and can hold one bit stuck, for the march test's fail bits.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x16_c2_bm_bist.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x16_c2_bm_bist.sv"]
