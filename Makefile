@@ -11,6 +11,7 @@ all: slice-place top-place
 include flow/Makefile.slice
 include flow/top.mk
 -include model/murphi/model.mk
+include scripts/checks.mk
 
 # ----------------------------------------------------------------
 # Continuous integration

@@ -1,0 +1,88 @@
+# ----------------------------------------------------------------
+# checks.mk : scan shift and four-state reset checks
+# ----------------------------------------------------------------
+PYTHON            ?= python3
+OPENROAD          ?= openroad
+IVERILOG          ?= iverilog
+KIT_REF           ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_CELLS         ?= $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+KIT_PRIMITIVES    ?= $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+KIT_MACROS        ?= $(KIT_REF)/sg13g2_sram/verilog
+
+.PHONY: scan-shift-slice scan-shift-slice-bad scan-shift-top xcheck xcheck-bad
+
+# ----------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------
+SCAN_BUILD        ?= build/scan_shift
+SCAN_SLICE_DB     ?= build/imw_slice/4_place.odb
+SCAN_SLICE_CHAINS ?= build/imw_slice/scan_chains.txt
+SCAN_TOP_DB       ?= build/imw_top/4_place.odb
+SCAN_TOP_CHAINS   ?= build/imw_top/scan_chains.txt
+SCAN_SHIFT        := scripts/scan_shift/scan_shift.py
+SCAN_KIT          := --cells $(KIT_CELLS) --primitives $(KIT_PRIMITIVES) --macros $(KIT_MACROS)
+
+SCAN_SLICE_ARGS   := --netlist $(SCAN_BUILD)/imw_slice.v --top imw_slice \
+                     --chains scan_in,scan_out,$(SCAN_SLICE_CHAINS),imw_slice \
+                     --clocks clk_core,clk_rx \
+                     --high rst_core_n,rst_rx_n,scan_en,test_mode $(SCAN_KIT)
+
+SCAN_TOP_ARGS     := --netlist $(SCAN_BUILD)/imw_top.v --netlist $(SCAN_BUILD)/imw_slice.v --top imw_top \
+                     --chains scan_in,scan_out,$(SCAN_TOP_CHAINS),imw_top \
+                     $(foreach n,0 1 2 3,--chains slice$(n)_scan_in,slice$(n)_scan_out,$(SCAN_SLICE_CHAINS),imw_slice) \
+                     --clocks clk_core,clk_rx0,clk_rx1,clk_rx2,clk_rx3,clk_fab,tck \
+                     --high rst_core_n,rst_rx0_n,rst_rx1_n,rst_rx2_n,rst_rx3_n,rst_fab_n,trst_n,scan_en,test_mode \
+                     $(SCAN_KIT)
+
+$(SCAN_BUILD)/imw_slice.v: $(SCAN_SLICE_DB) scripts/scan_shift/write_netlist.tcl
+	@mkdir -p $(@D)
+	SCAN_DB=$< SCAN_NETLIST=$@ $(OPENROAD) -no_init -no_splash -exit scripts/scan_shift/write_netlist.tcl \
+	  > $(SCAN_BUILD)/imw_slice_netlist.log 2>&1 || (tail -20 $(SCAN_BUILD)/imw_slice_netlist.log; rm -f $@; exit 1)
+
+$(SCAN_BUILD)/imw_top.v: $(SCAN_TOP_DB) scripts/scan_shift/write_netlist.tcl
+	@mkdir -p $(@D)
+	SCAN_DB=$< SCAN_NETLIST=$@ $(OPENROAD) -no_init -no_splash -exit scripts/scan_shift/write_netlist.tcl \
+	  > $(SCAN_BUILD)/imw_top_netlist.log 2>&1 || (tail -20 $(SCAN_BUILD)/imw_top_netlist.log; rm -f $@; exit 1)
+
+scan-shift-slice: $(SCAN_BUILD)/imw_slice.v $(SCAN_SLICE_CHAINS)
+	$(PYTHON) $(SCAN_SHIFT) $(SCAN_SLICE_ARGS) --out $(SCAN_BUILD)/imw_slice
+
+# Both levels in one netlist: the top's own chains and the chains of all four slices
+scan-shift-top: $(SCAN_BUILD)/imw_top.v $(SCAN_BUILD)/imw_slice.v $(SCAN_TOP_CHAINS) $(SCAN_SLICE_CHAINS)
+	$(PYTHON) $(SCAN_SHIFT) $(SCAN_TOP_ARGS) --out $(SCAN_BUILD)/imw_top
+
+# The check must fail on chain 3 alone, with a mismatch (exit 1) and not an error (exit 2).
+scan-shift-slice-bad: $(SCAN_BUILD)/imw_slice.v $(SCAN_SLICE_CHAINS)
+	@$(PYTHON) $(SCAN_SHIFT) $(SCAN_SLICE_ARGS) --out $(SCAN_BUILD)/imw_slice_bad \
+	  --break-case tests/cases/scan_shift_broken_link.txt > $(SCAN_BUILD)/imw_slice_bad.log 2>&1; \
+	status=$$?; cat $(SCAN_BUILD)/imw_slice_bad.log; \
+	if [ $$status -ne 1 ] || [ "$$(grep -c 'FAIL' $(SCAN_BUILD)/imw_slice_bad.log)" -ne 1 ] \
+	  || ! grep -q '^scan_out\[3\] .* FAIL' $(SCAN_BUILD)/imw_slice_bad.log; then \
+	  echo "scan shift did not fail on chain 3 alone with tests/cases/scan_shift_broken_link.txt"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------
+# Four-state reset simulation
+# ----------------------------------------------------------------
+XCHECK_BUILD      ?= build/xcheck
+XCHECK_DESIGN     ?= designs/imw_top.json
+XCHECK_RTL        := $(shell $(PYTHON) -c 'import glob, json; \
+                       print(" ".join(f for p in json.load(open("$(XCHECK_DESIGN)"))["files"] for f in glob.glob(p)))')
+XCHECK_MODELS     := $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist \
+                       RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist \
+                       RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(KIT_MACROS)/$(macro).v) \
+                     $(KIT_CELLS) $(KIT_PRIMITIVES)
+XCHECK_ARGS       := --design $(XCHECK_DESIGN) --testbench scripts/xcheck/xcheck_tb.sv --models $(XCHECK_MODELS)
+
+xcheck: $(XCHECK_RTL) scripts/xcheck/xcheck_tb.sv scripts/xcheck/xcheck.py
+	$(PYTHON) scripts/xcheck/xcheck.py $(XCHECK_ARGS) --out $(XCHECK_BUILD)/imw_top
+
+# The check must fail on tdo_en alone, with a miss (exit 1) and not an error (exit 2).
+xcheck-bad: $(XCHECK_RTL) scripts/xcheck/xcheck_tb.sv scripts/xcheck/xcheck.py tests/cases/xcheck_unreset_top.sv
+	@$(PYTHON) scripts/xcheck/xcheck.py $(XCHECK_ARGS) --out $(XCHECK_BUILD)/unreset \
+	  --case tests/cases/xcheck_unreset_top.sv --case-top xcheck_unreset_top > $(XCHECK_BUILD)/unreset.log 2>&1; \
+	status=$$?; cat $(XCHECK_BUILD)/unreset.log; \
+	if [ $$status -ne 1 ] || [ "$$(grep -c ' FAIL$$' $(XCHECK_BUILD)/unreset.log)" -ne 1 ] \
+	  || ! grep -q '^xcheck: tdo_en .* FAIL$$' $(XCHECK_BUILD)/unreset.log; then \
+	  echo "xcheck did not fail on tdo_en alone with tests/cases/xcheck_unreset_top.sv"; exit 1; \
+	fi
