@@ -27,3 +27,19 @@ bench:
 
 clean:
 	rm -rf build/*
+
+# ----------------------------------------------------------------
+# Layout pictures for runs/, coloured by unit
+# ----------------------------------------------------------------
+PICTURE_WIDTH ?= 900
+
+.PHONY: pictures
+pictures:
+	@for level in $(PICTURE_LEVELS); do \
+	  name=$${level%%:*}; stage=$${level##*:}; \
+	  PICTURE_DB=build/$$name/$$stage.odb PICTURE_BOXES=build/$$name/$$stage.boxes \
+	    openroad -no_init -no_splash -exit scripts/picture/write_boxes.tcl > build/$$name/$$stage.boxes.log 2>&1 || exit 1; \
+	  $(PYTHON_EXE) scripts/picture/layout_picture.py build/$$name/$$stage.boxes runs/$${name}_$$stage.png $(PICTURE_WIDTH) || exit 1; \
+	done
+
+PICTURE_LEVELS ?= imw_slice:4_place imw_top:4_place

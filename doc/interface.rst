@@ -409,6 +409,9 @@ writes.
                                                              bits 15:0
    ===============  ==================  ======  ===========  =====================================================
 
+Only port 0 drops a cell on timeout, so ``DROPS_1_1``, ``DROPS_2_1`` and
+``DROPS_3_1`` have no counter behind them and always read 0.
+
 ``SHADOW_e`` reads the shadow calendar as it is when the operation executes.
 A write to the shadow calendar while a swap is pending may land in either
 calendar, so software must wait until ``CONTROL.SWAP`` reads 0 before writing

@@ -286,23 +286,28 @@ module imw_config_unit (
   assign west_event = !west_ctrl[0] && west_ctrl[1];
   assign east_event = !east_ctrl[0] && east_ctrl[1];
 
+  // Counter index is slice * 4 + kind. Only port 0 drops on timeout, so
+  // slices 1 to 3 have no timeout counter and those registers read 0.
   for (genvar i = 0; i < 16; i++) begin : g_drops
-    logic hit;
-    logic clear;
+    if ((i % 4 == 1) && (i / 4 != 0)) begin : g_unused
+      assign drop_count[i] = 16'd0;
+    end else begin : g_counter
+      logic hit;
+      logic clear;
 
-    // Counter index is slice * 4 + kind
-    assign hit   = (west_event && ({west_ctrl[3:2], west_ctrl[5:4]} == 4'(i))) ||
-                   (east_event && ({east_ctrl[3:2], east_ctrl[5:4]} == 4'(i)));
-    assign clear = counter_write && (register_select == 4'd8) && (op_address[3:0] == 4'(i));
+      assign hit   = (west_event && ({west_ctrl[3:2], west_ctrl[5:4]} == 4'(i))) ||
+                     (east_event && ({east_ctrl[3:2], east_ctrl[5:4]} == 4'(i)));
+      assign clear = counter_write && (register_select == 4'd8) && (op_address[3:0] == 4'(i));
 
-    imw_saturating_counter u_counter (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .scan_en (scan_en),
-      .clear   (clear),
-      .amount  ({7'd0, hit}),
-      .count   (drop_count[i])
-    );
+      imw_saturating_counter u_counter (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .clear   (clear),
+        .amount  ({7'd0, hit}),
+        .count   (drop_count[i])
+      );
+    end
   end
 
   // ----------------------------------------------------------------

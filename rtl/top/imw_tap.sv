@@ -60,26 +60,53 @@ module imw_tap (
   logic [3:0] state_q;
   logic [3:0] state_d;
 
+  // Successor for each value of tms, selected after the table lookup
+  logic [3:0] next_on_one;
+  logic [3:0] next_on_zero;
+
   always_comb begin
     case (state_q)
-      TEST_LOGIC_RESET : state_d = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
-      RUN_TEST_IDLE    : state_d = tms ? SELECT_DR_SCAN   : RUN_TEST_IDLE;
-      SELECT_DR_SCAN   : state_d = tms ? SELECT_IR_SCAN   : CAPTURE_DR;
-      CAPTURE_DR       : state_d = tms ? EXIT1_DR         : SHIFT_DR;
-      SHIFT_DR         : state_d = tms ? EXIT1_DR         : SHIFT_DR;
-      EXIT1_DR         : state_d = tms ? UPDATE_DR        : PAUSE_DR;
-      PAUSE_DR         : state_d = tms ? EXIT2_DR         : PAUSE_DR;
-      EXIT2_DR         : state_d = tms ? UPDATE_DR        : SHIFT_DR;
-      UPDATE_DR        : state_d = tms ? SELECT_DR_SCAN   : RUN_TEST_IDLE;
-      SELECT_IR_SCAN   : state_d = tms ? TEST_LOGIC_RESET : CAPTURE_IR;
-      CAPTURE_IR       : state_d = tms ? EXIT1_IR         : SHIFT_IR;
-      SHIFT_IR         : state_d = tms ? EXIT1_IR         : SHIFT_IR;
-      EXIT1_IR         : state_d = tms ? UPDATE_IR        : PAUSE_IR;
-      PAUSE_IR         : state_d = tms ? EXIT2_IR         : PAUSE_IR;
-      EXIT2_IR         : state_d = tms ? UPDATE_IR        : SHIFT_IR;
-      UPDATE_IR        : state_d = tms ? SELECT_DR_SCAN   : RUN_TEST_IDLE;
+      TEST_LOGIC_RESET : next_on_one = TEST_LOGIC_RESET;
+      RUN_TEST_IDLE    : next_on_one = SELECT_DR_SCAN;
+      SELECT_DR_SCAN   : next_on_one = SELECT_IR_SCAN;
+      CAPTURE_DR       : next_on_one = EXIT1_DR;
+      SHIFT_DR         : next_on_one = EXIT1_DR;
+      EXIT1_DR         : next_on_one = UPDATE_DR;
+      PAUSE_DR         : next_on_one = EXIT2_DR;
+      EXIT2_DR         : next_on_one = UPDATE_DR;
+      UPDATE_DR        : next_on_one = SELECT_DR_SCAN;
+      SELECT_IR_SCAN   : next_on_one = TEST_LOGIC_RESET;
+      CAPTURE_IR       : next_on_one = EXIT1_IR;
+      SHIFT_IR         : next_on_one = EXIT1_IR;
+      EXIT1_IR         : next_on_one = UPDATE_IR;
+      PAUSE_IR         : next_on_one = EXIT2_IR;
+      EXIT2_IR         : next_on_one = UPDATE_IR;
+      UPDATE_IR        : next_on_one = SELECT_DR_SCAN;
     endcase
   end
+
+  always_comb begin
+    case (state_q)
+      TEST_LOGIC_RESET : next_on_zero = RUN_TEST_IDLE;
+      RUN_TEST_IDLE    : next_on_zero = RUN_TEST_IDLE;
+      SELECT_DR_SCAN   : next_on_zero = CAPTURE_DR;
+      CAPTURE_DR       : next_on_zero = SHIFT_DR;
+      SHIFT_DR         : next_on_zero = SHIFT_DR;
+      EXIT1_DR         : next_on_zero = PAUSE_DR;
+      PAUSE_DR         : next_on_zero = PAUSE_DR;
+      EXIT2_DR         : next_on_zero = SHIFT_DR;
+      UPDATE_DR        : next_on_zero = RUN_TEST_IDLE;
+      SELECT_IR_SCAN   : next_on_zero = CAPTURE_IR;
+      CAPTURE_IR       : next_on_zero = SHIFT_IR;
+      SHIFT_IR         : next_on_zero = SHIFT_IR;
+      EXIT1_IR         : next_on_zero = PAUSE_IR;
+      PAUSE_IR         : next_on_zero = PAUSE_IR;
+      EXIT2_IR         : next_on_zero = SHIFT_IR;
+      UPDATE_IR        : next_on_zero = RUN_TEST_IDLE;
+    endcase
+  end
+
+  assign state_d = tms ? next_on_one : next_on_zero;
 
   always_ff @(posedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
