@@ -16,7 +16,7 @@ target 8.695 ns, macros as black boxes) at six depths, on the RTL of commit
 
 The counts below are read from each run's ``1_synth_stat.txt``. Cell counts
 include tie cells and the 32 clock gates. Area includes the three macros
-(455,000 um2).
+(357,725 um2).
 
 .. table:: Slice size by queue depth
 

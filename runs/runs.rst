@@ -1,0 +1,23 @@
+=========
+Run Table
+=========
+
+Every run that decided something is listed below, failed ones too. Slack is
+at the slow corner (1.08 V, 125 C) with 5% derates and the specification's
+uncertainties, in ns. Before the clock tree, clocks are ideal and wires are
+estimated from placement. Cell area is standard cells only, without the
+macros. A dash means the run did not reach that stage.
+
+.. table:: Runs
+
+   =====  =========  =============================  ========  ========  =========  ========  =====  ==========  =============================================
+   Run    Level      Stage reached                  WNS       TNS       Hold WNS   Overflow  DRC    Cell area   Record
+   =====  =========  =============================  ========  ========  =========  ========  =====  ==========  =============================================
+   r01    slice      synthesis, six depths          --        --        --         --        --     319,238     depth 22 chosen, r01_fifo_depth.rst
+   r02    slice      legal placement, scan chains   +0.255    0         -0.410     --        --     428,311     r02_slice_place.rst
+   r03    top        mutation check                 --        --        --         --        --     --          r03_mutants_tap.rst
+   r04    top        legal placement, scan chains   -5.298    -40.145   --         --        --     377,530     r04_top_place.rst
+   =====  =========  =============================  ========  ========  =========  ========  =====  ==========  =============================================
+
+The r01 cell area is the synthesized area at depth 22. The r02 hold figure is
+before the clock tree and hold repair, on the banks' data inputs.
