@@ -26,8 +26,8 @@ step() {
 }
 
 # A sign-off run passes on SIGNOFF PASS, OPEN or PARTIAL, which exit 0.
-step "top: lock, design, bench, mutants" \
-  signoff run signoff/imw_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top
+step "top: lock, design, bench, coverage, mutants" \
+  signoff run signoff/imw_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
 step "slice: lock, design, bench" \
   signoff run signoff/imw_slice.toml --only lock,design,bench --out build/signoff/ci_slice
 step "slice: flow to legal placement" make slice-place
