@@ -163,7 +163,9 @@ module imw_fabric_tx (
   assign continue_send = sending_q && slot_active_q && (beat_q != 3'd7);
   assign send_beat     = continue_send && !head_empty;
   assign discard_pop   = discarding_q && !head_empty;
-  assign copy_complete = send_beat && (beat_q == 3'd6);
+  // A copy is complete when the fabric samples its last beat, so a reset
+  // that clears the outputs during beat 7 leaves it uncounted, as a cut copy.
+  assign copy_complete = ctrl_q[0] && ctrl_q[2];
 
   assign head_pop = start_send || send_beat || start_discard || discard_pop;
 
