@@ -477,8 +477,9 @@ A march test acts as a traffic reset for its whole length. Every ``rxN_ready``
 is low, the fabric transmitter sends idle slots, and at the end the free lists,
 class queues, slot engine and credits restart from their reset state. The
 march overwrites every macro word, so the calendar is invalid afterwards and
-must be written and swapped again. Done and fail read 0 from the start of a
-march until its end. A march of the 512-word banks takes about 5,200 core
+must be written and swapped again. Done and fail read 0 from the fourth
+``tck`` cycle after the update that starts a march until its end, because
+the start and the status pass synchronizers in both directions. A march of the 512-word banks takes about 5,200 core
 cycles (45 us).
 
 Every macro runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
