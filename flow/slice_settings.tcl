@@ -10,14 +10,20 @@ set cell_lef            $kit_root/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set tech_lef            $kit_root/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lib(slow)      $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set cell_lib(fast)      $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set cell_lib(typ)       $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set cell_gds            $kit_root/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 set sram_masters        {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
 set sram_lef            {}
 set sram_lib(slow)      {}
 set sram_lib(fast)      {}
+set sram_lib(typ)       {}
+set sram_gds            {}
 foreach master $sram_masters {
   lappend sram_lef        $kit_root/sg13g2_sram/lef/$master.lef
   lappend sram_lib(slow)  $kit_root/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
   lappend sram_lib(fast)  $kit_root/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+  lappend sram_lib(typ)   $kit_root/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
+  lappend sram_gds        $kit_root/sg13g2_sram/gds/$master.gds
 }
 set flow_threads        4
 set route_threads       8
@@ -61,6 +67,7 @@ set scan_chain_limit    700
 set scan_enable_port    scan_en
 set scan_in_port        scan_in
 set scan_out_port       scan_out
+set scan_last_tree      clk_core
 set lockup_master       sg13g2_dllrq_1
 set scan_band_height    30.0
 set scan_pairs          {
@@ -115,6 +122,8 @@ set sram_clock_lead     0.30
 set sram_tap_buffer     sg13g2_buf_8
 set sram_tap_window     0.80
 set sram_tap_trials     6
+set sram_tap_smaller    {sg13g2_buf_4 sg13g2_buf_2}
+set sram_tap_tolerance  0.05
 
 # ----------------------------------------------------------------
 # Timing repair
@@ -124,3 +133,13 @@ set cts_setup_margin    0.30
 set hold_margin         0.05
 set hold_setup_margin   0.10
 set hold_buffer_percent 10
+
+# ----------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------
+set groute_setup_margin 0.05
+set antenna_cell        sg13g2_antennanp
+set antenna_pin         A
+set antenna_margin      30
+set antenna_rounds      3
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

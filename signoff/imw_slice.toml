@@ -136,3 +136,25 @@ model = ["tb/models/RM_IHPSG13_2P_256x16_c2_bm_bist.sv"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_256x16_c2_bm_bist.sv"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.u_wr_pointer_sync.async_in", "u_rx_fifo.rd_gray_q", "u_rx_fifo.rd_binary_q[3]", "u_framing_sync.toggle_q"]
+reason = "port FIFO Gray pointers and the framing event toggle, each into a two-stage synchronizer; synthesis shares the read pointer's top bit between its binary and Gray forms"
+
+[[crossing]]
+scheme = "reset"
+from = ["traffic_hold"]
+reason = "a march holds the rx side in reset through the rx reset synchronizer, asserted asynchronously and released in clk_rx"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.g_entry[*].entry_q"]
+to = ["u_bank0.write_data", "u_cell_writer.head_first_q"]
+reason = "port FIFO words, read in clk_core only behind the synchronized write pointer that covers them"
+
+[[crossing]]
+scheme = "other"
+from = ["u_rx_fifo.g_entry[*].entry_q"]
+to = ["scan_out"]
+reason = "a scan chain ends on a port FIFO word; the tester reads scan_out only while it shifts on one scan clock"

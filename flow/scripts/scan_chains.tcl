@@ -99,10 +99,16 @@ foreach flop $flops {
 # ----------------------------------------------------------------
 # Order and cut
 # ----------------------------------------------------------------
-# One tree after the other, each swept in east-west bands from north to south.
+# One tree after the other, each swept in east-west bands from north to south. The tree of
+# $scan_last_tree comes last, so that every chain ends on one of its registers and the scan outputs
+# leave from the clock that the level above budgets them against.
 set band_height [expr {$scan_band_height * [$block getDbUnitsPerMicron]}]
 set top [lindex [[$block getCoreArea] ur] 1]
 set trees [lsort -unique [lmap flop $flops {set tree($flop)}]]
+if {$scan_last_tree ni $trees} {
+  error "no register is clocked by $scan_last_tree"
+}
+set trees [concat [lsearch -all -inline -exact -not $trees $scan_last_tree] [list $scan_last_tree]]
 set keyed {}
 foreach segment $segments {
   lassign $position([lindex $segment 0]) x y
