@@ -17,6 +17,7 @@ macros. A dash means the run did not reach that stage.
    r02    slice      legal placement, scan chains   +0.255    0         -0.410     --        --     428,311     r02_slice_place.rst
    r03    top        mutation check                 --        --        --         --        --     --          r03_mutants_tap.rst
    r04    top        legal placement, scan chains   -5.298    -40.145   --         --        --     377,530     r04_top_place.rst
+   r05    slice      routed, GDS, sign-off          +0.313    0         +0.050     0         0      480,727     r05_slice_signoff.rst
    =====  =========  =============================  ========  ========  =========  ========  =====  ==========  =============================================
 
 The r01 cell area is the synthesized area at depth 22. The r02 hold figure is
