@@ -336,9 +336,9 @@ For each slot, at the decision, the core applies these rules in order.
 3. Otherwise the slot is free for configuration.
 4. In a free slot, if an answer is ready, the transmitter is aligned and a
    credit is available, the slot carries the answer.
-5. Otherwise, if slice 0 holds a configuration cell and no answer is waiting,
-   the configuration cell is read into the configuration unit in this slot.
-   The slot itself is sent idle.
+5. Otherwise, if slice 0 holds a configuration cell and no configuration
+   cell is being read, executed or answered, the configuration cell is read
+   into the configuration unit in this slot. The slot itself is sent idle.
 
 A configuration cell's answer is ready no earlier than two slots after its
 read. Both are bounded by rule 1, so a configuration cell is answered within
@@ -481,6 +481,11 @@ must be written and swapped again. Done and fail read 0 from the fourth
 ``tck`` cycle after the update that starts a march until its end, because
 the start and the status pass synchronizers in both directions. A march of the 512-word banks takes about 5,200 core
 cycles (45 us).
+
+Each level's traffic reset lasts until its own march ends. The calendar
+march is the shortest, so the top leaves its traffic reset first and runs
+with no offers and an invalid calendar until the slices have ended theirs
+and a calendar has been swapped in.
 
 Every macro runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
 up r0) with all-zero and all-one words, through the macro's BIST port.
