@@ -22,13 +22,16 @@ estimate).
 This document gives the implementation with its floorplan and clocking. What
 is seen at the ports and registers is specified in the Jonesboro-IMW Interface
 Specification, which governs where the two differ. Every size, area and delay
-marked as an estimate comes from the first size estimate and is redone after
-the first synthesis. No physical result exists yet.
+marked as an estimate comes from the first size estimate. Section 9.7 gives
+the floorplan as the flow builds it, and the runs that made each figure are
+listed in the project's run table.
 
 A port delivers one cell per 32 port cycles (512 ns). The fabric carries one
 copy per slot of 8 ``clk_fab`` cycles (80 ns), and a frame of 256 slots lasts
 2,048 ``clk_fab`` cycles. Each slice holds 128 cell buffers and 16 class queues
-of ``FIFO_DEPTH`` entries (16, with 8 to 24 accepted).
+of ``FIFO_DEPTH`` entries. The plan set 16 and accepted 8 to 24. The first
+synthesis gave 14,138 cells per slice at 16 and 17,829 at 22, the depth
+nearest the 17,400-cell estimate, so ``FIFO_DEPTH`` is 22 (run r01).
 
 2. Architecture
 ===============
@@ -424,9 +427,12 @@ flops, never changes clock tree except through a lockup latch
 Each slice has seven chains. A slice holds about 3,300 flops at
 ``FIFO_DEPTH`` 16 (about 470 per chain) and about 4,230 at depth 24 (about 604
 per chain), because the class queues hold 16 x ``FIFO_DEPTH`` x 7 flops. Six
-chains would need 705 flops each at depth 24. The top has six chains, which
-hold up to 4,200 flops, and its egress FIFO alone holds 2,304. These counts
-are estimates. Every clock gate is enabled by ``scan_en``.
+chains would need 705 flops each at depth 24. At the chosen depth of 22 the
+slice has 4,050 flops in seven chains of 579 or fewer, and the top 4,052 in
+six chains of 676 or fewer. Each slice chain takes the port-clock registers
+first and passes to the core clock through a lockup latch, so every chain
+ends on a core-clock register, which the top budgets the scan outputs
+against. Every clock gate is enabled by ``scan_en``.
 
 8.2 Test access port and MBIST
 ------------------------------
@@ -441,8 +447,8 @@ the top and drives ``bist_start`` of the four slices and of ``imw_top_bist``.
 Each BIST unit holds traffic from the start edge until its done. Done is the
 AND of the five units' done bits and is synchronized into ``tck``. The 14 fail
 bits are sampled in ``tck`` only while the synchronized done is 1. March C- has
-10 operations per word, so a march of the 512-word banks takes about 5,200
-core cycles (45 us). During the march the slot engine grants nothing, every
+10 operations per word, so a march of the 512-word banks takes 5,124 core
+cycles (44.6 us) from the edge that samples the start. During the march the slot engine grants nothing, every
 ``rx_ready`` is low and the egress FIFO is cleared. Afterwards the free lists,
 queues, credits and slot engine restart from reset, and the calendar is
 invalid until it is written and swapped again.
@@ -564,6 +570,28 @@ slice's TopMetal1 pins. The 3% static IR-drop limit per rail is split into
 add. The power figure comes from the workload run's activity and is not known
 yet.
 
+9.7 Floorplan as built
+----------------------
+
+The flow sizes each core from the synthesized area, so the outline moved
+from the estimate above. The figures below come from the flow's floorplan
+stages (runs r02 and r04).
+
+.. table:: Floorplan as built
+
+   ===========================  ================================  ===================================
+   Item                         Figure                            Source
+   ===========================  ================================  ===================================
+   slice die                    1,175.52 x 990.36 um              slice floorplan, run r02
+   slice core                   1,164.96 x 975.24 um              5.28 um and 7.56 um margins
+   slice utilization at start   52.0% outside the macro halos     378,043 um2 of cells at scan area
+   top die                      5,520.00 x 1,020.60 um (5.4:1)    top floorplan, run r04
+   end pockets                  24.96 um                          top floorplan
+   channels                     30.24 um                          top floorplan
+   top strip                    707.52 um                         sized from area at 55%
+   north band                   30.24 um (8 rows)                 top floorplan
+   ===========================  ================================  ===================================
+
 10. Clock Trees
 ===============
 
@@ -683,9 +711,10 @@ The hazards below follow from the structure of the design.
 -------------------
 
 The self-checking top-level testbench is written from the Interface
-Specification. Its runs are listed below. None of them is built yet.
+Specification and scores the fabric output against a reference model. Its
+runs are listed below, and all twelve pass at both levels.
 
-.. table:: Testbench runs (planned)
+.. table:: Testbench runs
 
    ============================  =============================================================================
    Run                           Coverage
@@ -719,9 +748,10 @@ class queue, a push into a full one, and a fabric underrun inside a copy.
 
 Sign-off is the installed sign-off command, configured for ``imw_slice`` and
 ``imw_top``. The project's own checks cover the rest and are listed below.
-None of them is built yet.
+Each is a script with a make target and is seen to fail on a bad input under
+``tests/cases``, except the capture hold view, which is not built yet.
 
-.. table:: Project checks (planned)
+.. table:: Project checks
 
    ===================================================  ===================================================
    Check                                                Target
