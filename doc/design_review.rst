@@ -6,8 +6,9 @@ The Jonesboro-IMW plan was reviewed twice, by working concrete cases through
 it. Both reviews worked by reading the plan and the requirements, and nothing
 was run for them. Findings R1 to R12 come from the first review and S1 to S6
 from the second. Every fix below is now in the Design Specification or the
-Interface Specification. None of the runs named in the last column has been
-made yet.
+Interface Specification. Every testbench run named in the last column passes
+at both levels. The flat timing across the hierarchy and the capture hold
+view are not run yet.
 
 The findings are listed below.
 
@@ -128,7 +129,7 @@ The findings are listed below.
      - The timeout is on port 0 only and counts 8 frame ticks, each sent only
        when credit is available, which is above the longest round-robin wait of
        a scheduled class.
-     - ``test=admission``
+     - ``test=config_starve`` (port 0 drops, ports 1 to 3 hold)
    * - S4. Slot boundaries never align to the frame start
      - The slot timer starts at reset release in any phase. A frame start in
        cycle 3 of a slot acts 5 cycles later and every later one falls at the
