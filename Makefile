@@ -12,6 +12,7 @@ include flow/Makefile.slice
 include flow/top.mk
 -include model/murphi/model.mk
 include scripts/checks.mk
+include scripts/flat.mk
 
 # ----------------------------------------------------------------
 # Continuous integration

@@ -24,6 +24,19 @@ foreach inst [$block getInsts] {
     set master [$db findMaster [dict get $scan_pairs [$master getName]]]
     set width  [expr {[$master getWidth] / double($dbu)}]
   }
+
+  # Tie cells count once per tied pin, because repair_tie_fanout below gives each pin its own
+  if {[$master getName] in [list [lindex $tie_high 0] [lindex $tie_low 0]]} {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isOutputSignal]} {
+        incr loads [expr {[llength [$net getITerms]] - 1}]
+      }
+    }
+    set cell_area [expr {$cell_area + $loads * $width * $height}]
+    continue
+  }
   set cell_area [expr {$cell_area + $width * $height}]
 }
 
