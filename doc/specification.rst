@@ -767,3 +767,15 @@ Each is a script with a make target and is seen to fail on a bad input under
    floorplan and scan settings in CI                    utilization, keep-outs, pin sides, macro
                                                         orientation, chains and routing layers
    ===================================================  ===================================================
+
+14. RTL Freeze
+==============
+
+The RTL is frozen at commit 677047b. It holds every RTL change that the
+first runs called for: the test port's next-state table recoded so that the
+mutant check's simulation of the netlist is correct, the timeout counters of
+slices 1 to 3 removed because they can never count, and the transmitter's
+completion count moved to the beat that the fabric samples. After the
+freeze, an RTL change needs a reason from a report, a review or a failing
+test, given in its commit message. Coverage runs in CI from the freeze on,
+with 90% of lines and branches required.
