@@ -99,9 +99,10 @@ foreach flop $flops {
 # ----------------------------------------------------------------
 # Order and cut
 # ----------------------------------------------------------------
-# One tree after the other, each swept in east-west bands from north to south. The tree of
-# $scan_last_tree comes last, so that every chain ends on one of its registers and the scan outputs
-# leave from the clock that the level above budgets them against.
+# Each tree is swept in east-west bands from north to south and cut into one share per chain. A chain
+# takes its share of every tree in turn, with the tree of $scan_last_tree last, so that every chain ends
+# on one of its registers and the scan outputs leave from the clock that the level above budgets them
+# against. A chain changes tree through a lockup latch at each join.
 set band_height [expr {$scan_band_height * [$block getDbUnitsPerMicron]}]
 set top [lindex [[$block getCoreArea] ur] 1]
 set trees [lsort -unique [lmap flop $flops {set tree($flop)}]]
@@ -109,28 +110,37 @@ if {$scan_last_tree ni $trees} {
   error "no register is clocked by $scan_last_tree"
 }
 set trees [concat [lsearch -all -inline -exact -not $trees $scan_last_tree] [list $scan_last_tree]]
-set keyed {}
-foreach segment $segments {
-  lassign $position([lindex $segment 0]) x y
-  set band [expr {int(($top - $y) / $band_height)}]
-  set sweep [expr {$band % 2 ? -$x : $x}]
-  lappend keyed [list [lsearch $trees $tree([lindex $segment 0])] $band $sweep $segment]
-}
-set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
-  lindex $item 3
-}]
 
-set flop_count [llength $flops]
-set target [expr {int(ceil($flop_count / double($scan_chain_count)))}]
-set chains [list {}]
-foreach segment $ordered {
-  set current [lindex $chains end]
-  if {[llength $current] > 0 && [llength $current] + [llength $segment] > $target
-      && [llength $chains] < $scan_chain_count} {
-    lappend chains {}
+set chains [lrepeat $scan_chain_count {}]
+foreach clock_tree_name $trees {
+  set keyed {}
+  set tree_flops 0
+  foreach segment $segments {
+    if {$tree([lindex $segment 0]) ne $clock_tree_name} {
+      continue
+    }
+    lassign $position([lindex $segment 0]) x y
+    set band [expr {int(($top - $y) / $band_height)}]
+    set sweep [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $sweep $segment]
+    incr tree_flops [llength $segment]
   }
-  lset chains end [concat [lindex $chains end] $segment]
+  set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+
+  # Shares as equal as whole segments allow
+  set share [expr {int(ceil($tree_flops / double($scan_chain_count)))}]
+  set index 0
+  set taken 0
+  foreach segment $ordered {
+    if {$taken > 0 && $taken + [llength $segment] > $share && $index < $scan_chain_count - 1} {
+      incr index
+      set taken 0
+    }
+    lset chains $index [concat [lindex $chains $index] $segment]
+    incr taken [llength $segment]
+  }
 }
+set chains [lsearch -all -inline -not -exact $chains {}]
 foreach chain $chains {
   if {[llength $chain] > $scan_chain_limit} {
     error "a chain of [llength $chain] registers exceeds $scan_chain_limit"
@@ -230,6 +240,6 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
 close $report
 
 global_connect
-puts "scan: $flop_count registers in [llength $chains] chains of [join [lmap chain $chains {llength $chain}] {, }], $lockups lockup latches"
+puts "scan: [llength $flops] registers in [llength $chains] chains of [join [lmap chain $chains {llength $chain}] {, }], $lockups lockup latches"
 
 write_db $out_dir/4_2_chains.odb

@@ -1,0 +1,52 @@
+===================================================
+Run r06: Slice Rebuilt with Tie Cells and Chain Ends
+===================================================
+
+1. Cause
+========
+
+Two faults found on the layout of run r05 changed the slice's inputs.
+
+* The top's placement (run r04) showed slice chain 6 ending on a port-clock
+  register, timed against ``clk_core`` at the top (-5.298 ns).
+* The project's utilization check measured 55.6% at the start of placement,
+  against the 52% planned, because ``repair_tie_fanout`` adds one tie cell per
+  tied reset pin (3,585 cells, about 26,000 um2) after the core had been
+  sized.
+
+2. Fix
+======
+
+The chain order now takes the port-clock registers first, so every chain
+ends on a core-clock register. The floorplan counts one tie cell per tied
+pin when it sizes the core. The slice was rebuilt from synthesis with
+``make -f flow/Makefile.slice slice-all``.
+
+3. Results
+==========
+
+The figures are the flow's own reports and the project's checks
+(``make hold-share floorplan-figures``) on the rebuilt slice::
+
+    die 1227.84 x 990.36 um, core 1217.28 x 975.24 um
+    cell area 404439 um2 (scan flops), free core 778044 um2, utilization 52.0%
+    func extracted               slow  setup   0.040 ns  hold   0.211 ns
+    func extracted               fast  setup   0.824 ns  hold   0.052 ns
+    hold buffers and delay cells: 408 cells, 6662 um2 of 481456 um2 standard cells (1.38%)
+
+.. table:: Before and after
+
+   ==============================  ==============  ==============
+   Figure                          r05             r06
+   ==============================  ==============  ==============
+   die width (um)                  1,175.52        1,227.84
+   utilization at start            55.6%           51.98%
+   slow setup, flow (ns)           +0.362          +0.040
+   fast hold, flow (ns)            +0.050          +0.052
+   detailed route violations       0               0
+   hold cells, share of area       1.20%           1.38%
+   ==============================  ==============  ==============
+
+Setup at the slow corner lost 0.32 ns on the wider core. The sign-off run of
+this layout was started with ``--record`` and its verdict is recorded in the
+run table when it ends.
