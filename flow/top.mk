@@ -1,18 +1,24 @@
 # ----------------------------------------------------------------
-# top.mk : imw_top stages from RTL to legal placement
+# top.mk : imw_top stages from RTL to GDS and views
 # ----------------------------------------------------------------
 # Each stage reruns when the content of its inputs changes. A stage's .hash file holds one digest of its
 # inputs and is rewritten only when that digest moves, so file dates alone never start a stage.
 
+SHELL          := /bin/bash
 TOP_BUILD      ?= build/imw_top
 TOP_DESIGN     ?= designs/imw_top.json
 TOP_CONFIG     ?= signoff/imw_top.toml
 TOP_SDC        ?= constraints/imw_top_func.sdc
-SLICE_DB       ?= $(or $(SLICE_BUILD),build/imw_slice)/4_place.odb
+TOP_SHIFT_SDC  ?= constraints/imw_top_shift.sdc
+SLICE_DIR      ?= $(or $(SLICE_BUILD),build/imw_slice)
+SLICE_DB       ?= $(SLICE_DIR)/4_place.odb
+SLICE_GDS      ?= $(SLICE_DIR)/6_final.gds
+TOP_SLICE_SOURCE ?= routed
 SLICE_SDC      ?= constraints/imw_slice_func.sdc
 PYTHON         ?= python3
 YOSYS          ?= yosys
 OPENROAD       ?= openroad
+KLAYOUT        ?= klayout
 SIGNOFF        ?= signoff
 TOP_RTL        ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TOP_DESIGN)"))["files"]))')
 
@@ -22,13 +28,21 @@ TOP_VIEWS      := $(TOP_BUILD)/slice
 TOP_LOAD       := $(TOP_SCRIPTS)/top_load.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_BUILD)/views.hash
 TOP_RUN         = FLOW_DIR=$(CURDIR)/flow TOP_BUILD=$(CURDIR)/$(TOP_BUILD) FLOW_SDC=$(CURDIR)/$(TOP_SDC) \
                   SLICE_VIEWS=$(CURDIR)/$(TOP_VIEWS)
+TOP_FUNC        = $(TOP_RUN) FLOW_MODE=func
+TOP_SHIFT       = FLOW_DIR=$(CURDIR)/flow TOP_BUILD=$(CURDIR)/$(TOP_BUILD) FLOW_SDC=$(CURDIR)/$(TOP_SHIFT_SDC) \
+                  SLICE_VIEWS=$(CURDIR)/$(TOP_VIEWS) FLOW_MODE=shift
 TOP_OPENROAD    = $(OPENROAD) -no_init -no_splash -exit
+TOP_CLOCKED     = $(TOP_SCRIPTS)/top_load_clocked.tcl $(TOP_SCRIPTS)/top_reports.tcl $(TOP_SETTINGS) $(TOP_SDC) \
+                  $(TOP_SHIFT_SDC) $(TOP_BUILD)/views.hash
+TOP_PLATFORM   := $(FLOW_HOME)/platforms/ihp-sg13g2
+TOP_HANDOFF    := $(TOP_BUILD)/imw_top.lef $(foreach corner,slow typical fast,$(TOP_BUILD)/imw_top_$(corner).lib)
 
 # ----------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------
 .PHONY: top-synth top-views top-floorplan top-scan top-pdn top-global top-chains top-place top-ci top-early \
-        top-early-synth top-clean top-inputs
+        top-early-synth top-clean top-inputs top-cts top-repair top-groute top-route top-final top-gds top-handoff \
+        top-all top-check top-check-bad top-signoff
 
 top-synth:     $(TOP_BUILD)/1_synth.v
 top-views:     $(TOP_BUILD)/views.hash
@@ -38,6 +52,14 @@ top-pdn:       $(TOP_BUILD)/3_pdn.odb
 top-global:    $(TOP_BUILD)/4_1_global.odb
 top-chains:    $(TOP_BUILD)/4_2_chains.odb
 top-place:     $(TOP_BUILD)/4_place.odb
+top-cts:       $(TOP_BUILD)/5_cts.odb
+top-repair:    $(TOP_BUILD)/5_2_hold.odb
+top-groute:    $(TOP_BUILD)/6_1_groute.odb
+top-route:     $(TOP_BUILD)/6_2_route.odb
+top-final:     $(TOP_BUILD)/6_final.odb
+top-gds:       $(TOP_BUILD)/6_final.gds
+top-handoff:   $(TOP_HANDOFF)
+top-all:       top-gds top-handoff
 top-ci:        top-early-synth
 
 top-early: $(TOP_BUILD)/4_place.odb
@@ -48,6 +70,22 @@ top-early-synth: $(TOP_BUILD)/1_synth.v
 
 top-clean:
 	rm -rf $(TOP_BUILD)
+
+top-signoff: top-all
+	$(SIGNOFF) run $(TOP_CONFIG) --out build/signoff/imw_top_full
+
+# ----------------------------------------------------------------
+# Floorplan and scan targets of the placed top
+# ----------------------------------------------------------------
+top-check: $(TOP_BUILD)/4_place.odb
+	CHECK_ODB=$< CHECK_SETTINGS=$(TOP_SETTINGS) $(TOP_OPENROAD) scripts/check_floorplan_top.tcl
+
+# The check must fail on settings that miss the targets.
+top-check-bad: $(TOP_BUILD)/4_place.odb
+	@if CHECK_ODB=$< CHECK_SETTINGS=tests/cases/top_settings_bad.tcl \
+	  $(TOP_OPENROAD) scripts/check_floorplan_top.tcl; then \
+	  echo "check_floorplan_top.tcl passed tests/cases/top_settings_bad.tcl"; exit 1; \
+	fi
 
 # ----------------------------------------------------------------
 # Input digests
@@ -65,16 +103,25 @@ define top_digest
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-# The slice's placed database gives the abstract and a timing view per corner, and make builds it first where
-# the slice's stages are included. Without them, and until it exists, the abstract is the planned outline with
-# the slice's RTL ports, and the slice has no timing view.
-TOP_PLACED_SLICE := $(SLICE_BUILD)$(wildcard $(SLICE_DB))
+# The routed slice's abstract, timing views and GDS are the default, and make builds them first where the
+# slice's stages are included. TOP_SLICE_SOURCE=placed writes early views from the slice's placed database
+# instead, for work on the top before the slice is routed; without that database the abstract is the planned
+# outline with the slice's RTL ports, and the slice has no timing view. The views are copied under the top's
+# build, so that a slice rebuilt later does not change them under a finished top stage.
+TOP_VIEW_FILES     := $(TOP_VIEWS)/imw_slice.lef $(foreach corner,slow typical fast,$(TOP_VIEWS)/imw_slice_$(corner).lib)
+ifeq ($(TOP_SLICE_SOURCE),routed)
+TOP_SLICE_FILES    := $(SLICE_DIR)/imw_slice.lef $(foreach corner,slow typ fast,$(SLICE_DIR)/imw_slice_$(corner).lib)
+TOP_VIEW_INPUTS    := $(TOP_SLICE_FILES)
+else ifeq ($(TOP_SLICE_SOURCE),placed)
+TOP_PLACED_SLICE   := $(SLICE_BUILD)$(wildcard $(SLICE_DB))
 ifneq ($(TOP_PLACED_SLICE),)
 TOP_VIEW_INPUTS    := $(SLICE_DB) $(SLICE_SDC) $(TOP_SCRIPTS)/top_slice_views.tcl $(TOP_SETTINGS) $(TOP_BUILD)/tools.txt
-TOP_VIEW_FILES     := $(TOP_VIEWS)/imw_slice.lef $(foreach corner,slow typical fast,$(TOP_VIEWS)/imw_slice_$(corner).lib)
 else
 TOP_VIEW_INPUTS    := $(TOP_BUILD)/slice_ports.v $(TOP_SCRIPTS)/top_slice_stub.tcl $(TOP_SETTINGS) $(TOP_BUILD)/tools.txt
 TOP_VIEW_FILES     := $(TOP_VIEWS)/imw_slice.lef
+endif
+else
+$(error TOP_SLICE_SOURCE is $(TOP_SLICE_SOURCE), not routed or placed)
 endif
 
 TOP_SYNTH_INPUTS     := $(TOP_SCRIPTS)/top_synth.tcl $(TOP_SETTINGS) $(TOP_BUILD)/tools.txt
@@ -84,6 +131,15 @@ TOP_PDN_INPUTS       := $(TOP_SCRIPTS)/top_pdn.tcl $(TOP_LOAD) $(TOP_BUILD)/tool
 TOP_GLOBAL_INPUTS    := $(TOP_SCRIPTS)/top_place_global.tcl $(TOP_LOAD) $(TOP_BUILD)/tools.txt
 TOP_CHAIN_INPUTS     := $(TOP_SCRIPTS)/top_scan_stitch.tcl $(TOP_LOAD) $(TOP_BUILD)/tools.txt
 TOP_PLACE_INPUTS     := $(TOP_SCRIPTS)/top_place_detail.tcl $(TOP_LOAD) $(TOP_BUILD)/tools.txt
+TOP_CTS_INPUTS       := $(TOP_SCRIPTS)/top_cts.tcl $(TOP_LOAD) $(TOP_BUILD)/tools.txt
+TOP_REPAIR_INPUTS    := $(TOP_SCRIPTS)/top_repair.tcl $(TOP_CLOCKED) $(TOP_BUILD)/tools.txt
+TOP_GROUTE_INPUTS    := $(TOP_SCRIPTS)/top_groute.tcl $(TOP_CLOCKED) $(TOP_BUILD)/tools.txt
+TOP_ROUTE_INPUTS     := $(TOP_SCRIPTS)/top_route.tcl $(TOP_CLOCKED) $(TOP_BUILD)/tools.txt
+TOP_FINAL_INPUTS     := $(TOP_SCRIPTS)/top_final.tcl $(TOP_CLOCKED) $(TOP_BUILD)/tools.txt
+TOP_GDS_INPUTS       := $(TOP_SCRIPTS)/top_stream.py $(TOP_SETTINGS) $(SLICE_GDS) $(TOP_VIEWS)/imw_slice.lef \
+                        $(TOP_PLATFORM)/sg13g2.lyt $(TOP_PLATFORM)/sg13g2.map
+TOP_HANDOFF_INPUTS   := $(TOP_SCRIPTS)/top_views.tcl $(TOP_SETTINGS) $(TOP_SDC) \
+                        $(TOP_BUILD)/views.hash $(TOP_BUILD)/tools.txt
 
 $(TOP_BUILD)/1_synth.hash: $(TOP_SYNTH_INPUTS) $(TOP_RTL) top-inputs
 	$(call top_digest,$(TOP_SYNTH_INPUTS) $(TOP_RTL))
@@ -109,6 +165,30 @@ $(TOP_BUILD)/4_2_chains.hash: $(TOP_BUILD)/4_1_global.odb $(TOP_CHAIN_INPUTS) to
 $(TOP_BUILD)/4_place.hash: $(TOP_BUILD)/4_2_chains.odb $(TOP_PLACE_INPUTS) top-inputs
 	$(call top_digest,$< $(TOP_PLACE_INPUTS))
 
+$(TOP_BUILD)/5_cts.hash: $(TOP_BUILD)/4_place.odb $(TOP_CTS_INPUTS) top-inputs
+	$(call top_digest,$< $(TOP_CTS_INPUTS))
+
+$(TOP_BUILD)/5_1_repair.hash: $(TOP_BUILD)/5_cts.odb $(TOP_REPAIR_INPUTS) top-inputs
+	$(call top_digest,$< $(TOP_REPAIR_INPUTS))
+
+$(TOP_BUILD)/5_2_hold.hash: $(TOP_BUILD)/5_1_repair.odb $(TOP_REPAIR_INPUTS) top-inputs
+	$(call top_digest,$< $(TOP_REPAIR_INPUTS))
+
+$(TOP_BUILD)/6_1_groute.hash: $(TOP_BUILD)/5_2_hold.odb $(TOP_GROUTE_INPUTS) top-inputs
+	$(call top_digest,$< $(TOP_GROUTE_INPUTS))
+
+$(TOP_BUILD)/6_2_route.hash: $(TOP_BUILD)/6_1_groute.odb $(TOP_ROUTE_INPUTS) top-inputs
+	$(call top_digest,$< $(TOP_ROUTE_INPUTS))
+
+$(TOP_BUILD)/6_final.hash: $(TOP_BUILD)/6_2_route.odb $(TOP_FINAL_INPUTS) top-inputs
+	$(call top_digest,$< $(TOP_FINAL_INPUTS))
+
+$(TOP_BUILD)/6_gds.hash: $(TOP_BUILD)/6_final.def $(TOP_GDS_INPUTS) top-inputs
+	$(call top_digest,$< $(TOP_GDS_INPUTS))
+
+$(TOP_BUILD)/handoff.hash: $(TOP_BUILD)/6_final.odb $(TOP_HANDOFF_INPUTS) top-inputs
+	$(call top_digest,$< $(TOP_HANDOFF_INPUTS))
+
 # ----------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------
@@ -127,7 +207,14 @@ $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/slice_ports.v &: $(TOP_BUILD)/1_synth.hash
 	$(call top_stage,$(TOP_RUN) TOP_RTL="$(TOP_RTL)" $(YOSYS) -c $(TOP_SCRIPTS)/top_synth.tcl,$(TOP_BUILD)/1_synth.log)
 
 # Each timing view is written in a session of its own
-ifneq ($(TOP_PLACED_SLICE),)
+ifeq ($(TOP_SLICE_SOURCE),routed)
+$(TOP_VIEW_FILES) &: $(TOP_BUILD)/views.hash
+	@mkdir -p $(TOP_VIEWS)
+	cp $(SLICE_DIR)/imw_slice.lef $(TOP_VIEWS)/imw_slice.lef
+	cp $(SLICE_DIR)/imw_slice_slow.lib $(TOP_VIEWS)/imw_slice_slow.lib
+	cp $(SLICE_DIR)/imw_slice_typ.lib $(TOP_VIEWS)/imw_slice_typical.lib
+	cp $(SLICE_DIR)/imw_slice_fast.lib $(TOP_VIEWS)/imw_slice_fast.lib
+else ifneq ($(TOP_PLACED_SLICE),)
 $(TOP_VIEW_FILES) &: $(TOP_BUILD)/views.hash
 	$(call top_stage,$(TOP_RUN) SLICE_DB=$(SLICE_DB) SLICE_SDC=$(CURDIR)/$(SLICE_SDC) VIEW_CORNER=lef \
 	  $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_slice_views.tcl,$(TOP_BUILD)/views_lef.log)
@@ -158,3 +245,48 @@ $(TOP_BUILD)/4_2_chains.odb: $(TOP_BUILD)/4_2_chains.hash
 
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/4_place.hash
 	$(call top_stage,$(TOP_RUN) STAGE_INPUT=$(TOP_BUILD)/4_2_chains.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_place_detail.tcl,$(TOP_BUILD)/4_place.log)
+
+# ----------------------------------------------------------------
+# Clock tree, repair and routing
+# ----------------------------------------------------------------
+$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/5_cts.hash
+	$(call top_stage,$(TOP_RUN) STAGE_INPUT=$(TOP_BUILD)/4_place.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_cts.tcl,$(TOP_BUILD)/5_cts.log)
+
+# Each mode is repaired in a session of its own: mission setup and hold first, then shift hold.
+$(TOP_BUILD)/5_1_repair.odb: $(TOP_BUILD)/5_1_repair.hash
+	$(call top_stage,$(TOP_FUNC) STAGE_INPUT=$(TOP_BUILD)/5_cts.odb STAGE_OUTPUT=$@ $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_repair.tcl,$(TOP_BUILD)/5_1_repair.log)
+
+$(TOP_BUILD)/5_2_hold.odb: $(TOP_BUILD)/5_2_hold.hash
+	$(call top_stage,$(TOP_SHIFT) STAGE_INPUT=$(TOP_BUILD)/5_1_repair.odb STAGE_OUTPUT=$@ $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_repair.tcl,$(TOP_BUILD)/5_2_hold.log)
+
+$(TOP_BUILD)/6_1_groute.odb: $(TOP_BUILD)/6_1_groute.hash
+	$(call top_stage,$(TOP_FUNC) STAGE_INPUT=$(TOP_BUILD)/5_2_hold.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_groute.tcl,$(TOP_BUILD)/6_1_groute.log)
+
+$(TOP_BUILD)/6_2_route.odb: $(TOP_BUILD)/6_2_route.hash
+	$(call top_stage,$(TOP_FUNC) $(if $(ROUTE_THREADS),ROUTE_THREADS=$(ROUTE_THREADS)) STAGE_INPUT=$(TOP_BUILD)/6_1_groute.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_route.tcl,$(TOP_BUILD)/6_2_route.log)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.hash
+	$(call top_stage,$(TOP_FUNC) STAGE_INPUT=$(TOP_BUILD)/6_2_route.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_final.tcl,$(TOP_BUILD)/6_final.log)
+
+$(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb
+
+# ----------------------------------------------------------------
+# GDS and hand-off views
+# ----------------------------------------------------------------
+# The kit's layer files are copied beside the build, and the stream script points their LEFs at the DEF's
+# folder. The four slice instances take the routed slice's GDS.
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_gds.hash
+	@mkdir -p $(TOP_BUILD)/klayout
+	@cp $(TOP_PLATFORM)/sg13g2.lyt $(TOP_PLATFORM)/sg13g2.map $(TOP_PLATFORM)/sg13g2.lyp $(TOP_BUILD)/klayout/
+	$(call top_stage,$(KLAYOUT) -zz -r $(TOP_SCRIPTS)/top_stream.py \
+	  -rd tech_file=$(TOP_BUILD)/klayout/sg13g2.lyt -rd def_file=$(TOP_BUILD)/6_final.def \
+	  -rd lef_files="$$(tclsh <<< 'source $(TOP_SETTINGS); puts [concat $$tech_lef $$cell_lef $$sram_lef]') $(TOP_VIEWS)/imw_slice.lef" \
+	  -rd gds_files="$$(tclsh <<< 'source $(TOP_SETTINGS); puts [concat $$cell_gds $$sram_gds]')" \
+	  -rd block_gds=$(SLICE_GDS) -rd block_cell=imw_slice -rd top_cell=imw_top -rd out_file=$@,$(TOP_BUILD)/6_gds.log)
+
+# Each view comes from a session that holds only its own corner.
+$(TOP_BUILD)/imw_top.lef: $(TOP_BUILD)/handoff.hash
+	$(call top_stage,$(TOP_RUN) VIEW=lef STAGE_INPUT=$(TOP_BUILD)/6_final.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_views.tcl,$(TOP_BUILD)/handoff_lef.log)
+
+$(TOP_BUILD)/imw_top_%.lib: $(TOP_BUILD)/handoff.hash
+	$(call top_stage,$(TOP_RUN) VIEW=$* STAGE_INPUT=$(TOP_BUILD)/6_final.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_views.tcl,$(TOP_BUILD)/handoff_$*.log)

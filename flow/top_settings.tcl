@@ -113,3 +113,69 @@ set timing_driven           1
 set routability_driven      1
 set tie_separation          5.0
 set report_corner           slow
+
+# ----------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------
+# The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at most 8 sinks.
+set cts_buffers             {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_buffer_pattern      sg13g2_buf_*
+set cts_root_buffer         sg13g2_buf_16
+set cts_cluster_size        8
+set cts_cluster_diameter    60
+set cts_buffer_distance     100
+set core_clock              clk_core
+set trunk_buffer            sg13g2_buf_16
+set trunk_spacing           300.0
+set trunk_band_offset       15.0
+set trunk_strip_stop        40.0
+set delay_buffer            sg13g2_buf_4
+set delay_buffer_limit      40
+set slice_clock_pins        {clk_core}
+set slice_balance_tolerance 0.02
+set slice_trim_buffers      {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set register_tolerance      0.03
+set calendar_clock_lead     0.30
+set calendar_tap_buffer     sg13g2_buf_8
+set calendar_tap_window     0.80
+set calendar_tap_trials     6
+set calendar_tap_smaller    {sg13g2_buf_4 sg13g2_buf_2}
+set calendar_tap_tolerance  0.05
+set port_clock_buffer       sg13g2_buf_8
+
+# ----------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------
+# Setup reads about 0.6 ns worse at global route than after the tree, so the tree stage repairs with margin.
+set slew_margin             20
+set cap_margin              20
+set cts_setup_margin        0.30
+set groute_setup_margin     0.05
+set hold_margin             0.05
+set hold_setup_margin       0.10
+set hold_buffer_percent     10
+
+# ----------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------
+set clock_min_layer         Metal3
+set route_adjustments       {
+  Metal2                    0.65
+  Metal3                    0.50
+  Metal4                    0.15
+  Metal5                    0.15
+  TopMetal1                 0.15
+}
+set route_threads           8
+set antenna_cell            sg13g2_antennanp
+set antenna_pin             A
+set antenna_margin          30
+set antenna_rounds          3
+
+# ----------------------------------------------------------------
+# Fill, stream and views
+# ----------------------------------------------------------------
+set fill_cells              {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set cell_gds                $kit_root/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set sram_lef                [lmap master $sram_masters {format %s/sg13g2_sram/lef/%s.lef $kit_root $master}]
+set sram_gds                [lmap master $sram_masters {format %s/sg13g2_sram/gds/%s.gds $kit_root $master}]

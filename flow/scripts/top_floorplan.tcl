@@ -210,16 +210,19 @@ foreach bterm [$block getBTerms] {
 # South edge: fabric, core clock, reset and scan control around the strip's centre, clk_core in the middle
 set south_ports [concat [bits fab_data] [bits fab_ctrl] fab_credit fab_frame_start rst_fab_n clk_fab \
   clk_core rst_core_n scan_en test_mode [bits scan_in] [bits scan_out]]
-set half [expr {[lsearch $south_ports clk_core] * $pin_pitch}]
+# Bit names hold brackets, so positions come from a count and not from a glob search.
+set half [expr {[lsearch -exact $south_ports clk_core] * $pin_pitch}]
+set index 0
 foreach name $south_ports {
-  set x [snap [expr {$strip_mid - $half + [lsearch $south_ports $name] * $pin_pitch}] $track_x_pitch]
+  set x [snap [expr {$strip_mid - $half + $index * $pin_pitch}] $track_x_pitch]
   port_pin $name $pin_layer_vertical $x 0
+  incr index
 }
 
 # West end: test access port in the band's height
 set west_ports {tck trst_n tms tdi tdo tdo_en}
 foreach name $west_ports {
-  set y [snap [expr {$band_y + 2.0 + [lsearch $west_ports $name] * ($band_height - 4.0) / [llength $west_ports]}] $track_y_pitch]
+  set y [snap [expr {$band_y + 2.0 + [lsearch -exact $west_ports $name] * ($band_height - 4.0) / [llength $west_ports]}] $track_y_pitch]
   port_pin $name $pin_layer_horizontal 0 $y
 }
 

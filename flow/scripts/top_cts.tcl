@@ -1,0 +1,494 @@
+# ----------------------------------------------------------------
+# top_cts.tcl : imw_top register trees, slice clock trunk, calendar taps
+# ----------------------------------------------------------------
+source $::env(FLOW_DIR)/scripts/top_load.tcl
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set db    [ord::get_db]
+
+set_dont_use [get_lib_cells $dont_use_cells]
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_min_layer-$max_route_layer
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+# Late arrival at the slow corner
+proc pin_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+# Register clock pins of one clock, macros and slices left out
+proc register_arrivals {clock} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock==1"] {
+    set cell [get_property [get_property [get_cells -of_objects $pin] liberty_cell] name]
+    if {$cell eq $::slice_master || $cell in $::sram_masters} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} {
+      continue
+    }
+    # A register on the falling edge counts from that edge
+    set half [expr {[get_property [get_clocks $clock] period] / 2}]
+    if {$arrival > $half} {
+      set arrival [expr {$arrival - $half}]
+    }
+    lappend arrivals $arrival
+  }
+  return [lsort -real $arrivals]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# ----------------------------------------------------------------
+# Macro clock pins off the tree
+# ----------------------------------------------------------------
+# The tree builder would balance the slices and calendars to the top's registers. Their pins are taken off
+# clk_core here: the slices hang on a trunk of their own, balanced for their internal insertion delay, and the
+# calendars on an earlier tap of the register tree.
+set core_bterm [$block findBTerm $core_clock]
+set core_net   [$core_bterm getNet]
+set slice_pins {}
+set calendar_pins {}
+set calendars {}
+foreach iterm [$core_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  if {[$master getName] eq $slice_master} {
+    lappend slice_pins [list [$iterm getInst] $iterm]
+  } else {
+    lappend calendar_pins $iterm
+    dict lappend calendars [$iterm getInst] $iterm
+  }
+}
+set slice_pins [lmap entry [lsort -index 0 -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $slice_pins] {
+  lindex $entry 1
+}]
+if {[llength $slice_pins] != [llength $slice_instances] || [dict size $calendars] != 2} {
+  error "expected [llength $slice_instances] slices and 2 calendars on $core_clock,\
+    found [llength $slice_pins] and [dict size $calendars]"
+}
+foreach iterm [concat $slice_pins $calendar_pins] {
+  $iterm disconnect
+}
+puts "clock pins off the tree: [llength $slice_pins] of slices, [llength $calendar_pins] of calendars"
+
+# ----------------------------------------------------------------
+# Register trees
+# ----------------------------------------------------------------
+repair_clock_inverters
+clock_tree_synthesis \
+  -buf_list                     $cts_buffers \
+  -root_buf                     $cts_root_buffer \
+  -sink_clustering_enable \
+  -sink_clustering_size         $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers     $cts_buffer_distance \
+  -repair_clock_nets
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_mean [mean [register_arrivals $core_clock]]
+puts [format "%s register tree: mean arrival %.3f ns" $core_clock $register_mean]
+
+# ----------------------------------------------------------------
+# Buffer chains
+# ----------------------------------------------------------------
+set net_index 0
+
+proc new_clock_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc new_buffer {name master x y} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Buffers evenly along a straight path from (x1 y1) to (x2 y2), the last at the far end. The chain takes
+# source_net and drives the loads; it returns its buffers.
+proc build_chain {name source_net x1 y1 x2 y2 count master loads} {
+  set net $source_net
+  set buffers {}
+  for {set k 1} {$k <= $count} {incr k} {
+    set x [expr {$x1 + ($x2 - $x1) * $k / double($count)}]
+    set y [expr {$y1 + ($y2 - $y1) * $k / double($count)}]
+    set buffer [new_buffer "${name}_$k" $master $x $y]
+    [$buffer findITerm A] connect $net
+    set net [new_clock_net "${name}_${k}_clk"]
+    [$buffer findITerm X] connect $net
+    lappend buffers $buffer
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $buffers
+}
+
+proc destroy_chain {buffers} {
+  foreach buffer $buffers {
+    set net [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}
+
+# ----------------------------------------------------------------
+# Trunk up the strip
+# ----------------------------------------------------------------
+# From the clk_core pin at the south centre straight up the strip to a hub in the north band. The calendars'
+# halos close the strip's centre line near the band, so the last buffer in the strip stops short of them.
+lassign [$core_bterm getFirstPinLocation] found pin_x pin_y
+set pin_x   [um $pin_x]
+set pin_y   [um $pin_y]
+set band_y  0.0
+foreach iterm $slice_pins {
+  set band_y [expr {max($band_y, [um [[[$iterm getInst] getBBox] yMax]])}]
+}
+set trunk_y [expr {$band_y + $trunk_band_offset}]
+set calendar_y [tcl::mathfunc::min {*}[lmap iterm $calendar_pins {um [[[$iterm getInst] getBBox] yMin]}]]
+set strip_top  [expr {$calendar_y - $macro_halo - $trunk_strip_stop}]
+set strip_count [expr {max(2, int(ceil(($strip_top - $pin_y) / $trunk_spacing)) + 1)}]
+set strip_step  [expr {($strip_top - $pin_y) / ($strip_count - 1)}]
+set strip_trunk [build_chain clock_trunk_strip $core_net $pin_x [expr {$pin_y - $strip_step}] $pin_x $strip_top \
+  $strip_count $trunk_buffer {}]
+set hub [new_buffer clock_trunk_hub $trunk_buffer $pin_x $trunk_y]
+[$hub findITerm A] connect [[[lindex $strip_trunk end] findITerm X] getNet]
+set hub_net [new_clock_net clock_trunk_hub_clk]
+[$hub findITerm X] connect $hub_net
+puts [format "strip trunk: %d buffers from %.1f to %.1f um, hub at %.1f %.1f um" \
+  $strip_count $pin_y $strip_top $pin_x $trunk_y]
+
+# ----------------------------------------------------------------
+# Band branches to the slices
+# ----------------------------------------------------------------
+# One chain a slice along the band from the hub to a buffer just above the slice's clk_core pin. Chains to
+# the inner slices are shorter, so they get more stages until all four pins see the same arrival.
+set row_y [expr {$band_y + $row_height}]
+foreach iterm $slice_pins {
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] found x y
+  set branch_x($inst) [um $x]
+  set branch_stages($inst) [expr {max(1, int(ceil(abs([um $x] - $pin_x) / $trunk_spacing)))}]
+  set branch_master($inst) $trunk_buffer
+  set branch_chain($inst) {}
+}
+
+proc build_branch {iterm} {
+  set inst [$iterm getInst]
+  destroy_chain $::branch_chain($inst)
+  set name "clock_branch_[$inst getName]"
+  set buffers [build_chain $name $::hub_net $::pin_x $::trunk_y $::branch_x($inst) $::trunk_y \
+    $::branch_stages($inst) $::trunk_buffer [list $iterm]]
+  set last [lindex $buffers end]
+  $last setLocation [dbu $::branch_x($inst)] [dbu $::row_y]
+  $last swapMaster [$::db findMaster $::branch_master($inst)]
+  set ::branch_chain($inst) $buffers
+}
+
+foreach iterm $slice_pins {
+  build_branch $iterm
+}
+
+# Stages first: each branch more than a stage early gets as many more as its lag calls for. Then the last
+# buffer of each early branch takes the size that brings its pin closest to the latest one.
+proc branch_arrivals {} {
+  estimate_parasitics -placement
+  return [lmap iterm $::slice_pins {pin_arrival $iterm}]
+}
+
+for {set round 0} {$round < 10} {incr round} {
+  set arrivals [branch_arrivals]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set changed 0
+  foreach iterm $slice_pins arrival $arrivals {
+    set inst [$iterm getInst]
+    set stage_delay [expr {$arrival / ($branch_stages($inst) + $strip_count + 1)}]
+    set lag [expr {int(($latest - $arrival) / $stage_delay)}]
+    if {$lag > 0} {
+      incr branch_stages($inst) $lag
+      build_branch $iterm
+      set changed 1
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+
+set arrivals [branch_arrivals]
+set latest [tcl::mathfunc::max {*}$arrivals]
+foreach iterm $slice_pins arrival $arrivals {
+  set inst [$iterm getInst]
+  set best_error [expr {$latest - $arrival}]
+  set best_master $branch_master($inst)
+  foreach size $slice_trim_buffers {
+    if {$best_error <= $slice_balance_tolerance} {
+      break
+    }
+    set last [lindex $branch_chain($inst) end]
+    $last swapMaster [$db findMaster $size]
+    estimate_parasitics -placement
+    set error [expr {abs($latest - [pin_arrival $iterm])}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best_master $size
+    }
+  }
+  set branch_master($inst) $best_master
+  [lindex $branch_chain($inst) end] swapMaster [$db findMaster $best_master]
+}
+estimate_parasitics -placement
+set slice_arrivals [lmap iterm $slice_pins {pin_arrival $iterm}]
+set slice_arrival [tcl::mathfunc::max {*}$slice_arrivals]
+foreach iterm $slice_pins arrival $slice_arrivals {
+  set inst [$iterm getInst]
+  puts [format "branch %-9s %2d stages, last %-13s pin arrival %.3f ns" [$inst getName] $branch_stages($inst) \
+    $branch_master($inst) $arrival]
+}
+
+# ----------------------------------------------------------------
+# Register tree delay
+# ----------------------------------------------------------------
+# The slice's Liberty view gives the earliest and latest of its sinks as the clock pin's min_ and
+# max_clock_tree_path. The earliest stands for the slice's registers: the latest lies about 0.5 ns beyond the
+# slice's latest register, while the earliest is within a few tens of picoseconds of their mean. The top's
+# registers are delayed until their mean arrival equals the slice pin's arrival plus that delay, so the
+# registers of all five trees are clocked together.
+proc slice_insertion {file pin} {
+  set text [read [set channel [open $file]]]
+  close $channel
+  set start [string first "pin(\"$pin\")" $text]
+  set pattern {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+  foreach kind {min max} {
+    if {$start < 0 || ![regexp -start $start [string map [list KIND $kind] $pattern] $text -> value]} {
+      error "$file gives no ${kind}_clock_tree_path for $pin"
+    }
+    lappend values $value
+  }
+  return $values
+}
+lassign [slice_insertion $::env(SLICE_VIEWS)/${slice_master}_slow.lib $core_clock] slice_earliest slice_latest
+set slice_latency $slice_earliest
+set register_target [expr {$slice_arrival + $slice_latency}]
+puts [format "slice insertion %.3f to %.3f ns from its view, register target %.3f ns" \
+  $slice_earliest $slice_latest $register_target]
+
+# The port drives the strip trunk and the register tree's root; the delay chain goes between the port and
+# that root. Should the register tree be the later one, the chain goes ahead of the hub instead.
+set root_loads {}
+foreach iterm [$core_net getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne [lindex $strip_trunk 0]} {
+    lappend root_loads $iterm
+  }
+}
+set delay_stages 0
+set delay_chain {}
+if {$register_mean < $register_target} {
+  set delay_loads $root_loads
+  set delay_source $core_net
+  lassign [[[lindex $root_loads 0] getInst] getLocation] delay_x delay_y
+  set delay_measure {mean [register_arrivals $core_clock]}
+  set delay_target $register_target
+} else {
+  set delay_loads [list [$hub findITerm A]]
+  set delay_source [[$hub findITerm A] getNet]
+  lassign [$hub getLocation] delay_x delay_y
+  set delay_measure {expr {[tcl::mathfunc::max {*}[lmap iterm $slice_pins {pin_arrival $iterm}]] + $slice_latency}}
+  set delay_target $register_mean
+}
+
+# One stage first to learn its delay, then the count that delay calls for, then one at a time
+proc build_delay {stages} {
+  destroy_chain $::delay_chain
+  set ::delay_chain [build_chain clock_delay $::delay_source [um $::delay_x] [um $::delay_y] [um $::delay_x] \
+    [expr {[um $::delay_y] + $::row_height}] $stages $::delay_buffer $::delay_loads]
+  set ::delay_stages $stages
+  estimate_parasitics -placement
+  return [uplevel #0 $::delay_measure]
+}
+
+estimate_parasitics -placement
+set start [uplevel #0 $delay_measure]
+if {$start < $delay_target - $register_tolerance} {
+  set reached [build_delay 1]
+  set stage_delay [expr {max(0.02, $reached - $start)}]
+  set reached [build_delay [expr {max(1, int(($delay_target - $start) / $stage_delay))}]]
+  while {$reached < $delay_target - $register_tolerance} {
+    if {$delay_stages >= $delay_buffer_limit} {
+      error "the clock delay chain reached $delay_buffer_limit stages"
+    }
+    set reached [build_delay [expr {$delay_stages + 1}]]
+  }
+}
+estimate_parasitics -placement
+set register_mean [mean [register_arrivals $core_clock]]
+puts [format "delay chain: %d x %s, register mean %.3f ns" $delay_stages $delay_buffer $register_mean]
+
+# ----------------------------------------------------------------
+# Calendar taps
+# ----------------------------------------------------------------
+# Each calendar gets one buffer beside its clock pin, fed from the tree net whose arrival at the pin comes
+# closest to the register mean less the lead.
+proc tree_nets {net} {
+  set found [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {![string match $::cts_buffer_pattern [[$inst getMaster] getName]]
+        || [string match clock_* $name] && ![string match clock_delay* $name]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output ne "NULL"} {
+      lappend found {*}[tree_nets $output]
+    }
+  }
+  return $found
+}
+
+set taps [lsort -unique [tree_nets $core_net]]
+set calendar_target [expr {$register_mean - $calendar_clock_lead}]
+set tap_master [$db findMaster $calendar_tap_buffer]
+set calendar_report {}
+dict for {inst pins} $calendars {
+  set iterm [lindex $pins 0]
+  lassign [$iterm getAvgXY] found pin_cx pin_cy
+  set box [$inst getBBox]
+  set tap_y [expr {[$box yMin] - [dbu [expr {$macro_halo + $row_height}]]}]
+  set name "calendar_tap_[string map {. _} [lindex [split [$inst getName] .] 1]]"
+  set buffer [odb::dbInst_create $block $tap_master $name]
+  $buffer setLocation [expr {round($pin_cx)}] $tap_y
+  $buffer setPlacementStatus PLACED
+  set tap_net [new_clock_net "${name}_clk"]
+  [$buffer findITerm X] connect $tap_net
+  foreach pin $pins {
+    $pin connect $tap_net
+  }
+  set input [$buffer findITerm A]
+
+  set candidates {}
+  foreach net $taps {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set start [pin_arrival $driver]
+    if {$start < $calendar_target - $calendar_tap_window || $start > $calendar_target} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [um [expr {abs($driver_x - $pin_cx) + abs($driver_y - $tap_y)}]]
+    lappend candidates [list [expr {abs($start + 0.15 + 0.0005 * $distance - $calendar_target)}] $net]
+  }
+  if {![llength $candidates]} {
+    error "no tree net within $calendar_tap_window ns ahead of the calendar target"
+  }
+  set best ""
+  set best_error 1e9
+  foreach entry [lrange [lsort -real -index 0 $candidates] 0 [expr {$calendar_tap_trials - 1}]] {
+    set net [lindex $entry 1]
+    $input connect $net
+    estimate_parasitics -placement
+    set error [expr {abs([pin_arrival $iterm] - $calendar_target)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best $net
+    }
+    $input disconnect
+  }
+  $input connect $best
+
+  # A smaller tap buffer adds delay where the best tap is still early
+  foreach size $calendar_tap_smaller {
+    estimate_parasitics -placement
+    set arrival [pin_arrival $iterm]
+    if {$arrival > $calendar_target - $calendar_tap_tolerance} {
+      break
+    }
+    set kept [$buffer getMaster]
+    $buffer swapMaster [$db findMaster $size]
+    estimate_parasitics -placement
+    if {abs([pin_arrival $iterm] - $calendar_target) > abs($arrival - $calendar_target)} {
+      $buffer swapMaster $kept
+      break
+    }
+  }
+  lappend calendar_report [list $iterm $best $buffer]
+}
+
+# ----------------------------------------------------------------
+# Port clocks
+# ----------------------------------------------------------------
+# Each clk_rx port feeds only its slice's clk_rx pin, straight below it in the band. A buffer at the pin drives
+# the short wire, so that the slice sees a cell and not the port.
+foreach bterm [$block getBTerms] {
+  if {![string match clk_rx* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  lassign [$bterm getFirstPinLocation] found x y
+  build_chain "clock_port_[$bterm getName]" $net [um $x] [expr {[um $y] - $row_height}] [um $x] \
+    [expr {[um $y] - 2 * $row_height}] 1 $port_clock_buffer $loads
+}
+
+# ----------------------------------------------------------------
+# Legal placement
+# ----------------------------------------------------------------
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------
+set report [open $out_dir/5_cts_clock.txt w]
+foreach clock [all_clocks] {
+  set arrivals [register_arrivals [get_name $clock]]
+  if {[llength $arrivals] == 0} {
+    continue
+  }
+  puts $report [format "%-9s registers %5d  earliest %.3f  latest %.3f  mean %.3f  spread %.3f ns (late, slow)" \
+    [get_name $clock] [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] [mean $arrivals] \
+    [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+}
+foreach iterm $slice_pins {
+  set arrival [pin_arrival $iterm]
+  puts $report [format "slice    %-9s pin %.3f ns, registers about %.3f ns with the view's %.3f ns" \
+    [[$iterm getInst] getName] $arrival [expr {$arrival + $slice_latency}] $slice_latency]
+}
+foreach entry $calendar_report {
+  lassign $entry iterm net buffer
+  set arrival [pin_arrival $iterm]
+  puts $report [format "calendar %-36s tap %-28s %-13s arrival %.3f ns, %.3f ns ahead of the register mean" \
+    [[$iterm getInst] getName] [$net getName] [[$buffer getMaster] getName] $arrival [expr {$register_mean - $arrival}]]
+}
+close $report
+set report_file $out_dir/5_cts_clock.txt
+foreach corner {slow fast} {
+  report_clock_latency -include_internal_latency -scenes $corner -digits 3 >> $report_file
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+puts [exec cat $report_file]
+
+write_db $out_dir/5_cts.odb

@@ -1,0 +1,49 @@
+# ----------------------------------------------------------------
+# top_views.tcl : imw_top abstract and timing view of one corner
+# ----------------------------------------------------------------
+source $::env(FLOW_DIR)/top_settings.tcl
+set out_dir $::env(TOP_BUILD)
+set view    $::env(VIEW)
+set_thread_count $flow_threads
+
+# ----------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------
+if {$view eq "lef"} {
+  read_db $::env(STAGE_INPUT)
+  write_abstract_lef -bloat_occupied_layers $out_dir/$design_top.lef
+  exit
+}
+
+# ----------------------------------------------------------------
+# Timing view of one corner
+# ----------------------------------------------------------------
+# One corner a session: with several loaded, every view takes the slow corner's clock-to-output.
+read_liberty $cell_lib($view)
+foreach master $sram_masters {
+  read_liberty $kit_root/sg13g2_sram/lib/${master}_$sram_corner($view).lib
+}
+read_liberty $::env(SLICE_VIEWS)/${slice_master}_$view.lib
+read_db $::env(STAGE_INPUT)
+
+# The model would count the port's driving cell into every arc, so the view's constraints leave it out.
+set sdc_in  [open $::env(FLOW_SDC)]
+set sdc_out [open $out_dir/${design_top}_views.sdc w]
+foreach line [split [read $sdc_in] \n] {
+  if {![regexp {^\s*set_driving_cell} $line]} {
+    puts $sdc_out $line
+  }
+}
+close $sdc_in
+close $sdc_out
+
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+
+set ::clock_tree_built 1
+read_sdc $out_dir/${design_top}_views.sdc
+set_propagated_clock [all_clocks]
+
+report_clock_latency -include_internal_latency -digits 3 > $out_dir/${design_top}_clock_$view.txt
+write_timing_model -library_name ${design_top}_$view -cell_name $design_top $out_dir/${design_top}_$view.lib

@@ -1,0 +1,377 @@
+# ----------------------------------------------------------------
+# check_floorplan_top.tcl : imw_top floorplan and scan targets
+# ----------------------------------------------------------------
+# Run in OpenROAD: CHECK_ODB=<placed .odb> CHECK_SETTINGS=<settings .tcl> openroad -exit scripts/check_floorplan_top.tcl
+set settings_file [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "flow/top_settings.tcl"}]
+set odb_file      [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "build/imw_top/4_place.odb"}]
+source $settings_file
+read_db $odb_file
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------
+# Targets of the specification
+# ----------------------------------------------------------------
+set target_ratio       5.0
+set ratio_window       0.5
+set target_halo        10.0
+set target_channel     40.0
+set target_chains      6
+set target_chain_limit 700
+set target_top_layer   TopMetal1
+set slice_orients      {R0 R0 MY MY}
+set calendar_orients   {R0 MY}
+set west_ports         {tck trst_n tms tdi tdo tdo_en}
+set target_pin_gap     2.0
+
+set misses 0
+proc miss {text} {
+  incr ::misses
+  puts "MISS  $text"
+}
+proc pass {text} {
+  puts "PASS  $text"
+}
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+proc level {layer} {
+  return [[$::tech findLayer $layer] getRoutingLevel]
+}
+
+# ----------------------------------------------------------------
+# Flow settings
+# ----------------------------------------------------------------
+set settings_misses $misses
+if {$macro_halo < $target_halo} {
+  miss "settings: macro halo $macro_halo um, target $target_halo um"
+}
+if {$channel_width >= $target_channel} {
+  miss "settings: channel $channel_width um, target under $target_channel um"
+}
+if {$scan_chain_count != $target_chains || $scan_chain_limit > $target_chain_limit} {
+  miss "settings: $scan_chain_count chains of at most $scan_chain_limit, target $target_chains of at most $target_chain_limit"
+}
+foreach layer [list $max_route_layer $pin_layer_vertical $pin_layer_horizontal] {
+  if {[level $layer] > [level $target_top_layer]} {
+    miss "settings: $layer lies above $target_top_layer"
+  }
+}
+if {$misses == $settings_misses} {
+  pass "settings: halo, channel, chains and layers"
+}
+
+# ----------------------------------------------------------------
+# Outline and slices
+# ----------------------------------------------------------------
+set outline_misses $misses
+set die [$block getDieArea]
+set die_w [um [$die dx]]
+set die_h [um [$die dy]]
+set ratio [expr {$die_w / $die_h}]
+if {abs($ratio - $target_ratio) > $ratio_window} {
+  miss [format "outline: %.2f x %.2f um, ratio %.2f, target about %.1f" $die_w $die_h $ratio $target_ratio]
+}
+
+set slices {}
+set calendars {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {$name eq $slice_master} {
+    lappend slices $inst
+  } elseif {[[$inst getMaster] isBlock]} {
+    lappend calendars $inst
+  }
+}
+set slices [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $slices]
+if {[llength $slices] != [llength $slice_orients]} {
+  miss "slices: [llength $slices] placed, expected [llength $slice_orients]"
+} else {
+  foreach inst $slices orient $slice_orients {
+    if {[$inst getOrient] ne $orient} {
+      miss "slice [$inst getName]: placed [$inst getOrient], wanted $orient"
+    }
+    if {[$inst getPlacementStatus] ni {LOCKED FIRM}} {
+      miss "slice [$inst getName]: placement [$inst getPlacementStatus], not fixed"
+    }
+  }
+  foreach left {0 2} {
+    set gap [um [expr {[[[lindex $slices [expr {$left + 1}]] getBBox] xMin] - [[[lindex $slices $left] getBBox] xMax]}]]
+    if {$gap <= 0 || $gap >= $target_channel} {
+      miss [format "channel between slices %d and %d: %.2f um, target under %.0f um" $left [expr {$left + 1}] $gap $target_channel]
+    }
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMin] >= [[[lindex $slices $left] getBBox] xMax] && [$box xMax] <= [[[lindex $slices [expr {$left + 1}]] getBBox] xMin]
+          && [$box yMax] <= [[[lindex $slices $left] getBBox] yMax]} {
+        miss "channel between slices $left and [expr {$left + 1}]: holds [$inst getName]"
+        break
+      }
+    }
+  }
+}
+set strip_x1 [[[lindex $slices 1] getBBox] xMax]
+set strip_x2 [[[lindex $slices 2] getBBox] xMin]
+set band_y   [[[lindex $slices 0] getBBox] yMax]
+if {$misses == $outline_misses} {
+  pass [format "outline: %.2f x %.2f um (ratio %.2f), slices %s, channels under %.0f um" $die_w $die_h $ratio \
+    [join [lmap inst $slices {$inst getOrient}] /] $target_channel]
+}
+
+# ----------------------------------------------------------------
+# Calendars
+# ----------------------------------------------------------------
+# Every pin of these SRAMs is on the master's south edge, so R0 and MY face them south, toward the slot engine.
+set calendar_misses $misses
+if {[llength $calendars] != 2} {
+  miss "calendars: [llength $calendars] macros, expected 2"
+}
+foreach inst $calendars {
+  set box [$inst getBBox]
+  if {[$inst getOrient] ni $calendar_orients} {
+    miss "calendar [$inst getName]: [$inst getOrient], pins not facing south"
+  }
+  if {[$box xMin] < $strip_x1 || [$box xMax] > $strip_x2 || [$box yMin] < $band_y / 2 || [$box yMax] > $band_y} {
+    miss "calendar [$inst getName]: outside the north half of the strip"
+  }
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [[$other getMaster] getName] eq $slice_master} {
+      continue
+    }
+    set cell [$other getBBox]
+    if {[um [$cell xMax]] > [um [$box xMin]] - $target_halo + 1e-3 && [um [$cell xMin]] < [um [$box xMax]] + $target_halo - 1e-3
+        && [um [$cell yMax]] > [um [$box yMin]] - $target_halo + 1e-3 && [um [$cell yMin]] < [um [$box yMax]] + $target_halo - 1e-3} {
+      miss "calendar [$inst getName]: [$other getName] lies inside its $target_halo um keep-out"
+      break
+    }
+  }
+}
+if {$misses == $calendar_misses} {
+  pass "calendars: [join [lmap inst $calendars {$inst getOrient}] /] in the north half of the strip, pins south, keep-outs clear"
+}
+
+# ----------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------
+# Port buses and slice scan ports above their slice, the test access port at the west end, the rest at the
+# south edge within the strip.
+set pin_misses $misses
+set pin_count 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set shape [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set layer [[$shape getTechLayer] getName]
+  set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+  incr pin_count
+  if {[level $layer] > [level $target_top_layer]} {
+    miss "pin $name: on $layer"
+  }
+  if {[$shape yMax] == [$die yMax]} {
+    set edge north
+  } elseif {[$shape yMin] == [$die yMin]} {
+    set edge south
+  } elseif {[$shape xMin] == [$die xMin]} {
+    set edge west
+  } else {
+    set edge other
+  }
+  lappend edge_pins($edge,$layer) [list [expr {$edge in {north south} ? $x : ([$shape yMin] + [$shape yMax]) / 2}] $name]
+  if {[regexp {^(?:rx|clk_rx|rst_rx|slice)(\d)} $name -> slice]} {
+    set box [[lindex $slices $slice] getBBox]
+    if {$edge ne "north" || $x < [$box xMin] || $x > [$box xMax]} {
+      miss [format "pin %s: %s edge at %.1f um, wanted north above slice %d" $name $edge [um $x] $slice]
+    }
+  } elseif {$name in $west_ports} {
+    if {$edge ne "west"} {
+      miss "pin $name: $edge edge, wanted west"
+    }
+  } elseif {$edge ne "south" || $x < $strip_x1 || $x > $strip_x2} {
+    miss [format "pin %s: %s edge at %.1f um, wanted south within the strip" $name $edge [um $x]]
+  }
+}
+# Neighbours on one edge and layer leave room between their shapes
+foreach key [array names edge_pins] {
+  set sorted [lsort -integer -index 0 $edge_pins($key)]
+  foreach left [lrange $sorted 0 end-1] right [lrange $sorted 1 end] {
+    set gap [um [expr {[lindex $right 0] - [lindex $left 0]}]]
+    if {$gap < $target_pin_gap} {
+      miss [format "pins %s and %s: %.2f um apart, target at least %.1f um" [lindex $left 1] [lindex $right 1] $gap $target_pin_gap]
+    }
+  }
+}
+if {$misses == $pin_misses} {
+  pass "pins: $pin_count on their edges at least $target_pin_gap um apart, port buses above their slices, test port west, fabric south in the strip"
+}
+
+# ----------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------
+set scan_misses $misses
+set scan_masters [dict values $scan_pairs]
+
+proc clock_tree {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return "undriven"
+    }
+    set gate [$driver getInst]
+    set input [$gate findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$gate findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return "through [$gate getName]"
+    }
+    set net [$input getNet]
+  }
+  return "deeper than 64 cells"
+}
+
+# Loads of a net through buffers: scan steps (SCD, lockup D, scan_out ports) and functional D pins
+proc fanout {net steps_name data_name} {
+  upvar $steps_name steps $data_name data
+  foreach bterm [$net getBTerms] {
+    if {[string match "$::scan_out_port\\\[*" [$bterm getName]]} {
+      lappend steps [list port $bterm]
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+      lappend data $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match sg13g2_buf* $master]} {
+      fanout [[$inst findITerm X] getNet] steps data
+    } elseif {$master in $::scan_masters && $pin eq "SCD"} {
+      lappend steps [list flop $inst]
+    } elseif {$master eq $::lockup_master && $pin eq "D"} {
+      lappend steps [list latch $inst]
+    } elseif {$pin eq "D" && $master in $::scan_masters} {
+      lappend data $inst
+    } elseif {$master ne $::antenna_cell} {
+      lappend data $iterm
+    }
+  }
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in $scan_masters} {
+    incr scan_flops
+  } elseif {$master in [dict keys $scan_pairs]} {
+    miss "scan: [$inst getName] is not a scan flop"
+  }
+}
+
+set chained 0
+set lengths {}
+for {set k 0} {$k < $target_chains} {incr k} {
+  set scan_in [$block findBTerm "$scan_in_port\[$k\]"]
+  if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+    miss "scan: chain $k has no $scan_in_port\[$k\]"
+    continue
+  }
+  set net [$scan_in getNet]
+  set length 0
+  set previous ""
+  set lockup ""
+  while 1 {
+    set steps {}
+    set data {}
+    fanout $net steps data
+    if {[llength $steps] != 1} {
+      miss "scan: chain $k forks or ends after $length registers ([llength $steps] next steps)"
+      break
+    }
+    lassign [lindex $steps 0] kind item
+    if {$kind eq "port"} {
+      if {[$item getName] ne "$scan_out_port\[$k\]"} {
+        miss "scan: chain $k ends on [$item getName]"
+      }
+      if {$previous ne "" && [llength $data] == 1 && [string match *dbInst [lindex $data 0]]
+          && [clock_tree [lindex $data 0]] eq [clock_tree $previous]} {
+        miss "scan: chain $k ends on [$previous getName], a synchronizer's first stage"
+      }
+      break
+    }
+    if {$kind eq "latch"} {
+      set lockup $item
+      set net [[$item findITerm Q] getNet]
+      continue
+    }
+    if {$previous ne "" && [clock_tree $previous] ne [clock_tree $item]} {
+      if {$lockup eq ""} {
+        miss "scan: chain $k passes from [clock_tree $previous] to [clock_tree $item] without a lockup latch"
+      } elseif {[[$lockup findITerm GATE_N] getNet] ne [[$previous findITerm CLK] getNet]} {
+        miss "scan: lockup [$lockup getName] is not clocked by the launching register"
+      }
+    }
+    set lockup ""
+    set previous $item
+    incr length
+    if {$length > $scan_flops} {
+      miss "scan: chain $k loops"
+      break
+    }
+    set net [[$item findITerm Q] getNet]
+  }
+  lappend lengths $length
+  incr chained $length
+  if {$length > $target_chain_limit} {
+    miss "scan: chain $k holds $length registers, limit $target_chain_limit"
+  }
+}
+if {$chained != $scan_flops} {
+  miss "scan: the chains hold $chained of $scan_flops scan flops"
+}
+if {$misses == $scan_misses} {
+  pass "scan: $target_chains chains of [join $lengths {, }] registers, lockups at tree changes"
+}
+
+# ----------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------
+set route_misses $misses
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > [level $target_top_layer]} {
+      miss "routing: [$net getName] on [$layer getName]"
+      break
+    }
+  }
+}
+if {$misses == $route_misses} {
+  pass "routing: signal wires and pins on Metal1 to $target_top_layer"
+}
+
+if {$misses > 0} {
+  puts "FLOORPLAN CHECK FAILED: $misses misses on $odb_file"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASSED on $odb_file"
