@@ -21,6 +21,12 @@ ci:
 	bash scripts/ci.sh
 
 # ----------------------------------------------------------------
+# Every level to GDS, sign-off and the project's own checks (hours)
+# ----------------------------------------------------------------
+signoff:
+	bash scripts/signoff.sh
+
+# ----------------------------------------------------------------
 # Testbench through sign-off, both levels
 # ----------------------------------------------------------------
 bench:

@@ -1,0 +1,48 @@
+#!/bin/bash
+# ----------------------------------------------------------------
+# signoff.sh : every level to GDS, sign-off and the own checks
+# ----------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "==== $name"
+  local start=$(date +%s)
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "==== $name: passed in $(( $(date +%s) - start )) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "==== $name: FAILED in $(( $(date +%s) - start )) s"
+  fi
+}
+
+# Builds, slice first because the top is assembled on its views and GDS
+step "slice: RTL to GDS and views" make slice-all
+step "top: RTL to GDS and hand-off views" make top-all
+
+# Sign-off, slice before top; SIGNOFF OPEN and PASS exit 0
+step "slice: sign-off" signoff run signoff/imw_slice.toml --out build/signoff/imw_slice
+step "top: sign-off" signoff run signoff/imw_top.toml --out build/signoff/imw_top
+
+# The project's own checks on the same layouts
+step "scan shift, slice" make scan-shift-slice
+step "scan shift, whole design" make scan-shift-top
+step "four-state reset simulation" make xcheck
+step "floorplan check, slice" make slice-check
+step "floorplan check, top" make top-check
+step "checks across the hierarchy" make flat-checks
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
