@@ -47,6 +47,24 @@ The figures are the flow's own reports and the project's checks
    hold cells, share of area       1.20%           1.38%
    ==============================  ==============  ==============
 
-Setup at the slow corner lost 0.32 ns on the wider core. The sign-off run of
-this layout was started with ``--record`` and its verdict is recorded in the
-run table when it ends.
+Setup at the slow corner lost 0.32 ns on the wider core.
+
+4. Sign-off
+===========
+
+``signoff run signoff/imw_slice.toml --record`` judged this layout and wrote
+``runs/signoff.csv``. It passed 27 checks and failed one::
+
+    FAIL  electrical   17 of 19 items passed, 269 s
+          fail slew/func/slow_1p08V_125C: 5 pins over; worst
+          u_bank0.u_macro/A_DIN[11] 0.7617 ns (at most 0.5952)
+    SIGNOFF FAIL imw_slice (not signed off): 27 passed; failed: electrical
+
+Its figures: setup +0.004 ns (func, slow), hold +0.049 ns (shift, fast),
+``clk_core`` latency 1.544 ns, clock skew 0.603 ns, port skew 0.424 ns, IR drop
+0.057%, DRC 0 markers, LVS clean, gatesim, equivalence, crossings, mutants
+and coverage passed, 26,593 placed cells, 9.89 mW. The five slew misses are
+bank 0 data inputs driven across the core by the shared write-data
+register, and need an electrical repair stage on the routed slice. This
+layout still has the chain order of run r06, so the slice must be routed
+again before the top is built on it.

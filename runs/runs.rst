@@ -18,10 +18,12 @@ macros. A dash means the run did not reach that stage.
    r03    top        mutation check                 --        --        --         --        --     --          r03_mutants_tap.rst
    r04    top        legal placement, scan chains   -5.298    -40.145   --         --        --     377,530     r04_top_place.rst
    r05    slice      routed, GDS, sign-off          +0.313    0         +0.050     0         0      480,727     r05_slice_signoff.rst
-   r06    slice      routed, GDS, sign-off          +0.040    0         +0.052     0         0      481,456     r06_slice_rebuild.rst
+   r06    slice      routed, GDS, sign-off          +0.004    0         +0.049     0         0      481,456     r06_slice_rebuild.rst
    r07    top        legal placement on r06 slice   -5.884    -23.534   --         --        --     369,907     r07_top_place.rst
    r08    top        legal placement, new chains    +0.250    0         --         --        --     369,882     r07_top_place.rst
    =====  =========  =============================  ========  ========  =========  ========  =====  ==========  =============================================
 
-The r01 cell area is the synthesized area at depth 22. The r02 hold figure is
+The r01 cell area is the synthesized area at depth 22. Slack of r05 and r06
+is the sign-off command's, after extraction. ``signoff.csv`` in this folder
+is written by ``signoff run --record`` and holds the recorded figures. The r02 hold figure is
 before the clock tree and hold repair, on the banks' data inputs.

@@ -11,7 +11,7 @@ design holds 14 SRAM macros.
 ![Routed slice by unit: macros grey, class queues cyan, rx FIFO green, clock tree red, hold cells orange](runs/imw_slice_6_final.png)
 
 The design is **not signed off**. The slice has been routed and judged by
-`signoff` (run r06). The top has been routed once on an earlier slice and
+`signoff` (run r06), which passed every check but slew on five pins. The top has been routed once on an earlier slice and
 placed on the current chain order (run r08). The RTL is frozen at commit
 `677047b`. The figures below come from commit `8555eb4` and the runs named in
 the table (records in `runs/`).
@@ -27,8 +27,9 @@ the table (records in `runs/`).
 | Coverage | 90% lines and branches | 98.7% lines, 97.6% branches | sign-off `coverage` | met |
 | Slice size | about 17,400 cells | 17,829 (synthesis, depth 22) | r01 | met |
 | Top size | about 13,600 cells | 12,837 (synthesis) | r04 | met |
-| Slice setup, slow corner | 0 ns | +0.040 ns (flow, extracted) | r06 | met |
-| Slice hold, every corner and mode | 0 ns | +0.052 ns at fast | r06 | met |
+| Slice setup, slow corner | 0 ns | +0.004 ns | r06 sign-off | met |
+| Slice hold, every corner and mode | 0 ns | +0.049 ns (shift, fast) | r06 sign-off | met |
+| Slice slew | kit limits | 5 bank 0 data pins over (0.762 ns vs 0.595 ns) | r06 sign-off | open |
 | Top setup at placement | -0.43 ns (trial) | +0.250 ns | r08 | met |
 | Top setup, routed | 0 ns | -5.476 ns on `sliceN_scan_out` (routed on run r05's slice) | top sign-off | open |
 | Hold, flat, shift mode | 0 ns | -1.032 ns slow, -0.693 ns fast | own flat check | open |
@@ -36,13 +37,13 @@ the table (records in `runs/`).
 | clk_core insertion | 5.1 ns | 3.306 ns (flat, on run r05's slice) | own check | met so far |
 | clk_core skew, five trees | 0.7 ns | 0.939 ns | own check | open |
 | Port and fabric domain skew | 0.5 ns | 0.108 ns, 0.080 ns | own check | met so far |
-| Static IR drop, slice | 2.0% | 0.071% (run r05's slice) | sign-off `ir` | met |
+| Static IR drop, slice | 2.0% | 0.057% | r06 sign-off | met |
 | Static IR drop, top | 1.0% | not run | | open |
 | Scan chains | at most 700 flops | slice 7 x 580 or fewer, top 6 x 676 or fewer | flow | met |
 | Slice utilization at start | 52% | 51.98% | r06 | met |
 | Channel between slices | under 40 um | 30.24 um | r07 | met |
 | Outline | about 5:1 | 5,717.76 x 1,020.60 um (5.6:1) | r07 | met |
-| Slice DRC and LVS | clean | 0 markers, LVS clean (run r05) | sign-off | met |
+| Slice DRC and LVS | clean | 0 markers, LVS clean | r06 sign-off | met |
 | Top DRC and LVS | clean | not run | | open |
 
 The routed top's `-5.476 ns` comes from slice chains that ended on
