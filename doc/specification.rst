@@ -612,6 +612,25 @@ the port and fabric domains stays within 0.5 ns. Skew and insertion are
 measured on the flat design, because the sign-off figures count one level's
 registers only.
 
+In shift every clock port carries the one scan clock, so every tree must
+reach its registers when ``clk_core`` does, or the slice boundaries and the
+paths between trees lose their hold margin. The ``clk_core`` trunk takes about
+2 ns to reach the slices, while each ``clk_rx`` port sits straight above its
+slice's pin and ``clk_fab`` and ``tck`` drive short top trees. A chain of
+delay buffers at each of these roots makes up the difference: each slice's
+``clk_rx`` pin is matched to that slice's ``clk_core`` pin, and the ``clk_fab``
+and ``tck`` registers to the mean of the top's ``clk_core`` registers. In
+mission mode these clocks are asynchronous and their port budgets count from
+their registers' mean arrival, so the chains cost no port timing.
+
+The top's ``clk_core`` registers are delayed until their mean arrival equals
+a slice pin's arrival plus the slice's register mean. The slice's timing view
+gives its earliest sink, which is its SRAM clock pins, and its tree places
+those 0.30 ns ahead of its register mean, so the register mean is that
+earliest arrival plus 0.30 ns. The calendars take the same lead, so the
+calendars line up with the slices' SRAMs and the registers of all five trees
+with each other.
+
 Clock gates (``sg13g2_slgcp_1`` behind ``imw_clock_gate``) gate each class
 queue, each FIFO entry group and each large register group at both levels,
 such as the answer buffer and the configuration cell registers.

@@ -49,7 +49,7 @@ set row_height          3.78
 set site_width          0.48
 set track_x_pitch       0.48
 set track_y_pitch       0.42
-set core_rows           258
+set core_rows           272
 set core_margin_x       5.28
 set core_margin_y       7.56
 set cell_utilization    0.52
@@ -142,4 +142,6 @@ set antenna_cell        sg13g2_antennanp
 set antenna_pin         A
 set antenna_margin      30
 set antenna_rounds      3
+set eco_slew_margin     10
+set eco_cap_margin      10
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -88,6 +88,26 @@ top-check-bad: $(TOP_BUILD)/4_place.odb
 	fi
 
 # ----------------------------------------------------------------
+# Power sources in the sign-off configuration
+# ----------------------------------------------------------------
+.PHONY: top-power-sources top-power-check top-power-check-bad
+
+$(TOP_BUILD)/power_sources.toml: $(TOP_BUILD)/6_final.odb scripts/power/power_sources.tcl
+	POWER_ODB=$< POWER_LAYER=TopMetal2 POWER_OUT=$@ $(TOP_OPENROAD) scripts/power/power_sources.tcl
+
+top-power-sources: $(TOP_BUILD)/power_sources.toml
+	$(PYTHON) scripts/power/config_sources.py $(TOP_CONFIG) $< --write
+
+top-power-check: $(TOP_BUILD)/power_sources.toml
+	$(PYTHON) scripts/power/config_sources.py $(TOP_CONFIG) $<
+
+# The comparison must fail on sources of another outline.
+top-power-check-bad:
+	@if $(PYTHON) scripts/power/config_sources.py $(TOP_CONFIG) tests/cases/power_sources_other_outline.toml; then \
+	  echo "config_sources.py accepted tests/cases/power_sources_other_outline.toml"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------
 # Input digests
 # ----------------------------------------------------------------
 # Tool versions count as inputs too.

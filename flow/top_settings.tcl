@@ -67,6 +67,7 @@ set calendar_gap            20.0
 set pin_layer_vertical      Metal2
 set pin_layer_horizontal    Metal3
 set pin_pitch               2.4
+set south_pin_size          {0.20 1.00}
 
 # ----------------------------------------------------------------
 # Scan
@@ -132,6 +133,7 @@ set trunk_strip_stop        40.0
 set delay_buffer            sg13g2_buf_4
 set delay_buffer_limit      40
 set slice_clock_pins        {clk_core}
+set slice_sram_lead         0.30
 set slice_balance_tolerance 0.02
 set slice_trim_buffers      {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set register_tolerance      0.03
@@ -141,7 +143,6 @@ set calendar_tap_window     0.80
 set calendar_tap_trials     6
 set calendar_tap_smaller    {sg13g2_buf_4 sg13g2_buf_2}
 set calendar_tap_tolerance  0.05
-set port_clock_buffer       sg13g2_buf_8
 
 # ----------------------------------------------------------------
 # Timing repair

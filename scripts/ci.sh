@@ -41,6 +41,7 @@ step "slice: scan shift through every chain" make scan-shift-slice
 step "slice: scan shift check fails on a broken chain" make scan-shift-slice-bad
 step "top: four-state reset simulation" make xcheck
 step "top: four-state check fails on an unreset output" make xcheck-bad
+step "top: power source comparison fails on another outline" make top-power-check-bad
 step "top: synthesis" make top-synth
 step "top: early sign-off on the synthesized netlist" \
   signoff run signoff/imw_top.toml --early build/imw_top/1_synth.v

@@ -30,7 +30,12 @@ step "top: RTL to GDS and hand-off views" make top-all
 
 # Sign-off, slice before top; SIGNOFF OPEN and PASS exit 0
 step "slice: sign-off" signoff run signoff/imw_slice.toml --out build/signoff/imw_slice
+step "power sources in the top's configuration" make top-power-check
 step "top: sign-off" signoff run signoff/imw_top.toml --out build/signoff/imw_top
+
+# Hold by level, mode and corner, for the record and the hand-off
+step "hold reports" python3 scripts/records/hold_reports.py --out runs/hold_signoff.txt --copy build/handoff/hold \
+  --label "make signoff at $(git rev-parse --short HEAD)"
 
 # The project's own checks on the same layouts
 step "scan shift, slice" make scan-shift-slice

@@ -37,39 +37,10 @@ output_pct = [0.0, 50.0]
 # ----------------------------------------------------------------
 # The block sits between the port framers on the north side and the fabric interface on the south side, so
 # the chip's supply reaches its horizontal TopMetal2 straps only at their west and east ends, where they meet
-# the chip's supply ring. Every strap is fed at both ends: VDD straps every 40 um from y = 54.36 um, VSS
-# straps every 40 um from y = 34.36 um, each 3.6 um wide.
-[power]
-sources.VDD = [
-  ["TopMetal2", 1.0, 54.36], ["TopMetal2", 5507.96, 54.36], ["TopMetal2", 1.0, 94.36], ["TopMetal2", 5507.96, 94.36],
-  ["TopMetal2", 1.0, 134.36], ["TopMetal2", 5507.96, 134.36], ["TopMetal2", 1.0, 174.36], ["TopMetal2", 5507.96, 174.36],
-  ["TopMetal2", 1.0, 214.36], ["TopMetal2", 5507.96, 214.36], ["TopMetal2", 1.0, 254.36], ["TopMetal2", 5507.96, 254.36],
-  ["TopMetal2", 1.0, 294.36], ["TopMetal2", 5507.96, 294.36], ["TopMetal2", 1.0, 334.36], ["TopMetal2", 5507.96, 334.36],
-  ["TopMetal2", 1.0, 374.36], ["TopMetal2", 5507.96, 374.36], ["TopMetal2", 1.0, 414.36], ["TopMetal2", 5507.96, 414.36],
-  ["TopMetal2", 1.0, 454.36], ["TopMetal2", 5507.96, 454.36], ["TopMetal2", 1.0, 494.36], ["TopMetal2", 5507.96, 494.36],
-  ["TopMetal2", 1.0, 534.36], ["TopMetal2", 5507.96, 534.36], ["TopMetal2", 1.0, 574.36], ["TopMetal2", 5507.96, 574.36],
-  ["TopMetal2", 1.0, 614.36], ["TopMetal2", 5507.96, 614.36], ["TopMetal2", 1.0, 654.36], ["TopMetal2", 5507.96, 654.36],
-  ["TopMetal2", 1.0, 694.36], ["TopMetal2", 5507.96, 694.36], ["TopMetal2", 1.0, 734.36], ["TopMetal2", 5507.96, 734.36],
-  ["TopMetal2", 1.0, 774.36], ["TopMetal2", 5507.96, 774.36], ["TopMetal2", 1.0, 814.36], ["TopMetal2", 5507.96, 814.36],
-  ["TopMetal2", 1.0, 854.36], ["TopMetal2", 5507.96, 854.36], ["TopMetal2", 1.0, 894.36], ["TopMetal2", 5507.96, 894.36],
-  ["TopMetal2", 1.0, 934.36], ["TopMetal2", 5507.96, 934.36], ["TopMetal2", 1.0, 974.36], ["TopMetal2", 5507.96, 974.36],
-  ["TopMetal2", 1.0, 1014.36], ["TopMetal2", 5507.96, 1014.36],
-]
-sources.VSS = [
-  ["TopMetal2", 1.0, 34.36], ["TopMetal2", 5507.96, 34.36], ["TopMetal2", 1.0, 74.36], ["TopMetal2", 5507.96, 74.36],
-  ["TopMetal2", 1.0, 114.36], ["TopMetal2", 5507.96, 114.36], ["TopMetal2", 1.0, 154.36], ["TopMetal2", 5507.96, 154.36],
-  ["TopMetal2", 1.0, 194.36], ["TopMetal2", 5507.96, 194.36], ["TopMetal2", 1.0, 234.36], ["TopMetal2", 5507.96, 234.36],
-  ["TopMetal2", 1.0, 274.36], ["TopMetal2", 5507.96, 274.36], ["TopMetal2", 1.0, 314.36], ["TopMetal2", 5507.96, 314.36],
-  ["TopMetal2", 1.0, 354.36], ["TopMetal2", 5507.96, 354.36], ["TopMetal2", 1.0, 394.36], ["TopMetal2", 5507.96, 394.36],
-  ["TopMetal2", 1.0, 434.36], ["TopMetal2", 5507.96, 434.36], ["TopMetal2", 1.0, 474.36], ["TopMetal2", 5507.96, 474.36],
-  ["TopMetal2", 1.0, 514.36], ["TopMetal2", 5507.96, 514.36], ["TopMetal2", 1.0, 554.36], ["TopMetal2", 5507.96, 554.36],
-  ["TopMetal2", 1.0, 594.36], ["TopMetal2", 5507.96, 594.36], ["TopMetal2", 1.0, 634.36], ["TopMetal2", 5507.96, 634.36],
-  ["TopMetal2", 1.0, 674.36], ["TopMetal2", 5507.96, 674.36], ["TopMetal2", 1.0, 714.36], ["TopMetal2", 5507.96, 714.36],
-  ["TopMetal2", 1.0, 754.36], ["TopMetal2", 5507.96, 754.36], ["TopMetal2", 1.0, 794.36], ["TopMetal2", 5507.96, 794.36],
-  ["TopMetal2", 1.0, 834.36], ["TopMetal2", 5507.96, 834.36], ["TopMetal2", 1.0, 874.36], ["TopMetal2", 5507.96, 874.36],
-  ["TopMetal2", 1.0, 914.36], ["TopMetal2", 5507.96, 914.36], ["TopMetal2", 1.0, 954.36], ["TopMetal2", 5507.96, 954.36],
-  ["TopMetal2", 1.0, 994.36], ["TopMetal2", 5507.96, 994.36],
-]
+# the chip's supply ring. Every strap is fed at both ends. The block below follows the routed layout: make
+# top-power-sources writes it, and make top-power-check fails when it no longer matches.
+# power sources: begin
+# power sources: end
 
 # ----------------------------------------------------------------
 # Hardened slice

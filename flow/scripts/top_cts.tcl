@@ -266,10 +266,10 @@ foreach iterm $slice_pins arrival $slice_arrivals {
 # Register tree delay
 # ----------------------------------------------------------------
 # The slice's Liberty view gives the earliest and latest of its sinks as the clock pin's min_ and
-# max_clock_tree_path. The earliest stands for the slice's registers: the latest lies about 0.5 ns beyond the
-# slice's latest register, while the earliest is within a few tens of picoseconds of their mean. The top's
-# registers are delayed until their mean arrival equals the slice pin's arrival plus that delay, so the
-# registers of all five trees are clocked together.
+# max_clock_tree_path. The earliest are the slice's SRAM clock pins, which its tree schedules a fixed lead
+# ahead of its register mean, so that mean is the earliest plus the lead. The top's registers are delayed
+# until their mean arrival equals the slice pin's arrival plus that delay, so the registers of all five trees
+# are clocked together and the calendars, with the same lead, line up with the slices' SRAMs.
 proc slice_insertion {file pin} {
   set text [read [set channel [open $file]]]
   close $channel
@@ -284,7 +284,7 @@ proc slice_insertion {file pin} {
   return $values
 }
 lassign [slice_insertion $::env(SLICE_VIEWS)/${slice_master}_slow.lib $core_clock] slice_earliest slice_latest
-set slice_latency $slice_earliest
+set slice_latency [expr {$slice_earliest + $slice_sram_lead}]
 set register_target [expr {$slice_arrival + $slice_latency}]
 puts [format "slice insertion %.3f to %.3f ns from its view, register target %.3f ns" \
   $slice_earliest $slice_latest $register_target]
@@ -436,19 +436,66 @@ dict for {inst pins} $calendars {
 }
 
 # ----------------------------------------------------------------
-# Port clocks
+# Port, fabric and test clocks
 # ----------------------------------------------------------------
-# Each clk_rx port feeds only its slice's clk_rx pin, straight below it in the band. A buffer at the pin drives
-# the short wire, so that the slice sees a cell and not the port.
+# In shift every clock port carries the one scan clock, so each tree must reach its registers when clk_core
+# does. A chain of delay buffers at each root makes up the clk_core trunk's delay: each clk_rx pin of a slice
+# is matched to that slice's clk_core pin, and the clk_fab and tck registers to the top's clk_core registers.
+# In mission mode these clocks are asynchronous and their port budgets follow the trees.
+proc balance_chain {name source_net loads x y measure target} {
+  estimate_parasitics -placement
+  set start [uplevel #0 $measure]
+  set chain {}
+  set stages 0
+  if {$start < $target - $::register_tolerance} {
+    set chain [build_chain $name $source_net $x $y $x [expr {$y + $::row_height}] 1 $::delay_buffer $loads]
+    estimate_parasitics -placement
+    set stage_delay [expr {max(0.02, [uplevel #0 $measure] - $start)}]
+    set stages [expr {max(1, int(($target - $start) / $stage_delay))}]
+    while 1 {
+      if {$stages > $::delay_buffer_limit} {
+        error "the $name chain passed $::delay_buffer_limit stages"
+      }
+      destroy_chain $chain
+      set chain [build_chain $name $source_net $x $y $x [expr {$y + $::row_height}] $stages $::delay_buffer $loads]
+      estimate_parasitics -placement
+      if {[uplevel #0 $measure] >= $target - $::register_tolerance} {
+        break
+      }
+      incr stages
+    }
+  }
+  puts [format "%-24s %2d x %s, %.3f ns against %.3f ns" $name $stages $::delay_buffer [uplevel #0 $measure] $target]
+  return $chain
+}
+
+# Each clk_rx port feeds only its slice's clk_rx pin, straight below it in the band.
+set port_chains {}
 foreach bterm [$block getBTerms] {
   if {![string match clk_rx* [$bterm getName]]} {
     continue
   }
   set net [$bterm getNet]
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} {
+    error "[$bterm getName] drives [llength $loads] pins, not one slice pin"
+  }
+  set rx_pin   [lindex $loads 0]
+  set core_pin [[$rx_pin getInst] findITerm $core_clock]
   lassign [$bterm getFirstPinLocation] found x y
-  build_chain "clock_port_[$bterm getName]" $net [um $x] [expr {[um $y] - $row_height}] [um $x] \
-    [expr {[um $y] - 2 * $row_height}] 1 $port_clock_buffer $loads
+  lappend port_chains [list [$bterm getName] $rx_pin $core_pin]
+  balance_chain "clock_port_[$bterm getName]" $net $loads [um $x] [expr {[um $y] - 3 * $row_height}] \
+    [list pin_arrival $rx_pin] [pin_arrival $core_pin]
+}
+
+# clk_fab and tck: the chain goes between the port and the root of the tree that the tree builder made.
+foreach clock {clk_fab tck} {
+  set bterm [$block findBTerm $clock]
+  set net [$bterm getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  balance_chain "clock_port_$clock" $net $loads [um $x] [um $y] \
+    "mean \[register_arrivals $clock\]" $register_mean
 }
 
 # ----------------------------------------------------------------
@@ -476,6 +523,11 @@ foreach iterm $slice_pins {
   set arrival [pin_arrival $iterm]
   puts $report [format "slice    %-9s pin %.3f ns, registers about %.3f ns with the view's %.3f ns" \
     [[$iterm getInst] getName] $arrival [expr {$arrival + $slice_latency}] $slice_latency]
+}
+foreach entry $port_chains {
+  lassign $entry name rx_pin core_pin
+  puts $report [format "port     %-9s slice clk_rx pin %.3f ns, clk_core pin %.3f ns" $name \
+    [pin_arrival $rx_pin] [pin_arrival $core_pin]]
 }
 foreach entry $calendar_report {
   lassign $entry iterm net buffer

@@ -141,6 +141,34 @@ foreach inst $calendars x $calendar_x {
 blockage 0 0 $pocket_cell_inset $die_height
 blockage [expr {$die_width - $pocket_cell_inset}] 0 $die_width $die_height
 
+# The band's first row would put its lower Metal1 rail half inside each slice, whose abstract blocks Metal1
+# to its edge. Above the slices and channels the band starts one row higher.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] != [dbu $band_y]} {
+    continue
+  }
+  set site   [$row getSite]
+  set orient [$row getOrient]
+  set name   [$row getName]
+  set row_x1 [$box xMin]
+  set row_x2 [$box xMax]
+  odb::dbRow_destroy $row
+  set pieces [list [list $row_x1 [dbu $pocket]] [list [dbu $strip_x1] [dbu $strip_x2]] \
+    [list [dbu [expr {$die_width - $pocket}]] $row_x2]]
+  set index 0
+  foreach piece $pieces {
+    lassign $piece x1 x2
+    set x1 [expr {max($x1, $row_x1)}]
+    set x2 [expr {min($x2, $row_x2)}]
+    set sites [expr {($x2 - $x1) / [$site getWidth]}]
+    if {$sites > 0} {
+      odb::dbRow_create $block "${name}_$index" $site $x1 [dbu $band_y] $orient HORIZONTAL $sites [$site getWidth]
+      incr index
+    }
+  }
+}
+
 # Channels carry the straight wires between slices and no rows
 foreach left {0 2} {
   set x1 [dbu [expr {[lindex $slice_x $left] + $slice_w}]]
@@ -156,14 +184,12 @@ foreach left {0 2} {
 # ----------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------
-proc port_pin {name layer x y} {
+proc port_pin {name layer x y {size {}}} {
   if {[[ord::get_db_block] findBTerm $name] eq "NULL"} {
     error "no port $name"
   }
-  if {$layer eq $::pin_layer_vertical} {
-    set size {0.30 1.00}
-  } else {
-    set size {1.00 0.30}
+  if {$size eq ""} {
+    set size [expr {$layer eq $::pin_layer_vertical ? "0.30 1.00" : "1.00 0.30"}]
   }
   place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
 }
@@ -210,12 +236,13 @@ foreach bterm [$block getBTerms] {
 # South edge: fabric, core clock, reset and scan control around the strip's centre, clk_core in the middle
 set south_ports [concat [bits fab_data] [bits fab_ctrl] fab_credit fab_frame_start rst_fab_n clk_fab \
   clk_core rst_core_n scan_en test_mode [bits scan_in] [bits scan_out]]
-# Bit names hold brackets, so positions come from a count and not from a glob search.
+# Bit names hold brackets, so positions come from a count and not from a glob search. These pins are as wide
+# as a Metal2 wire: a wider pin left a notch beside each via that the router dropped at its tip.
 set half [expr {[lsearch -exact $south_ports clk_core] * $pin_pitch}]
 set index 0
 foreach name $south_ports {
   set x [snap [expr {$strip_mid - $half + $index * $pin_pitch}] $track_x_pitch]
-  port_pin $name $pin_layer_vertical $x 0
+  port_pin $name $pin_layer_vertical $x 0 $south_pin_size
   incr index
 }
 
