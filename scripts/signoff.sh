@@ -24,13 +24,23 @@ step() {
   fi
 }
 
-# Builds, slice first because the top is assembled on its views and GDS
+# The slice first, because the top is assembled on its views and GDS. The slice's sign-off runs while the
+# top is built; SIGNOFF OPEN and PASS exit 0.
 step "slice: RTL to GDS and views" make slice-all
+mkdir -p build/signoff
+signoff run signoff/imw_slice.toml --out build/signoff/imw_slice > build/signoff/imw_slice.log 2>&1 &
+slice_signoff=$!
 step "top: RTL to GDS and hand-off views" make top-all
-
-# Sign-off, slice before top; SIGNOFF OPEN and PASS exit 0
-step "slice: sign-off" signoff run signoff/imw_slice.toml --out build/signoff/imw_slice
+slice_verdict() {
+  wait $slice_signoff
+  local status=$?
+  tail -n 40 build/signoff/imw_slice.log
+  return $status
+}
+step "slice: sign-off" slice_verdict
+# A stale [power] block counts as a failure here, and is then rewritten from the layout for the top's run.
 step "power sources in the top's configuration" make top-power-check
+make top-power-sources
 step "top: sign-off" signoff run signoff/imw_top.toml --out build/signoff/imw_top
 
 # Hold by level, mode and corner, for the record and the hand-off
