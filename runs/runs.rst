@@ -21,6 +21,8 @@ macros. A dash means the run did not reach that stage.
    r06    slice      routed, GDS, sign-off          +0.004    0         +0.049     0         0      481,456     r06_slice_rebuild.rst
    r07    top        legal placement on r06 slice   -5.884    -23.534   --         --        --     369,907     r07_top_place.rst
    r08    top        legal placement, new chains    +0.250    0         --         --        --     369,882     r07_top_place.rst
+   r09    slice      ECO stage on r06's layout      +0.040    0         +0.052     0         0      481,487     r09_slice_eco.rst
+   r10    top        clock tree, port chains        --        --        --         --        --     --          r10_top_clocks.rst
    =====  =========  =============================  ========  ========  =========  ========  =====  ==========  =============================================
 
 The r01 cell area is the synthesized area at depth 22. Slack of r05 and r06

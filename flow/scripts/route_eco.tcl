@@ -112,8 +112,7 @@ if {![design_is_routed]} {
 # ----------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------
-estimate_parasitics -global_routing
-report_slack_by_corner "func after eco"
+# Slack is reported by the final stage on extracted wires; estimates on a routed design mislead.
 report_hold_share
 
 write_db $out_dir/6_3_eco.odb
