@@ -8,7 +8,7 @@ was run for them. Findings R1 to R12 come from the first review and S1 to S6
 from the second. Every fix below is now in the Design Specification or the
 Interface Specification. Every testbench run named in the last column passes
 at both levels. The flat timing across the hierarchy and the capture hold
-view are not run yet.
+view are run by the project's own scripts (runs r11 and later).
 
 The findings are listed below.
 
@@ -153,7 +153,12 @@ The findings are listed below.
        latency, and the new value is captured where the pattern expects the
        old. ``func`` leaves the path untimed and ``shift`` removes it.
      - serious
-     - Not built yet. A hold analysis of the capture cycle (``clk_scan`` on
-       every clock port, ``test_mode`` 1, ``scan_en`` 0) is added to the flow
-       as a third timed view, planned for the clock-tree stage.
-     - capture hold view (planned)
+     - A hold analysis of the capture cycle (``clk_scan`` on every clock
+       port, ``test_mode`` 1, ``scan_en`` 0) runs flat and on each level. Its
+       first run (r11) found 280 flat misses of up to -0.796 ns, ``clk_rx`` to
+       ``clk_core`` registers of one slice, because the top delivered
+       ``clk_rx`` about 1.5 ns before ``clk_core``. The top's clock stage now
+       delays each ``clk_rx`` root to its slice's ``clk_core`` pin. The
+       review's premise that ``shift`` removes the path does not hold with
+       this kit, whose scan flop checks hold at D in both modes.
+     - capture hold view, ``make flat-timing`` and ``make typical-hold``

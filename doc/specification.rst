@@ -120,13 +120,17 @@ The design is timed in the modes below, each at the slow, typical
    ``func``     ``clk_core``, ``clk_rxN``, ``clk_fab``,          ``scan_en`` and ``test_mode`` at 0     setup and hold
                 ``tck`` as in section 3.1
    ``shift``    ``clk_scan`` on every clock port                 ``scan_en`` and ``test_mode`` at 1     setup and hold
-   capture      ``clk_scan`` on every clock port                 ``test_mode`` at 1, ``scan_en`` at 0   hold (planned)
+   capture      ``clk_scan`` on every clock port                 ``test_mode`` at 1, ``scan_en`` at 0   hold, own check
    ===========  ===============================================  =====================================  ==============
 
 The capture view times the paths between clock domains that the capture
-pulse clocks together. They are asynchronous in ``func`` and cut by
-``scan_en`` in ``shift``, so neither signed mode covers them. The view is
-planned for the clock-tree stage and closed inside the hold-buffer budget.
+pulse clocks together. They are asynchronous in ``func``, so that mode does
+not cover them. The kit's scan flop checks hold at its D pin whatever its
+scan enable holds, so ``shift`` times the same paths, but only inside one
+level: a slice's paths between its ``clk_rx`` and ``clk_core`` trees depend on
+how the top delivers both clocks. The capture view is therefore run flat
+across the hierarchy, and on each level alone, by the project's own timing
+scripts (``constraints/imw_*_capture.sdc``).
 
 3.3 Boundary timing
 -------------------
@@ -768,7 +772,7 @@ class queue, a push into a full one, and a fabric underrun inside a copy.
 Sign-off is the installed sign-off command, configured for ``imw_slice`` and
 ``imw_top``. The project's own checks cover the rest and are listed below.
 Each is a script with a make target and is seen to fail on a bad input under
-``tests/cases``, except the capture hold view, which is not built yet.
+``tests/cases``.
 
 .. table:: Project checks
 

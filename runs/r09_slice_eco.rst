@@ -63,6 +63,6 @@ router's passes over the whole slice.
 ==============
 
 Sign-off was not run on the trial layout: the slice is rebuilt with a taller
-core (run r11) and judged there. The trial's closing slack line used
+core (run r12) and judged there. The trial's closing slack line used
 global-route estimates and read -0.514 ns of hold, which the extracted
 figures above do not confirm, so the stage no longer prints it.

@@ -59,11 +59,11 @@ The project's floorplan check on this placement missed one target::
 The slice is about 1,228 um wide and 990 um high, so four of them, two
 channels and the strip give 5.6:1. The slice now has 272 core rows in
 place of 258, which at the same utilization makes it about 1,165 x 1,043 um
-and the outline about 5.1:1 (run r11).
+and the outline about 5.1:1 (run r12).
 
 4. Not Checked
 ==============
 
 The chains were judged at placement estimates only, on a slice view without
 a tree. Routing, extraction and the fast corner, where buffer chains and
-wire-heavy trunks scale differently, are judged in run r11.
+wire-heavy trunks scale differently, are judged in run r13.

@@ -76,9 +76,11 @@ flat-checks-bad:
 # Flat timing, slow and fast, with the slice crossings
 # ----------------------------------------------------------------
 flat-timing:
-	@$(FLAT_SESSIONS) $(FLAT_BUILD)/timing flat:func:slow flat:func:fast flat:shift:slow flat:shift:fast
+	@$(FLAT_SESSIONS) $(FLAT_BUILD)/timing flat:func:slow flat:func:fast flat:shift:slow flat:shift:fast \
+	  flat:capture:slow flat:capture:fast
 
-# Slice 0's grant one period late: the check must miss on that crossing, and not fail to run.
+# Slice 0's grant one period late, and in capture slice 0's clk_core tree 2 ns late: the check must miss on
+# slice 0's grant each time, and not fail to run.
 flat-timing-bad:
 	@mkdir -p $(FLAT_BUILD)
 	@FLAT_CASE=tests/cases/flat_grant_detour.tcl $(FLAT_SESSIONS) $(FLAT_BUILD)/timing_bad flat:func:slow \
@@ -88,15 +90,23 @@ flat-timing-bad:
 	  $(FLAT_BUILD)/timing_bad.txt; then \
 	  echo "flat timing did not miss slice 0's grant with tests/cases/flat_grant_detour.tcl"; exit 1; \
 	fi; echo "flat timing missed slice 0's grant with tests/cases/flat_grant_detour.tcl, as it must"
+	@FLAT_CASE=tests/cases/capture_core_tree_late.tcl $(FLAT_SESSIONS) $(FLAT_BUILD)/capture_bad flat:capture:fast \
+	  > $(FLAT_BUILD)/capture_bad.txt 2>&1; \
+	status=$$?; cat $(FLAT_BUILD)/capture_bad.txt; \
+	if [ $$status -ne 1 ] || ! grep -Eq '^capture +fast +grant +u_slice0 +u_slice1 +[-0-9.]+ +-[0-9.]+ .* MISS$$' \
+	  $(FLAT_BUILD)/capture_bad.txt; then \
+	  echo "capture timing did not miss slice 0's grant with tests/cases/capture_core_tree_late.tcl"; exit 1; \
+	fi; echo "capture timing missed slice 0's grant with tests/cases/capture_core_tree_late.tcl, as it must"
 
 # ----------------------------------------------------------------
 # Typical corner, each level alone and flat
 # ----------------------------------------------------------------
 typical-hold:
-	@$(FLAT_SESSIONS) $(FLAT_BUILD)/typical imw_slice:func:typ imw_slice:shift:typ imw_top:func:typ \
-	  imw_top:shift:typ flat:func:typ flat:shift:typ
+	@$(FLAT_SESSIONS) $(FLAT_BUILD)/typical imw_slice:func:typ imw_slice:shift:typ imw_slice:capture:typ \
+	  imw_top:func:typ imw_top:shift:typ imw_top:capture:typ flat:func:typ flat:shift:typ flat:capture:typ
 
-# A 1 ns hold margin on the slice alone: the check must miss on hold, and not fail to run.
+# A 1 ns hold margin on the slice alone, and in capture the slice's clk_core tree 2 ns late: the check must
+# miss on hold each time, and not fail to run.
 typical-hold-bad:
 	@mkdir -p $(FLAT_BUILD)
 	@FLAT_CASE=tests/cases/hold_margin_1ns.tcl $(FLAT_SESSIONS) $(FLAT_BUILD)/typical_bad imw_slice:func:typ \
@@ -106,6 +116,13 @@ typical-hold-bad:
 	  $(FLAT_BUILD)/typical_bad.txt; then \
 	  echo "typical hold did not miss with tests/cases/hold_margin_1ns.tcl"; exit 1; \
 	fi; echo "typical hold missed with tests/cases/hold_margin_1ns.tcl, as it must"
+	@FLAT_CASE=tests/cases/capture_core_tree_late.tcl $(FLAT_SESSIONS) $(FLAT_BUILD)/capture_typical_bad \
+	  imw_slice:capture:typ > $(FLAT_BUILD)/capture_typical_bad.txt 2>&1; \
+	status=$$?; cat $(FLAT_BUILD)/capture_typical_bad.txt; \
+	if [ $$status -ne 1 ] || ! grep -Eq '^imw_slice +capture +typ +[-0-9.]+ +[-0-9.]+ +-[0-9.]+ .* MISS$$' \
+	  $(FLAT_BUILD)/capture_typical_bad.txt; then \
+	  echo "capture hold did not miss with tests/cases/capture_core_tree_late.tcl"; exit 1; \
+	fi; echo "capture hold missed with tests/cases/capture_core_tree_late.tcl, as it must"
 
 # ----------------------------------------------------------------
 # Clock trees on the flat design, slow corner

@@ -50,7 +50,7 @@ wait
 # Tables
 # ----------------------------------------------------------------
 result=0
-printf '\n%-10s %-6s %-6s %10s %11s %10s %11s  %s\n' level mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" result
+printf '\n%-10s %-7s %-6s %10s %11s %10s %11s  %s\n' level mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" result
 for name in "${names[@]}"; do
   status=$(cat "$out_dir/$name.status" 2>/dev/null || echo 2)
   if ! grep -q '^verdict' "$out_dir/$name.rows" 2>/dev/null; then
@@ -63,14 +63,14 @@ for name in "${names[@]}"; do
     continue
   fi
   [ "$status" -eq 1 ] && [ "$result" -eq 0 ] && result=1
-  awk -F'\t' '$1 == "session" { printf "%-10s %-6s %-6s %10s %11s %10s %11s  %s\n", $2, $3, $4, $5, $6, $7, $8, $9 }' \
+  awk -F'\t' '$1 == "session" { printf "%-10s %-7s %-6s %10s %11s %10s %11s  %s\n", $2, $3, $4, $5, $6, $7, $8, $9 }' \
     "$out_dir/$name.rows"
 done
 
 if cat "$out_dir"/*.rows 2>/dev/null | grep -q '^crossing'; then
-  printf '\n%-6s %-6s %-6s %-9s %-9s %10s %10s %9s  %s\n' mode corner path slice via "setup WNS" "hold WNS" endpoints result
+  printf '\n%-7s %-6s %-6s %-9s %-9s %10s %10s %9s  %s\n' mode corner path slice via "setup WNS" "hold WNS" endpoints result
   for name in "${names[@]}"; do
-    awk -F'\t' '$1 == "crossing" { printf "%-6s %-6s %-6s %-9s %-9s %10s %10s %9s  %s\n", $3, $4, $5, $6, $7, $8, $9, $10, $11 }' \
+    awk -F'\t' '$1 == "crossing" { printf "%-7s %-6s %-6s %-9s %-9s %10s %10s %9s  %s\n", $3, $4, $5, $6, $7, $8, $9, $10, $11 }' \
       "$out_dir/$name.rows" 2>/dev/null
   done
 fi

@@ -77,8 +77,8 @@ set status [catch {
   # Grant and offers at all four placements
   # ----------------------------------------------------------------
   # The end slices take the grant through the neighbour's feedthrough and send their offers back the same way.
-  # In shift the scan enable selects every flop's scan input, so these paths exist in func only.
-  if {$level eq "flat" && $mode eq "func"} {
+  # In shift the scan enable selects every flop's scan input, so these paths exist in func and capture only.
+  if {$level eq "flat" && $mode in {func capture}} {
     set grant_routes {
       u_slice0 {u_slice1/inner_grant[*] u_slice1/outer_grant[*]}
       u_slice1 {u_slice1/inner_grant[*]}
