@@ -41,7 +41,7 @@ TOP_HANDOFF    := $(TOP_BUILD)/imw_top.lef $(foreach corner,slow typical fast,$(
 # Targets
 # ----------------------------------------------------------------
 .PHONY: top-synth top-views top-floorplan top-scan top-pdn top-global top-chains top-place top-ci top-early \
-        top-early-synth top-clean top-inputs top-cts top-repair top-groute top-route top-final top-gds top-handoff \
+        top-early-synth top-clean top-inputs top-cts top-repair top-groute top-route top-eco top-final top-gds top-handoff \
         top-all top-check top-check-bad top-signoff
 
 top-synth:     $(TOP_BUILD)/1_synth.v
@@ -56,6 +56,7 @@ top-cts:       $(TOP_BUILD)/5_cts.odb
 top-repair:    $(TOP_BUILD)/5_2_hold.odb
 top-groute:    $(TOP_BUILD)/6_1_groute.odb
 top-route:     $(TOP_BUILD)/6_2_route.odb
+top-eco:       $(TOP_BUILD)/6_3_eco.odb
 top-final:     $(TOP_BUILD)/6_final.odb
 top-gds:       $(TOP_BUILD)/6_final.gds
 top-handoff:   $(TOP_HANDOFF)
@@ -155,6 +156,7 @@ TOP_CTS_INPUTS       := $(TOP_SCRIPTS)/top_cts.tcl $(TOP_LOAD) $(TOP_BUILD)/tool
 TOP_REPAIR_INPUTS    := $(TOP_SCRIPTS)/top_repair.tcl $(TOP_CLOCKED) $(TOP_BUILD)/tools.txt
 TOP_GROUTE_INPUTS    := $(TOP_SCRIPTS)/top_groute.tcl $(TOP_CLOCKED) $(TOP_BUILD)/tools.txt
 TOP_ROUTE_INPUTS     := $(TOP_SCRIPTS)/top_route.tcl $(TOP_CLOCKED) $(TOP_BUILD)/tools.txt
+TOP_ECO_INPUTS       := $(TOP_SCRIPTS)/top_route_eco.tcl $(TOP_SCRIPTS)/eco_repair.tcl $(TOP_CLOCKED) $(TOP_BUILD)/tools.txt
 TOP_FINAL_INPUTS     := $(TOP_SCRIPTS)/top_final.tcl $(TOP_CLOCKED) $(TOP_BUILD)/tools.txt
 TOP_GDS_INPUTS       := $(TOP_SCRIPTS)/top_stream.py $(TOP_SETTINGS) $(SLICE_GDS) $(TOP_VIEWS)/imw_slice.lef \
                         $(TOP_PLATFORM)/sg13g2.lyt $(TOP_PLATFORM)/sg13g2.map
@@ -200,7 +202,10 @@ $(TOP_BUILD)/6_1_groute.hash: $(TOP_BUILD)/5_2_hold.odb $(TOP_GROUTE_INPUTS) top
 $(TOP_BUILD)/6_2_route.hash: $(TOP_BUILD)/6_1_groute.odb $(TOP_ROUTE_INPUTS) top-inputs
 	$(call top_digest,$< $(TOP_ROUTE_INPUTS))
 
-$(TOP_BUILD)/6_final.hash: $(TOP_BUILD)/6_2_route.odb $(TOP_FINAL_INPUTS) top-inputs
+$(TOP_BUILD)/6_3_eco.hash: $(TOP_BUILD)/6_2_route.odb $(TOP_ECO_INPUTS) top-inputs
+	$(call top_digest,$< $(TOP_ECO_INPUTS))
+
+$(TOP_BUILD)/6_final.hash: $(TOP_BUILD)/6_3_eco.odb $(TOP_FINAL_INPUTS) top-inputs
 	$(call top_digest,$< $(TOP_FINAL_INPUTS))
 
 $(TOP_BUILD)/6_gds.hash: $(TOP_BUILD)/6_final.def $(TOP_GDS_INPUTS) top-inputs
@@ -285,8 +290,13 @@ $(TOP_BUILD)/6_1_groute.odb: $(TOP_BUILD)/6_1_groute.hash
 $(TOP_BUILD)/6_2_route.odb: $(TOP_BUILD)/6_2_route.hash
 	$(call top_stage,$(TOP_FUNC) $(if $(ROUTE_THREADS),ROUTE_THREADS=$(ROUTE_THREADS)) STAGE_INPUT=$(TOP_BUILD)/6_1_groute.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_route.tcl,$(TOP_BUILD)/6_2_route.log)
 
+# The routed wires are extracted in a session of their own, then slew and capacitance are repaired on them.
+$(TOP_BUILD)/6_3_eco.odb: $(TOP_BUILD)/6_3_eco.hash
+	$(call top_stage,$(TOP_FUNC) ECO_STEP=extract STAGE_INPUT=$(TOP_BUILD)/6_2_route.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_route_eco.tcl,$(TOP_BUILD)/6_3_extract.log)
+	$(call top_stage,$(TOP_FUNC) ECO_STEP=repair $(if $(ROUTE_THREADS),ROUTE_THREADS=$(ROUTE_THREADS)) STAGE_INPUT=$(TOP_BUILD)/6_2_route.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_route_eco.tcl,$(TOP_BUILD)/6_3_eco.log)
+
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.hash
-	$(call top_stage,$(TOP_FUNC) STAGE_INPUT=$(TOP_BUILD)/6_2_route.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_final.tcl,$(TOP_BUILD)/6_final.log)
+	$(call top_stage,$(TOP_FUNC) STAGE_INPUT=$(TOP_BUILD)/6_3_eco.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_final.tcl,$(TOP_BUILD)/6_final.log)
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb
 

@@ -172,6 +172,9 @@ set antenna_cell            sg13g2_antennanp
 set antenna_pin             A
 set antenna_margin          30
 set antenna_rounds          3
+set route_end_iter          12
+set eco_slew_margin         10
+set eco_cap_margin          10
 
 # ----------------------------------------------------------------
 # Fill, stream and views

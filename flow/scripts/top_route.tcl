@@ -9,12 +9,12 @@ if {[info exists ::env(ROUTE_THREADS)]} {
 set_thread_count $route_threads
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_min_layer-$max_route_layer
 
-# The last markers, same-net Metal2 spacing at a few south pins, survive every later pass, so the router
-# stops after 12 passes instead of 64.
+# Markers that survive a dozen passes survived every later pass too, so the router stops after route_end_iter
+# passes instead of 64.
 set route_args [list \
   -output_drc           $out_dir/6_2_route_drc.rpt \
   -drc_report_iter_step 4 \
-  -droute_end_iter      12 \
+  -droute_end_iter      $route_end_iter \
   -verbose              1]
 
 # ----------------------------------------------------------------

@@ -1,0 +1,123 @@
+# ----------------------------------------------------------------
+# eco_repair.tcl : slew and capacitance repair on a routed database
+# ----------------------------------------------------------------
+# Sourced by each level's ECO stage once its database, constraints and routing layers are loaded.
+set block [ord::get_db_block]
+foreach pattern $dont_use_cells {
+  set_dont_use [get_lib_cells -quiet $pattern]
+}
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------
+# Global-route estimates missed long nets into SRAM data pins by up to 40%, so slew and capacitance are
+# judged again on the routed wires. Extraction drops the router's patches from the database, so it runs in a
+# session of its own ahead of the repair.
+if {$::env(ECO_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  write_spef $out_dir/6_3_eco_before.spef
+  exit
+}
+read_spef $out_dir/6_3_eco_before.spef
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Instances and their masters ahead of the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# ----------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -match_cell_footprint
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+puts "eco: [llength $changed] new or resized cells"
+if {![llength $changed]} {
+  report_hold_share
+  write_db $out_dir/6_3_eco.odb
+  return
+}
+
+# Only new and resized cells move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Every net on a changed cell loses its wires and is routed again.
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+}
+set nets [lsort -unique $nets]
+foreach net $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $nets] nets to route again"
+global_connect
+global_route -end_incremental -congestion_report_file $out_dir/6_3_congestion.rpt
+
+# ----------------------------------------------------------------
+# Detailed route and antennas
+# ----------------------------------------------------------------
+set_thread_count $route_threads
+set route_args [list \
+  -output_drc           $out_dir/6_3_eco_drc.rpt \
+  -drc_report_iter_step 10 \
+  -verbose              1]
+if {[info exists route_end_iter]} {
+  lappend route_args -droute_end_iter $route_end_iter
+}
+detailed_route {*}$route_args
+
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+  if {![check_antennas]} {
+    break
+  }
+  puts "antenna round $round"
+  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  global_connect
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $out_dir/6_3_antennas.txt
+check_placement -verbose
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+
+# ----------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------
+# Slack is reported by the final stage on extracted wires; estimates on a routed design mislead.
+report_hold_share
+
+write_db $out_dir/6_3_eco.odb
