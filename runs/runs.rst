@@ -24,6 +24,7 @@ macros. A dash means the run did not reach that stage.
    r09    slice      ECO stage on r06's layout      +0.040    0         +0.052     0         0      481,487     r09_slice_eco.rst
    r10    top        clock tree, port chains        --        --        --         --        --     --          r10_top_clocks.rst
    r11    flat       capture hold view, old top     +3.450    0         -0.796     --        --     --          r11_capture_hold.rst
+   r12    slice      make signoff, clean clone      +0.081    0         +0.025     0         0      482,645     r12_slice_release.rst
    =====  =========  =============================  ========  ========  =========  ========  =====  ==========  =============================================
 
 The r01 cell area is the synthesized area at depth 22. Slack of r05 and r06

@@ -152,9 +152,3 @@ scheme = "qualified"
 from = ["u_rx_fifo.g_entry[*].entry_q"]
 to = ["u_bank0.write_data", "u_cell_writer.head_first_q"]
 reason = "port FIFO words, read in clk_core only behind the synchronized write pointer that covers them"
-
-[[crossing]]
-scheme = "other"
-from = ["u_rx_fifo.g_entry[*].entry_q"]
-to = ["scan_out"]
-reason = "a scan chain ends on a port FIFO word; the tester reads scan_out only while it shifts on one scan clock"

@@ -38,6 +38,35 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -match_cell_footprint
 
+# SRAM inputs
+# Sign-off's slow corner reads about 11% more slew than this nominal extraction, and repair_design judges the
+# routed nets on its own estimates. Each SRAM input over eco_macro_slew gets a buffer beside its pin, so that
+# the long wire ends on a cell input with a wider limit.
+set macro_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $eco_macro_slew} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $eco_macro_buffer -load_pins $pin -buffer_name eco_macro_buffer \
+      -net_name eco_macro_net -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] \
+      [expr {$y / double([$block getDbUnitsPerMicron])}]]
+    puts [format "eco: buffer at %s, %.3f ns" [get_full_name $pin] $slew]
+    incr macro_buffers
+  }
+}
+puts "eco: $macro_buffers SRAM inputs buffered"
+
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
