@@ -44,7 +44,7 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -match_c
 # the long wire ends on a cell input with a wider limit.
 set macro_buffers 0
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock] || ![string match $eco_macro_pattern [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -66,6 +66,12 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $macro_buffers SRAM inputs buffered"
+
+# Hold on the routed wires, in this session's mode, where the level asks for it
+if {$eco_hold} {
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin \
+    -max_buffer_percent $hold_buffer_percent -match_cell_footprint
+}
 
 set changed {}
 foreach inst [$block getInsts] {

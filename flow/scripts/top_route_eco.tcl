@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------
-# top_route_eco.tcl : imw_top electrical repair on the routed database
+# top_route_eco.tcl : imw_top electrical and hold repair on the routed database
 # ----------------------------------------------------------------
 source $::env(FLOW_DIR)/scripts/top_load_clocked.tcl
 source $::env(FLOW_DIR)/scripts/top_reports.tcl
@@ -9,6 +9,11 @@ if {[info exists ::env(ROUTE_THREADS)]} {
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_min_layer-$max_route_layer
 
 # SRAM inputs above this slew get a buffer beside the pin: 75% of their 0.595 ns limit at the slow corner
-set eco_macro_slew   0.45
-set eco_macro_buffer sg13g2_buf_4
+set eco_macro_pattern RM_IHPSG13_*
+set eco_macro_slew    0.45
+set eco_macro_buffer  sg13g2_buf_4
+
+# Routing cost the top up to 0.1 ns of mission-mode hold against its global-route estimates (run r13)
+set eco_hold          1
+set eco_hold_margin   0.05
 source $::env(FLOW_DIR)/scripts/eco_repair.tcl
