@@ -67,7 +67,7 @@ set calendar_gap            20.0
 set pin_layer_vertical      Metal2
 set pin_layer_horizontal    Metal3
 set pin_pitch               2.4
-set south_pin_size          {0.20 1.00}
+set vertical_pin_size       {0.20 1.00}
 
 # ----------------------------------------------------------------
 # Scan

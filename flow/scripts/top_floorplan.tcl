@@ -184,13 +184,13 @@ foreach left {0 2} {
 # ----------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------
-proc port_pin {name layer x y {size {}}} {
+# Vertical pins are as wide as a Metal2 wire: a wider pin left a notch beside each via that the router dropped
+# at its tip.
+proc port_pin {name layer x y} {
   if {[[ord::get_db_block] findBTerm $name] eq "NULL"} {
     error "no port $name"
   }
-  if {$size eq ""} {
-    set size [expr {$layer eq $::pin_layer_vertical ? "0.30 1.00" : "1.00 0.30"}]
-  }
+  set size [expr {$layer eq $::pin_layer_vertical ? $::vertical_pin_size : "1.00 0.30"}]
   place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
 }
 
@@ -236,13 +236,12 @@ foreach bterm [$block getBTerms] {
 # South edge: fabric, core clock, reset and scan control around the strip's centre, clk_core in the middle
 set south_ports [concat [bits fab_data] [bits fab_ctrl] fab_credit fab_frame_start rst_fab_n clk_fab \
   clk_core rst_core_n scan_en test_mode [bits scan_in] [bits scan_out]]
-# Bit names hold brackets, so positions come from a count and not from a glob search. These pins are as wide
-# as a Metal2 wire: a wider pin left a notch beside each via that the router dropped at its tip.
+# Bit names hold brackets, so positions come from a count and not from a glob search.
 set half [expr {[lsearch -exact $south_ports clk_core] * $pin_pitch}]
 set index 0
 foreach name $south_ports {
   set x [snap [expr {$strip_mid - $half + $index * $pin_pitch}] $track_x_pitch]
-  port_pin $name $pin_layer_vertical $x 0 $south_pin_size
+  port_pin $name $pin_layer_vertical $x 0
   incr index
 }
 
