@@ -141,31 +141,50 @@ foreach inst $calendars x $calendar_x {
 blockage 0 0 $pocket_cell_inset $die_height
 blockage [expr {$die_width - $pocket_cell_inset}] 0 $die_width $die_height
 
-# The band's first row would put its lower Metal1 rail half inside each slice, whose abstract blocks Metal1
-# to its edge. Above the slices and channels the band starts one row higher.
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] != [dbu $band_y]} {
-    continue
-  }
+# A row is cut down to the given pieces of x, in dbu.
+proc keep_row_pieces {row pieces} {
+  set block  [ord::get_db_block]
+  set box    [$row getBBox]
   set site   [$row getSite]
   set orient [$row getOrient]
   set name   [$row getName]
   set row_x1 [$box xMin]
   set row_x2 [$box xMax]
+  set row_y  [$box yMin]
   odb::dbRow_destroy $row
-  set pieces [list [list $row_x1 [dbu $pocket]] [list [dbu $strip_x1] [dbu $strip_x2]] \
-    [list [dbu [expr {$die_width - $pocket}]] $row_x2]]
   set index 0
+  set step [$site getWidth]
   foreach piece $pieces {
     lassign $piece x1 x2
-    set x1 [expr {max($x1, $row_x1)}]
+    set x1 [expr {$row_x1 + max(0, int(ceil(($x1 - $row_x1) / double($step)))) * $step}]
     set x2 [expr {min($x2, $row_x2)}]
-    set sites [expr {($x2 - $x1) / [$site getWidth]}]
+    set sites [expr {($x2 - $x1) / $step}]
     if {$sites > 0} {
-      odb::dbRow_create $block "${name}_$index" $site $x1 [dbu $band_y] $orient HORIZONTAL $sites [$site getWidth]
+      odb::dbRow_create $block "${name}_$index" $site $x1 $row_y $orient HORIZONTAL $sites $step
       incr index
     }
+  }
+}
+
+# The band's first row would put its lower Metal1 rail half inside each slice, whose abstract blocks Metal1
+# to its edge. Above the slices and channels the band starts one row higher.
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == [dbu $band_y]} {
+    keep_row_pieces $row [list [list 0 [dbu $pocket]] [list [dbu $strip_x1] [dbu $strip_x2]] \
+      [list [dbu [expr {$die_width - $pocket}]] [dbu $die_width]]]
+  }
+}
+
+# Rows under the calendars' halos hold no cells, and the top rail of the last one would lie along each
+# calendar's lower edge, where the macro has Metal1 of its own. Those rows stop at the halos.
+set halo_x1 [dbu [expr {[lindex $calendar_x 0] - $macro_halo}]]
+set halo_x2 [dbu [expr {[lindex $calendar_x end] + $calendar_w + $macro_halo}]]
+set halo_y1 [dbu [expr {$calendar_y - $macro_halo}]]
+set halo_y2 [dbu [expr {$calendar_y + $calendar_h + $macro_halo}]]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] > $halo_y1 && [$box yMin] < $halo_y2 && [$box xMin] < $halo_x2 && [$box xMax] > $halo_x1} {
+    keep_row_pieces $row [list [list [$box xMin] $halo_x1] [list $halo_x2 [$box xMax]]]
   }
 }
 
