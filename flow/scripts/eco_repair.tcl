@@ -67,6 +67,61 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $macro_buffers SRAM inputs buffered"
 
+# Hardened blocks' clock pins
+# Placement estimates balanced the branches to the blocks' clock pins, but long branches came out faster once
+# routed (about 0.2 ns to the end slices at the top). Each pin more than eco_trim_tolerance ahead of the latest
+# gets the buffer size, beside the pin, that brings it closest.
+proc pin_late {inst name} {
+  return [get_property [get_pins [$inst getName]/$name] arrival_max_rise]
+}
+
+proc try_trim {iterm master} {
+  set block [ord::get_db_block]
+  set old_net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $master -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+    -buffer_name eco_clock_trim -net_name eco_clock_trim_net -location [list [expr {$x / double($dbu)}] \
+    [expr {$y / double($dbu)}]]
+  set new_net [$iterm getNet]
+  $new_net setSigType CLOCK
+  return [list $old_net $new_net [[$new_net getFirstOutput] getInst]]
+}
+
+proc undo_trim {iterm trim} {
+  lassign $trim old_net new_net buffer
+  $iterm disconnect
+  $iterm connect $old_net
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $new_net
+}
+
+foreach {block_master pin_name} $eco_trim_pins {
+  set insts [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $block_master ? $inst : [continue]}}]
+  set latest [tcl::mathfunc::max {*}[lmap inst $insts {pin_late $inst $pin_name}]]
+  foreach inst $insts {
+    set iterm [$inst findITerm $pin_name]
+    set best_error [expr {$latest - [pin_late $inst $pin_name]}]
+    set best ""
+    if {$best_error > $eco_trim_tolerance} {
+      foreach master $eco_trim_buffers {
+        set trim [try_trim $iterm $master]
+        set error [expr {abs($latest - [pin_late $inst $pin_name])}]
+        undo_trim $iterm $trim
+        if {$error < $best_error} {
+          set best_error $error
+          set best $master
+        }
+      }
+    }
+    if {$best ne ""} {
+      try_trim $iterm $best
+    }
+    puts [format "eco: %s/%s %s, %.3f ns against %.3f ns" [$inst getName] $pin_name \
+      [expr {$best eq "" ? "kept" : "trimmed by $best"}] [pin_late $inst $pin_name] $latest]
+  }
+}
+
 # Hold on the routed wires, in this session's mode, where the level asks for it
 if {$eco_hold} {
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin \

@@ -10,4 +10,5 @@ set eco_macro_pattern RM_IHPSG13_*
 set eco_macro_slew    0.45
 set eco_macro_buffer  sg13g2_buf_4
 set eco_hold          0
+set eco_trim_pins     {}
 source $::env(FLOW_DIR)/scripts/eco_repair.tcl
