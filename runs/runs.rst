@@ -25,7 +25,7 @@ macros. A dash means the run did not reach that stage.
    r10    top        clock tree, port chains        --        --        --         --        --     --          r10_top_clocks.rst
    r11    flat       capture hold view, old top     +3.450    0         -0.796     --        --     --          r11_capture_hold.rst
    r12    slice      make signoff, clean clone      +0.081    0         +0.025     0         0      482,645     r12_slice_release.rst
-   r13    top        make signoff, clean clone      see r13   --        --         0         --     --          r13_top_release.rst
+   r13    top        make signoff, clean clone      +0.831    0         -0.079     0         5      435,075     r13_top_release.rst
    r14    slice      repair stage, SIGNOFF PASS     +0.081    0         +0.025     0         0      482,786     r14_slice_signoff.rst
    =====  =========  =============================  ========  ========  =========  ========  =====  ==========  =============================================
 
