@@ -578,23 +578,28 @@ yet.
 ----------------------
 
 The flow sizes each core from the synthesized area, so the outline moved
-from the estimate above. The figures below come from the flow's floorplan
-stages (runs r02 and r04).
+from the estimate above. The slice has 272 core rows, which makes it taller
+and narrower than the estimate and keeps the outline near 5:1. The figures
+below come from the flow's floorplan stages of runs r12 and r13.
 
 .. table:: Floorplan as built
 
    ===========================  ================================  ===================================
    Item                         Figure                            Source
    ===========================  ================================  ===================================
-   slice die                    1,175.52 x 990.36 um              slice floorplan, run r02
-   slice core                   1,164.96 x 975.24 um              5.28 um and 7.56 um margins
-   slice utilization at start   52.0% outside the macro halos     378,043 um2 of cells at scan area
-   top die                      5,520.00 x 1,020.60 um (5.4:1)    top floorplan, run r04
+   slice die                    1,164.96 x 1,043.28 um            slice floorplan, run r12
+   slice core                   1,154.40 x 1,028.16 um            5.28 um and 7.56 um margins
+   slice utilization at start   52.0% outside the macro halos     404,439 of 777,811 um2, scan area
+   top die                      5,435.52 x 1,073.52 um (5.06:1)   top floorplan, run r13
    end pockets                  24.96 um                          top floorplan
    channels                     30.24 um                          top floorplan
-   top strip                    707.52 um                         sized from area at 55%
-   north band                   30.24 um (8 rows)                 top floorplan
+   top strip                    665.28 um                         sized from area at 55%
+   north band                   30.24 um (8 rows, 7 over slices)  top floorplan
    ===========================  ================================  ===================================
+
+The band's lowest row is left out over the slices and channels, because its
+Metal1 rail would lie half inside each slice's obstruction, and rows under
+the calendars stop at their halos for the same reason.
 
 10. Clock Trees
 ===============
@@ -633,7 +638,10 @@ gives its earliest sink, which is its SRAM clock pins, and its tree places
 those 0.30 ns ahead of its register mean, so the register mean is that
 earliest arrival plus 0.30 ns. The calendars take the same lead, so the
 calendars line up with the slices' SRAMs and the registers of all five trees
-with each other.
+with each other. The branches are balanced at placement estimates, and the
+long branches to the end slices come out about 0.2 ns faster once routed, so
+the top's repair stage measures each slice's ``clk_core`` pin again on the
+extracted wires and trims an early one with a buffer beside the pin.
 
 Clock gates (``sg13g2_slgcp_1`` behind ``imw_clock_gate``) gate each class
 queue, each FIFO entry group and each large register group at both levels,
