@@ -18,22 +18,23 @@ the west end. The port list is given in the Interface Specification, section
 =================
 
 The block is handed off as two levels, the slice ``imw_slice`` and the top
-``imw_top``, which holds four slice instances. The views of each level are
-listed below. None of them has been built yet.
+``imw_top``, which holds four slice instances. ``make signoff`` builds the
+views of each level, listed below, under ``build/``. Every timing view is
+written in a session that holds only its own corner.
 
 .. table:: Hand-off views per level
 
-   ===========  ===================================================  ========
-   View         Contents                                             Status
-   ===========  ===================================================  ========
-   GDS          layout of the level                                  open
-   LEF          abstract with pins, blockages and supply pins        open
-   Liberty      slow (1.08 V, 125 C), typical (1.2 V, 25 C), fast    open
-   netlist      Verilog netlist after scan insertion and routing     open
-   SPEF         extracted parasitics for each corner                 open
-   SDC          constraints of ``func`` and ``shift``                open
-   reports      hold by corner, mode and level                       open
-   ===========  ===================================================  ========
+   ===========  ===================================================  ===============================================
+   View         Contents                                             Where make signoff writes it
+   ===========  ===================================================  ===============================================
+   GDS          layout of the level                                  ``build/imw_<level>/6_final.gds``
+   LEF          abstract with pins, blockages and supply pins        ``build/imw_<level>/imw_<level>.lef``
+   Liberty      slow (1.08 V, 125 C), typical (1.2 V, 25 C), fast    ``build/imw_<level>/imw_<level>_<corner>.lib``
+   netlist      Verilog netlist after scan insertion and routing     ``build/imw_<level>/6_final.v``
+   SPEF         extracted parasitics for each corner                 ``build/signoff/imw_<level>/parasitics/``
+   SDC          constraints of ``func``, ``shift`` and capture       ``constraints/``
+   reports      hold by corner, mode and level                       ``runs/hold_signoff.txt``, ``build/handoff/hold/``
+   ===========  ===================================================  ===============================================
 
 The register map that software needs is given in the Interface
 Specification, section 7.3.
@@ -127,7 +128,6 @@ test leaves the calendar invalid, so steps 3 and 4 are repeated after it.
 8. Open Items
 =============
 
-No physical result exists yet. The outline, pin positions, areas and timing
-figures are estimates that are redone after the first synthesis and
-placement. The hand-off views and hold reports above are not built, and the
-hold analysis of the capture cycle is planned for the clock-tree stage.
+The slice is signed off (run r14). The top is not yet: its open items, each
+with its figure, stand in the sign-off configuration's pending list, and the
+README gives the state of every target.
