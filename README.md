@@ -11,17 +11,41 @@ design holds 14 SRAM macros and 83,444 synthesized cells over both levels.
 ![Routed slice by unit: macros grey, class queues cyan, rx FIFO green, clock tree red, hold cells orange](runs/imw_slice_6_final.png)
 
 The slice is **signed off**: `signoff` gave `SIGNOFF PASS imw_slice` on run
-r14. The top is **not signed off**: TOP_STATE. One `make signoff` from a
+r14. The top is **not signed off**: its last sign-off (run r13) left one hold endpoint, five Metal2 markers and a calendar edge short open, which the flow now fixes but which have not been judged again. One `make signoff` from a
 clean checkout (run r13, commit `029c276`) built both levels to GDS and ran
 every check; what it found was fixed in the commits after it, and the
 figures below name the run they come from. The RTL is frozen at commit
-`677047b`. This README's figures were written at commit README_COMMIT.
+`677047b`. The figures were written at commit `fa74ca6`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-TARGET_ROWS
+| Fabric throughput | 8 `clk_fab` cycles per copy | 8.000 | bench `test=workload` | met |
+| Port throughput | 32 port cycles per cell | 32.000 | bench `test=workload` | met |
+| Testbench | 12 runs pass | 12 of 12 at both levels, RTL and netlists | r13, r14 sign-off | met |
+| Coverage | 90% lines and branches | 98.7% lines, 97.6% branches (top) | r13 sign-off | met |
+| Mutants | sign-off's bar | 93.3% and 95.0% caught (top), 96.7% and 95.0% (slice) | r13, r14 sign-off | met |
+| Size | about 83,000 cells | 83,444 synthesized over all levels | r13 sign-off | met |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | r14 | met |
+| Slice setup, slow | 0 ns | +0.081 ns | r14 sign-off | met |
+| Slice hold, 3 corners, 2 modes | 0 ns | +0.025 ns (fast), +0.071 ns (typical), +0.126 ns (slow) | r14 sign-off | met |
+| Top setup, slow | 0 ns | +0.831 ns | r13 sign-off | met |
+| Top hold, 3 corners, 2 modes | 0 ns | -0.079 ns (func, fast, one lockup latch endpoint) | r13 sign-off | open |
+| Flat hold across the hierarchy | 0 ns | func -0.098 ns fast, shift -0.018 ns fast | r13, own check | open |
+| Grant and offer budgets, 4 placements | met flat | at least +4.0 ns setup, +0.18 ns hold | r13, own check | met |
+| Capture-cycle hold, flat | 0 ns | -0.796 ns on a top without the port clock chains | r11, own check | open |
+| Hold buffers | under 10% of cell area | slice 1.32%, top 2.72% | r13, own check | met |
+| clk_core insertion | 5.1 ns | 3.192 ns (flat) | r13, own check | met |
+| clk_core skew, five trees | 0.7 ns | 0.712 ns (flat) | r13, own check | open |
+| Port and fabric domain skew | 0.5 ns | 0.069 ns, 0.083 ns (flat) | r13, own check | met |
+| Static IR drop | 2.0% slice, 1.0% top | 0.125%, 0.404% | r14, r13 sign-off | met |
+| Scan chains | at most 700 flops | slice 7 x 580 or fewer, top 6 x 668 or fewer | r13, own check | met |
+| Slice utilization at start | 52% | 52.00% | r13, own check | met |
+| Channel between slices | under 40 um | 30.24 um | r13, own check | met |
+| Outline | about 5:1 | 5,435.52 x 1,073.52 um (5.06:1) | r13, own check | met |
+| Slice DRC and LVS | clean | 0 markers, LVS clean | r14 sign-off | met |
+| Top DRC and LVS | clean | 5 M2.b markers at north pin tips; 2 faults at the calendars' lower edge | r13 sign-off | open |
 
 What is open stands in `signoff/pending` with its figure. The outline for
 the limits is the floorplan of run r13: die 5,435.52 x 1,073.52 um (5.06:1),
