@@ -8,14 +8,19 @@ top level (`imw_top`) steps through a 256-slot frame calendar, grants one
 slice per slot round-robin and sends the copy on a 64-bit fabric bus. The
 design holds 14 SRAM macros and 83,444 synthesized cells over both levels.
 
-![Routed slice by unit: macros grey, class queues cyan, rx FIFO green, clock tree red, hold cells orange](runs/imw_slice_6_final.png)
+![Routed slice of run r14 by unit: macros grey, class queues cyan, rx FIFO green, clock tree red, hold cells orange](runs/imw_slice_6_final.png)
 
-The slice is **signed off**: `signoff` gave `SIGNOFF PASS imw_slice` on run
-r14. The top is **not signed off**: its last sign-off (run r13) left one hold endpoint, five Metal2 markers and a calendar edge short open, which the flow now fixes but which have not been judged again. One `make signoff` from a
-clean checkout (run r13, commit `029c276`) built both levels to GDS and ran
-every check; what it found was fixed in the commits after it, and the
-figures below name the run they come from. The RTL is frozen at commit
-`677047b`. The figures were written at commit `fa74ca6`.
+Both levels pass sign-off: `signoff` gave `SIGNOFF PASS imw_slice` (28
+checks, run r14) and `SIGNOFF PASS imw_top` (30 checks, run r15), and every
+check of the project's own passed on the same layouts: flat timing across
+the hierarchy in `func`, `shift` and capture at three corners, clock trees,
+hold-cell share, floorplan and scan shift. The design is **not yet signed
+off** by the project's rule, which asks for one `make signoff` from a clean
+checkout that passes everything: these layouts were built by make in a
+working build folder (flow of commit `5324941`), and the last clean run (run
+r13, commit `029c276`) found the faults that the commits since then fix. The
+RTL is frozen at commit `677047b`. The figures below were written at commit
+`5af9692` and name the run they come from.
 
 ## Targets and results
 
@@ -23,32 +28,29 @@ figures below name the run they come from. The RTL is frozen at commit
 |---|---|---|---|---|
 | Fabric throughput | 8 `clk_fab` cycles per copy | 8.000 | bench `test=workload` | met |
 | Port throughput | 32 port cycles per cell | 32.000 | bench `test=workload` | met |
-| Testbench | 12 runs pass | 12 of 12 at both levels, RTL and netlists | r13, r14 sign-off | met |
-| Coverage | 90% lines and branches | 98.7% lines, 97.6% branches (top) | r13 sign-off | met |
-| Mutants | sign-off's bar | 93.3% and 95.0% caught (top), 96.7% and 95.0% (slice) | r13, r14 sign-off | met |
-| Size | about 83,000 cells | 83,444 synthesized over all levels | r13 sign-off | met |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | r14 | met |
-| Slice setup, slow | 0 ns | +0.081 ns | r14 sign-off | met |
-| Slice hold, 3 corners, 2 modes | 0 ns | +0.025 ns (fast), +0.071 ns (typical), +0.126 ns (slow) | r14 sign-off | met |
-| Top setup, slow | 0 ns | +0.831 ns | r13 sign-off | met |
-| Top hold, 3 corners, 2 modes | 0 ns | -0.079 ns (func, fast, one lockup latch endpoint) | r13 sign-off | open |
-| Flat hold across the hierarchy | 0 ns | func -0.098 ns fast, shift -0.018 ns fast | r13, own check | open |
-| Grant and offer budgets, 4 placements | met flat | at least +4.0 ns setup, +0.18 ns hold | r13, own check | met |
-| Capture-cycle hold, flat | 0 ns | -0.796 ns on a top without the port clock chains | r11, own check | open |
-| Hold buffers | under 10% of cell area | slice 1.32%, top 2.72% | r13, own check | met |
-| clk_core insertion | 5.1 ns | 3.192 ns (flat) | r13, own check | met |
-| clk_core skew, five trees | 0.7 ns | 0.712 ns (flat) | r13, own check | open |
-| Port and fabric domain skew | 0.5 ns | 0.069 ns, 0.083 ns (flat) | r13, own check | met |
-| Static IR drop | 2.0% slice, 1.0% top | 0.125%, 0.404% | r14, r13 sign-off | met |
-| Scan chains | at most 700 flops | slice 7 x 580 or fewer, top 6 x 668 or fewer | r13, own check | met |
-| Slice utilization at start | 52% | 52.00% | r13, own check | met |
-| Channel between slices | under 40 um | 30.24 um | r13, own check | met |
-| Outline | about 5:1 | 5,435.52 x 1,073.52 um (5.06:1) | r13, own check | met |
-| Slice DRC and LVS | clean | 0 markers, LVS clean | r14 sign-off | met |
-| Top DRC and LVS | clean | 5 M2.b markers at north pin tips; 2 faults at the calendars' lower edge | r13 sign-off | open |
+| Testbench | 12 runs pass | 12 of 12 at both levels, on RTL and netlists | r14, r15 sign-off | met |
+| Coverage | 90% lines and branches | 98.7% lines, 97.6% branches (top) | r15 sign-off | met |
+| Mutants | sign-off's bar | 93.3% and 95.0% caught (top), 96.7% and 95.0% (slice) | r14, r15 sign-off | met |
+| Size | about 83,000 cells | 83,444 synthesized over all levels | r15 sign-off | met |
+| Sign-off, slice and top | SIGNOFF PASS | PASS (28 checks), PASS (30 checks) | r14, r15 | met, not from a clean rebuild |
+| Setup, slow corner | 0 ns | slice +0.081 ns, top +0.826 ns | r14, r15 sign-off | met |
+| Hold, 3 corners, 2 modes | 0 ns | slice +0.025 ns, top +0.051 ns (both fast) | r14, r15 sign-off | met |
+| Hold across the hierarchy, 3 modes | 0 ns | +0.005 ns (flat, shift, fast); capture +0.015 ns | r15, own check | met |
+| Grant and offer budgets, 4 placements | met flat | at least +4.17 ns setup, +0.18 ns hold | r15, own check | met |
+| Hold buffers | under 10% of cell area | slice 1.32%, top 2.79% | r15, own check | met |
+| clk_core insertion | 5.1 ns | 3.191 ns (flat) | r15, own check | met |
+| clk_core skew, five trees | 0.7 ns | 0.642 ns (flat) | r15, own check | met |
+| Port and fabric domain skew | 0.5 ns | 0.069 ns, 0.087 ns (flat) | r15, own check | met |
+| Static IR drop | 2.0% slice, 1.0% top | 0.125%, 0.405% (strap ends as sources) | r14, r15 sign-off | met |
+| Scan chains | at most 700 flops | slice 7 x 580 or fewer, top 6 x 668 or fewer; 34 chains shift | r15, own check | met |
+| Slice utilization at start | 52% | 52.00% | r15, own check | met |
+| Channel between slices | under 40 um | 30.24 um | r15, own check | met |
+| Outline | about 5:1 | 5,435.52 x 1,073.52 um (5.06:1) | r15, own check | met |
+| DRC and LVS | clean | 0 markers and LVS clean at both levels | r14, r15 sign-off | met |
+| One clean make signoff passes | every level and check | not run at this commit; run r13 at `029c276` failed | r13 | open |
 
-What is open stands in `signoff/pending` with its figure. The outline for
-the limits is the floorplan of run r13: die 5,435.52 x 1,073.52 um (5.06:1),
+`signoff/pending` is empty: nothing fails on the layouts of runs r14 and r15.
+The outline for the limits is the floorplan of runs r13 and r15: die 5,435.52 x 1,073.52 um (5.06:1),
 slices 1,164.96 x 1,043.28 um with a core of 1,154.40 x 1,028.16 um, 52.0%
 utilization at the start.
 
