@@ -160,5 +160,6 @@ The findings are listed below.
        ``clk_rx`` about 1.5 ns before ``clk_core``. The top's clock stage now
        delays each ``clk_rx`` root to its slice's ``clk_core`` pin. The
        review's premise that ``shift`` removes the path does not hold with
-       this kit, whose scan flop checks hold at D in both modes.
+       this kit, whose scan flop checks hold at D in both modes. On run r15
+       flat capture hold is +0.015 ns at the fast corner.
      - capture hold view, ``make flat-timing`` and ``make typical-hold``
