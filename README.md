@@ -19,8 +19,8 @@ off** by the project's rule, which asks for one `make signoff` from a clean
 checkout that passes everything: these layouts were built by make in a
 working build folder (flow of commit `5324941`), and the last clean run (run
 r13, commit `029c276`) found the faults that the commits since then fix. The
-RTL is frozen at commit `677047b`. The figures below were written at commit
-`5af9692` and name the run they come from.
+RTL is frozen at commit `677047b`. The figures below come from runs r14 and r15,
+built with the flow of commit `5324941`, and each names its run.
 
 ## Targets and results
 
