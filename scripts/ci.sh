@@ -5,25 +5,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
-
-# Each step runs to the end, and the summary counts them.
-step() {
-  local name=$1
-  shift
-  echo "==== $name"
-  local start=$(date +%s)
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "==== $name: passed in $(( $(date +%s) - start )) s"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "==== $name: FAILED in $(( $(date +%s) - start )) s"
-  fi
-}
+source scripts/steps.sh
 
 # A sign-off run passes on SIGNOFF PASS, OPEN or PARTIAL, which exit 0.
 step "top: lock, design, bench, coverage, mutants" \
@@ -46,9 +28,4 @@ step "top: synthesis" make top-synth
 step "top: early sign-off on the synthesized netlist" \
   signoff run signoff/imw_top.toml --early build/imw_top/1_synth.v
 
-echo
-for name in "${failures[@]}"; do
-  echo "failed: $name"
-done
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary

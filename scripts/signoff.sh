@@ -5,24 +5,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name=$1
-  shift
-  echo "==== $name"
-  local start=$(date +%s)
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "==== $name: passed in $(( $(date +%s) - start )) s"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "==== $name: FAILED in $(( $(date +%s) - start )) s"
-  fi
-}
+source scripts/steps.sh
 
 # The slice first, because the top is assembled on its views and GDS. The slice's sign-off runs while the
 # top is built; SIGNOFF OPEN and PASS exit 0.
@@ -55,9 +38,4 @@ step "floorplan check, slice" make slice-check
 step "floorplan check, top" make top-check
 step "checks across the hierarchy" make flat-checks
 
-echo
-for name in "${failures[@]}"; do
-  echo "failed: $name"
-done
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary
