@@ -578,6 +578,16 @@ bit 1 high it carries an event.
 Copies reach the top in the same cycles whichever slice sends them, as the
 Design Specification's slot pipeline states.
 
+Each slice counts its pending events per counter, up to 3. An event that finds
+3 pending of its counter is lost and never reaches ``DROPS_s_k``. A slice sends
+its lowest-numbered pending counter first, and only in a cycle in which it has
+no own beat and its outer neighbour sends nothing. It also holds its events in
+cycles 4 to 11 after a data command on ``inner_grant`` for a slice of its own
+half of the outline (slices 0 and 1, or 2 and 3), and, in slices 0 and 1, after
+a configuration read, so that an event never meets the inner slice's beats.
+With such commands 8 cycles apart, the closest that slot events allow, the
+held cycles join and an end slice sends no event.
+
 9.4 March test
 --------------
 

@@ -213,8 +213,10 @@ the mask write.
 Each slice has one chain register driving ``inner_beat_data`` and
 ``inner_beat_ctrl``. In each cycle it takes the slice's own beat, else the
 outer neighbour's beat or event, else one of its own pending events, else
-idle. Each slice keeps a 2-bit count per event kind, saturating at 3, and
-inserts an event when the chain is idle. The configuration unit adds each
+idle. Each slice keeps a 2-bit count per event kind, saturating at 3, so a
+fourth pending event of a kind is lost. It inserts an event when the chain is
+idle and no copy of its half of the outline can reach the inner neighbour's
+chain register in the same cycle (Interface Specification, section 9.3). The configuration unit adds each
 event to its ``DROPS_s_k`` counter. The event encoding is given in the
 Interface Specification, section 9.3.
 
