@@ -332,7 +332,9 @@ For each slot, at the decision, the core applies these rules in order.
    holds a cell for class ``c``, the slot carries a data copy of class ``c``.
    Among the slices that hold one, the slice after the one last granted for
    class ``c`` is chosen, in the order 0, 1, 2, 3, 0. Within a slice, cells of
-   a class are copied in the order in which they were accepted.
+   a class are copied in the order in which they were accepted. A copy that
+   is later discarded at a realignment still counts as the last grant of its
+   class.
 3. Otherwise the slot is free for configuration.
 4. In a free slot, if an answer is ready, the transmitter is aligned and a
    credit is available, the slot carries the answer.
@@ -348,7 +350,9 @@ about two frames under any load, given credit and an aligned transmitter.
 ---------------
 
 At each decision for slot 0 at which a credit is available, the core sends a
-frame tick to the slices. Only port 0's timeout counts frame ticks.
+frame tick to the slices. Only port 0's timeout counts frame ticks. A frame
+that begins at a realignment has no decision for its slot 0, so it sends no
+frame tick.
 
 7. Configuration
 ================

@@ -763,12 +763,14 @@ runs are listed below, and all twelve pass at both levels.
                                  the delay from a frame start to slot 0
    ``test=bist``                 march started from the test access port in mid-traffic, calendar invalid
                                  afterwards, and a fault in one macro reporting its own fail bit
-   ``test=config_starve``        an unscheduled class on port 0 ahead of a configuration cell, and
-                                 configuration under saturating load
+   ``test=config_starve``        an unscheduled class on port 0 ahead of a configuration cell, two port 0
+                                 timeouts pending in slice 0 at once while slice 1 sends a copy in every
+                                 slot (``DROPS_0_1`` reads 2), a port that holds through eight frame ticks
+                                 on full queues with no credit, and configuration under saturating load
    ``test=reset_core``           ``rst_core_n`` alone in mid-traffic, with an access in the first cycle after
    ``test=reset_port``           ``rst_rxN_n`` alone in mid-traffic, with an access in the first cycle after
    ``test=reset_fab``            ``rst_fab_n`` alone in mid-traffic, with an access in the first cycle after
-   ``test=admission``            drops, rejections and framing errors, and the timeout on port 0 only
+   ``test=admission``            zero-mask drops, rejections and framing errors on every port
    ``test=calendar_invalid``     traffic before any calendar is loaded
    ============================  =============================================================================
 
