@@ -778,7 +778,44 @@ Every run carries the assertions of the RTL. They flag a collision in a chain
 register or at the egress FIFO, an egress FIFO overflow, a pop of an empty
 class queue, a push into a full one, and a fabric underrun inside a copy.
 
-13.2 Project checks
+13.2 Mutants that no test can catch
+-----------------------------------
+
+Four mutants drawn by the sign-off command's mutation check survive every
+run. Each was traced cycle by cycle in simulation against the unmutated
+design, and none changes a port in any cycle, so no test is written for
+them. The reasons are listed below.
+
+.. table:: Surviving mutants
+
+   ==================================================  ===========================================================
+   Mutant                                              Why no port changes
+   ==================================================  ===========================================================
+   Frame-error synchronizer ``stage1`` without reset   It holds the fabric-side Gray count, which a core reset
+   (top)                                               does not clear, instead of 0. The synchronized count then
+                                                       differs only in the two cycles after the core reset
+                                                       releases, while ``egress_ready`` is still low for at
+                                                       least 16 cycles and no frame error can be counted.
+   ``copy_c4`` without reset (top, slice 2)            It is loaded from ``copy_go`` at every edge, and
+                                                       ``copy_go`` is 0 in reset. The reset synchronizer holds
+                                                       reset over at least one edge, so the flop is 0 from then
+                                                       on. The one extra residue read is overwritten before use.
+   Bank read enable held during writes (top, slice 2)  Extra macro reads only. The bank output register loads
+   and bank enable stuck at 1 (slice)                  only in the cycle after its own read, and a write never
+                                                       shares a cycle with a read of the same bank.
+   ==================================================  ===========================================================
+
+The evidence was a comparison of every port in every cycle with each mutant
+applied by hand to a copy of the RTL: ``test=reset_core`` for the two lost
+resets (with two frame errors added ahead of its resets for the
+synchronizer, in a copy of the testbench), and ``test=workload``,
+``test=spacing``, ``test=reset_core`` and ``test=bist`` for the bank enables.
+The ports matched the unmutated design's in every run. In test mode, where
+the reset synchronizers are bypassed, a core reset shorter than one clock
+cycle could leave ``copy_c4`` set, but the Interface Specification defines no
+outcome for traffic in test mode.
+
+13.3 Project checks
 -------------------
 
 Sign-off is the installed sign-off command, configured for ``imw_slice`` and
