@@ -128,6 +128,6 @@ test leaves the calendar invalid, so steps 3 and 4 are repeated after it.
 8. Open Items
 =============
 
-The slice is signed off (run r14). The top is not yet: its open items, each
-with its figure, stand in the sign-off configuration's pending list, and the
-README gives the state of every target.
+Both levels are signed off by one ``make signoff`` from a clean checkout
+(run r17), and the pending list is empty. The README gives the state of every
+target and the weaknesses that no check covers.

@@ -8,51 +8,82 @@ top level (`imw_top`) steps through a 256-slot frame calendar, grants one
 slice per slot round-robin and sends the copy on a 64-bit fabric bus. The
 design holds 14 SRAM macros and 83,444 synthesized cells over both levels.
 
-![Routed slice of run r14 by unit: macros grey, class queues cyan, rx FIFO green, clock tree red, hold cells orange](runs/imw_slice_6_final.png)
+![Routed slice of run r17 by unit: macros grey, class queues cyan, rx FIFO green, clock tree red, hold cells orange](runs/imw_slice_6_final.png)
 
-Both levels pass sign-off: `signoff` gave `SIGNOFF PASS imw_slice` (28
-checks, run r14) and `SIGNOFF PASS imw_top` (30 checks, run r15), and every
-check of the project's own passed on the same layouts: flat timing across
-the hierarchy in `func`, `shift` and capture at three corners, clock trees,
-hold-cell share, floorplan and scan shift. The design is **not yet signed
-off** by the project's rule, which asks for one `make signoff` from a clean
-checkout that passes everything: these layouts were built by make in a
-working build folder (flow of commit `5324941`), and the last clean run (run
-r13, commit `029c276`) found the faults that the commits since then fix. The
-RTL is frozen at commit `677047b`. The figures below come from runs r14 and r15,
-built with the flow of commit `5324941`, and each names its run.
+The design is signed off. One `make signoff` from a clean checkout of commit
+`1d36941` (run r17) rebuilt both levels from RTL to GDS and gave
+`SIGNOFF PASS imw_slice` (28 checks) and `SIGNOFF PASS imw_top` (30
+checks), and every check of the project's own passed on the same layouts:
+flat timing across the hierarchy in `func`, `shift` and capture at three
+corners, clock trees, hold-cell share, floorplan and scan shift. The figures
+below come from run r17. The commits after `1d36941` change documents only.
+The RTL is frozen at commit `677047b`.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run | State |
+The figures come from run r17, `make signoff` from a clean checkout of
+commit `1d36941`. Sign-off figures are the `signoff` command's; "own check"
+marks a figure from the project's own scripts in the same run.
+
+| Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Fabric throughput | 8 `clk_fab` cycles per copy | 8.000 | bench `test=workload` | met |
 | Port throughput | 32 port cycles per cell | 32.000 | bench `test=workload` | met |
-| Testbench | 12 runs pass | 12 of 12 at both levels, on RTL and netlists | r14, r15 sign-off | met |
-| Coverage | 90% lines and branches | 98.7% lines, 97.6% branches (top) | r15 sign-off | met |
-| Mutants | sign-off's bar | 93.3% and 95.0% caught (top), 96.7% and 95.0% (slice) | r14, r15 sign-off | met |
-| Size | about 83,000 cells | 83,444 synthesized over all levels | r15 sign-off | met |
-| Sign-off, slice and top | SIGNOFF PASS | PASS (28 checks), PASS (30 checks) | r14, r15 | met, not from a clean rebuild |
-| Setup, slow corner | 0 ns | slice +0.081 ns, top +0.826 ns | r14, r15 sign-off | met |
-| Hold, 3 corners, 2 modes | 0 ns | slice +0.025 ns, top +0.051 ns (both fast) | r14, r15 sign-off | met |
-| Hold across the hierarchy, 3 modes | 0 ns | +0.005 ns (flat, shift, fast); capture +0.015 ns | r15, own check | met |
-| Grant and offer budgets, 4 placements | met flat | at least +4.17 ns setup, +0.18 ns hold | r15, own check | met |
-| Hold buffers | under 10% of cell area | slice 1.32%, top 2.79% | r15, own check | met |
-| clk_core insertion | 5.1 ns | 3.191 ns (flat) | r15, own check | met |
-| clk_core skew, five trees | 0.7 ns | 0.642 ns (flat) | r15, own check | met |
-| Port and fabric domain skew | 0.5 ns | 0.069 ns, 0.087 ns (flat) | r15, own check | met |
-| Static IR drop | 2.0% slice, 1.0% top | 0.125%, 0.405% (strap ends as sources) | r14, r15 sign-off | met |
-| Scan chains | at most 700 flops | slice 7 x 580 or fewer, top 6 x 668 or fewer; 34 chains shift | r15, own check | met |
-| Slice utilization at start | 52% | 52.00% | r15, own check | met |
-| Channel between slices | under 40 um | 30.24 um | r15, own check | met |
-| Outline | about 5:1 | 5,435.52 x 1,073.52 um (5.06:1) | r15, own check | met |
-| DRC and LVS | clean | 0 markers and LVS clean at both levels | r14, r15 sign-off | met |
-| One clean make signoff passes | every level and check | not run at this commit; run r13 at `029c276` failed | r13 | open |
+| Testbench | 12 runs pass | 12 of 12 at both levels, on RTL and netlists | sign-off | met |
+| Coverage | 90% lines and branches | 98.7% lines, 97.6% branches (top) | sign-off | met |
+| Mutants | sign-off's bar | top 93.3% and 95.0% caught, slice 96.7% and 100% | sign-off | met |
+| Size | about 83,000 cells | 83,444 synthesized over all levels | sign-off | met |
+| Sign-off, slice and top | SIGNOFF PASS | PASS (28 checks), PASS (30 checks) | sign-off | met |
+| Setup, slow corner | 0 ns | slice +0.081 ns, top +0.826 ns | sign-off | met |
+| Hold, 3 corners, 2 modes | 0 ns | slice +0.025 ns, top +0.051 ns (both fast) | sign-off | met |
+| Hold across the hierarchy, 3 modes | 0 ns | +0.005 ns (flat, shift, fast); capture +0.015 ns | own check | met |
+| Hold at 1.2 V, 25 C, every level and mode | 0 ns | +0.057 ns (slice and flat), +0.109 ns (top) | own check | met |
+| Grant and offer budgets, 4 placements | met flat | at least +4.17 ns setup, +0.18 ns hold | own check | met |
+| Hold buffers | under 10% of cell area | slice 1.32%, top 2.79% | own check | met |
+| clk_core insertion | 5.1 ns | 3.191 ns (flat) | own check | met |
+| clk_core skew, five trees | 0.7 ns | 0.642 ns (flat) | own check | met |
+| Port and fabric domain skew | 0.5 ns | 0.069 ns, 0.087 ns (flat) | own check | met |
+| Static IR drop | 2.0% slice, 1.0% top | 0.125%, 0.405% (strap ends as sources) | sign-off | met |
+| Scan chains | at most 700 flops | slice 7 x 580 or fewer, top 6 x 668 or fewer; 34 chains shift | own check | met |
+| Slice utilization at start | 52% | 52.00% | own check | met |
+| Channel between slices | under 40 um | 30.24 um | own check | met |
+| Outline | about 5:1 | 5,435.52 x 1,073.52 um (5.06:1) | own check | met |
+| DRC and LVS | clean | 0 markers and LVS clean at both levels | sign-off | met |
+| One clean make signoff passes | every level and check | passed in 2 h 39 | run r17 | met |
 
-`signoff/pending` is empty: nothing fails on the layouts of runs r14 and r15.
-The outline for the limits is the floorplan of runs r13 and r15: die 5,435.52 x 1,073.52 um (5.06:1),
-slices 1,164.96 x 1,043.28 um with a core of 1,154.40 x 1,028.16 um, 52.0%
-utilization at the start.
+`signoff/pending` is empty. Run r16, the same command on commit `2e53700`,
+passed as well and built the same layouts, as did runs r14 and r15 in a
+working folder. The outline for the limits is the floorplan of these runs:
+die 5,435.52 x 1,073.52 um (5.06:1), slices 1,164.96 x 1,043.28 um with a
+core of 1,154.40 x 1,028.16 um, 52.0% utilization at the start.
+
+## Open points and weaknesses
+
+These are met targets with thin margins, reported figures outside the plan,
+and things that no check covers.
+
+* The flat shift hold at the fast corner keeps 5 ps (`slice1_scan_in[0]`
+  into `u_slice1/rx_ready`).
+* Calendar 0's clock pin leads the register mean by 0.466 ns, outside the
+  plan's 0.2 to 0.4 ns. This is reported by the clock check and is not a limit.
+* No test reaches the limit of three pending events per counter in a slice,
+  or the loss of a fourth; two pending timeouts are tested. The 16-bit
+  counters' saturation at 65535 is not tested, because it would take 0.6 ms
+  or more of simulation, beyond the bench's time budget.
+* The twelve bench runs took 37.1 s together in run r17 (slice sign-off, on a
+  loaded machine), close to the sign-off command's guide of 40 s.
+* Four mutants survive because they change no port in any cycle (Design
+  Specification, section 13.2).
+* With Verilator's random initial values at some seeds (`+seed=4` in
+  `test=spacing`), a reset synchronizer that starts low never makes an edge,
+  so registers behind closed clock gates keep random values in simulation.
+  Silicon resets them, since the reset is level-sensitive. The sign-off
+  command's random starts all pass.
+* Slice and top flow scripts still repeat each other in places (reports,
+  synthesis, global route, routing, views). They are left as they are
+  because any change rebuilds the signed-off layouts.
+* Every register without a reset gets a tie cell at scan insertion (3,585
+  per slice), which costs area but no timing.
 
 ## Layout
 
@@ -86,5 +117,5 @@ at both levels, the slice flow to legal placement with its floorplan,
 constraint and scan checks, the four-state reset simulation, the top's
 synthesis, and the early sign-off of both levels. `make signoff` rebuilds
 both levels from RTL to GDS, runs sign-off on each and every own check, and
-writes `runs/hold_signoff.txt` (about 95 minutes on this machine). `make
+writes `runs/hold_signoff.txt` (about 2 h 40 on this machine). `make
 flat-checks` runs the checks across the hierarchy on the latest layouts.
