@@ -74,11 +74,13 @@ and things that no check covers.
   loaded machine), close to the sign-off command's guide of 40 s.
 * Four mutants survive because they change no port in any cycle (Design
   Specification, section 13.2).
-* With Verilator's random initial values at some seeds (`+seed=4` in
-  `test=spacing`), a reset synchronizer that starts low never makes an edge,
-  so registers behind closed clock gates keep random values in simulation.
-  Silicon resets them, since the reset is level-sensitive. The sign-off
-  command's random starts all pass.
+* `test=spacing` fails when run with Verilator's random initial values
+  (`+verilator+rand+reset+2 +verilator+seed+4`): configuration counters read
+  random values after reset. A trace showed a reset synchronizer whose output
+  starts low and so never makes the falling edge that the simulator's
+  asynchronous reset waits for, while the counters' clock gates stay closed.
+  Silicon resets them, because the reset is level-sensitive. The sign-off
+  command's three random starts and its all-ones start pass.
 * Slice and top flow scripts still repeat each other in places (reports,
   synthesis, global route, routing, views). They are left as they are
   because any change rebuilds the signed-off layouts.
