@@ -616,12 +616,11 @@ all four placements.
 
 Insertion from the ``clk_core`` pin to any flop or macro clock pin is at
 most 5.1 ns, and about 3.5 ns is expected (estimate). The sinks of all five
-trees lie within 0.7 ns. The macro clock pins are scheduled 0.2 to 0.4 ns
-ahead of the register sinks inside that 0.7 ns, which serves the 6.4 ns bank
-read and the SRAM input hold of 0.85 to 1.05 ns at the slow corner. Skew in
-the port and fabric domains stays within 0.5 ns. Skew and insertion are
-measured on the flat design, because the sign-off figures count one level's
-registers only.
+trees lie within 0.7 ns. Each macro clock pin leads the mean of its own
+tree's registers by 0.2 to 0.5 ns, inside that 0.7 ns, as section 10.1
+derives. Skew in the port and fabric domains stays within 0.5 ns. Skew,
+insertion and the macro leads are measured on the flat design, because the
+sign-off figures count one level's registers only.
 
 In shift every clock port carries the one scan clock, so every tree must
 reach its registers when ``clk_core`` does, or the slice boundaries and the
@@ -648,6 +647,46 @@ extracted wires and trims an early one with a buffer beside the pin.
 Clock gates (``sg13g2_slgcp_1`` behind ``imw_clock_gate``) gate each class
 queue, each FIFO entry group and each large register group at both levels,
 such as the answer buffer and the configuration cell registers.
+
+10.1 Macro clock lead
+---------------------
+
+A macro clock pin that leads the registers of its tree by a time L moves four
+kinds of path by L. The macro's input hold and its read setup gain L, and its
+input setup and its read hold lose L. The window of 0.2 to 0.5 ns comes from
+the two limits that bind.
+
+The lower end comes from input hold. The kit's SRAM views ask for up to
+1.38 ns of hold at an input at the slow corner and up to 0.64 to 0.67 ns at
+the fast corner, at the largest input slew. The launching register's
+clock-to-output delay and the wire to the pin cover most of this, and a lead
+of at least 0.2 ns leaves delay cells only on the shortest inputs, inside the
+hold-buffer budget of section 11.4.
+
+The upper end comes from the 0.7 ns spread of all sinks. The registers of a
+tree lie up to 0.2 ns after their mean (0.18 ns over all five trees in run
+r17), so a lead above 0.5 ns would place the earliest macro pin more than
+0.7 ns before the latest register.
+
+The two kinds of path that lose the lead have far more margin than 0.5 ns.
+Input setup loses it against the 8.695 ns period, and read hold against an
+access time of at least 1.80 ns at the fast corner. The table below gives the
+calendars' worst paths in run r17, timed flat in ``func`` by
+``scripts/records/macro_paths.tcl``. Calendar 0 leads by 0.477 ns, above the
+flow's aim of 0.30 ns, because its tap is chosen on placement estimates and
+the routed tap net is faster. The first plan gave 0.4 ns as the upper end
+without a path that needs it, and the window above replaces it. The project's
+clock check fails on every macro clock pin whose lead lies outside the window.
+
+.. table:: Calendar paths and clock lead, run r17 (ns)
+
+   ==========  =====  ===========  ===========  ===========  ===========  =========
+   Calendar    Lead   Input hold   Input hold   Read setup   Input setup  Read hold
+                      slow         fast         slow         slow         fast
+   ==========  =====  ===========  ===========  ===========  ===========  =========
+   0           0.477  0.344        0.091        3.046        3.522        1.496
+   1           0.334  0.251        0.049        2.726        3.627        1.561
+   ==========  =====  ===========  ===========  ===========  ===========  =========
 
 11. Timing Budgets
 ==================
@@ -698,7 +737,7 @@ checks these sums at all four placements.
 
 At the slow corner a bank read leaves 8.695 - 0.3 - 6.4 x 1.05 = 1.68 ns, and
 about 1.4 ns for the wire after the capture flop's setup of 0.2 to 0.3 ns. The
-macro clock's advance of 0.2 to 0.4 ns adds to this. The residue and calendar
+macro clock's lead of 0.2 to 0.5 ns adds to this. The residue and calendar
 reads (5.0 ns) leave about 2.9 ns in the same way. The calendar word is
 registered before the arbiter, so the arbiter has the whole of c2.
 

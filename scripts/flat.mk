@@ -137,7 +137,8 @@ clock-trees:
 	@$(FLAT_CLOCK) > $(FLAT_BUILD)/clock_trees.log 2>&1; status=$$?; \
 	grep -v '^Warning\|^slice exception' $(FLAT_BUILD)/clock_trees.log; exit $$status
 
-# Slice 0's tree three times slower: the check must miss on insertion and spread, and not fail to run.
+# Slice 0's tree three times slower, and calendar 0's clock late: the check must miss on insertion and spread,
+# then on calendar 0's lead, and not fail to run.
 clock-trees-bad:
 	@mkdir -p $(FLAT_BUILD)
 	@FLAT_CASE=tests/cases/clock_slow_slice0.tcl $(FLAT_CLOCK) > $(FLAT_BUILD)/clock_trees_bad.log 2>&1; \
@@ -146,6 +147,12 @@ clock-trees-bad:
 	  || ! grep -q '^clk_core spread .* MISS$$' $(FLAT_BUILD)/clock_trees_bad.log; then \
 	  echo "clock trees did not miss insertion and spread with tests/cases/clock_slow_slice0.tcl"; exit 1; \
 	fi; echo "clock trees missed insertion and spread with tests/cases/clock_slow_slice0.tcl, as they must"
+	@FLAT_CASE=tests/cases/calendar_clock_late.tcl $(FLAT_CLOCK) > $(FLAT_BUILD)/clock_lead_bad.log 2>&1; \
+	status=$$?; grep -v '^Warning\|^slice exception' $(FLAT_BUILD)/clock_lead_bad.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^u_calendar.u_calendar0.u_macro/A_CLK .* MISS$$' \
+	  $(FLAT_BUILD)/clock_lead_bad.log; then \
+	  echo "clock trees did not miss calendar 0's lead with tests/cases/calendar_clock_late.tcl"; exit 1; \
+	fi; echo "clock trees missed calendar 0's lead with tests/cases/calendar_clock_late.tcl, as they must"
 
 # ----------------------------------------------------------------
 # Hold buffers and delay cells per level

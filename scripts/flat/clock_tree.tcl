@@ -6,7 +6,7 @@ set insertion_limit 5.1
 set spread_limit    0.7
 set domain_limit    0.5
 set domain_clocks   {clk_rx0 clk_rx1 clk_rx2 clk_rx3 clk_fab}
-set lead_window     {0.2 0.4}
+set lead_window     {0.2 0.5}
 set misses 0
 
 proc miss_if {condition} {
@@ -98,7 +98,8 @@ set status [catch {
   # ----------------------------------------------------------------
   # Macro clock pins against the registers of their tree
   # ----------------------------------------------------------------
-  puts [format "macro clock pins, lead over the register mean (plan %.1f to %.1f ns)" {*}$lead_window]
+  # The window holds the lead over the registers of the pin's own tree.
+  puts [format "macro clock pins, lead over the register mean (limit %.1f to %.1f ns)" {*}$lead_window]
   puts [format "%-40s %10s %12s %12s" pin arrival "tree lead" "all lead"]
   foreach sink [lsort -index 0 $core] {
     lassign $sink name tree macro time
@@ -106,8 +107,8 @@ set status [catch {
       continue
     }
     set lead [expr {$tree_mean($tree) - $time}]
-    set note [expr {$lead < [lindex $lead_window 0] || $lead > [lindex $lead_window 1] ? "outside plan" : ""}]
-    puts [format "%-40s %10.3f %12.3f %12.3f  %s" $name $time $lead [expr {$register_mean - $time}] $note]
+    set verdict [miss_if [expr {$lead < [lindex $lead_window 0] || $lead > [lindex $lead_window 1]}]]
+    puts [format "%-40s %10.3f %12.3f %12.3f  %s" $name $time $lead [expr {$register_mean - $time}] $verdict]
   }
   puts ""
 
