@@ -396,22 +396,22 @@ writes.
 
 .. table:: Register map
 
-   ===============  ==================  ======  ===========  =====================================================
-   Address          Name                Access  Reset        Contents
-   ===============  ==================  ======  ===========  =====================================================
-   0x0000           ``IDENT``           RO      0x494D5701   block identity
-   0x0001           ``CONTROL``         RW      0            bit 0 ``SWAP``: write 1 to request a calendar swap,
-                                                             reads 1 while pending. Writing 0 has no effect.
-   0x0002           ``STATUS``          RO      0            bit 0 calendar valid, bit 1 active calendar (0 or 1),
-                                                             bit 2 swap pending, bit 3 transmitter aligned
-   0x0003           ``CREDITS``         RO      0            bits 7:0 credits available to the core
-   0x0004           ``FRAME_ERRORS``    RC      0            frame errors (section 5.1)
-   0x0005           ``DISCARDS``        RC      0            copies discarded at realignment
-   0x0010 + 4s + k  ``DROPS_s_k``       RC      0            slice ``s`` (0 to 3) counter ``k``: 0 zero-mask drops,
-                                                             1 timeout drops, 2 rejected cells, 3 framing errors
-   0x0100 + e       ``SHADOW_e``        RW      undefined    entry ``e`` (0 to 255) of the shadow calendar,
-                                                             bits 15:0
-   ===============  ==================  ======  ===========  =====================================================
+   ===============  ==================  =====  ======  ===========  =====================================================
+   Address          Name                Width  Access  Reset value  Meaning
+   ===============  ==================  =====  ======  ===========  =====================================================
+   0x0000           ``IDENT``           32     RO      0x494D5701   block identity
+   0x0001           ``CONTROL``         1      RW      0            bit 0 ``SWAP``: write 1 to request a calendar swap,
+                                                                    reads 1 while pending. Writing 0 has no effect.
+   0x0002           ``STATUS``          4      RO      0            bit 0 calendar valid, bit 1 active calendar (0 or 1),
+                                                                    bit 2 swap pending, bit 3 transmitter aligned
+   0x0003           ``CREDITS``         8      RO      0            bits 7:0 credits available to the core
+   0x0004           ``FRAME_ERRORS``    16     RC      0            frame errors (section 5.1)
+   0x0005           ``DISCARDS``        16     RC      0            copies discarded at realignment
+   0x0010 + 4s + k  ``DROPS_s_k``       16     RC      0            slice ``s`` (0 to 3) counter ``k``: 0 zero-mask drops,
+                                                                    1 timeout drops, 2 rejected cells, 3 framing errors
+   0x0100 + e       ``SHADOW_e``        16     RW      undefined    entry ``e`` (0 to 255) of the shadow calendar,
+                                                                    bits 15:0
+   ===============  ==================  =====  ======  ===========  =====================================================
 
 Only port 0 drops a cell on timeout, so ``DROPS_1_1``, ``DROPS_2_1`` and
 ``DROPS_3_1`` have no counter behind them and always read 0.
