@@ -5,129 +5,399 @@ Integration Notes
 1. Placement in the Chip
 ========================
 
-Jonesboro-IMW sits between the port framers on its north side and the
-fabric interface on its south side. Its outline is about 5,275 x 1,030 um
-(estimate). The ports of port ``N`` and the seven scan chains of slice ``N``
-are on the north edge above that slice. The fabric bus, credit and frame
-start, ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode`` and the six top
-scan chains are at the centre of the south edge. The test access port is at
-the west end. The port list is given in the Interface Specification, section
-2, and the boundary timing in the Design Specification, section 3.3.
+Jonesboro-IMW is integrated as one hard block, ``imw_top``, which holds four
+placements of the hardened slice ``imw_slice``. It sits between the port
+framers on its north side and the fabric interface on its south side. Every
+figure in this document was read off the signed-off layouts of run r17
+(``make signoff`` from a clean checkout of commit ``1d36941``) by
+``scripts/records/layout_facts.tcl``, unless another source is named. Where
+the Design Specification gives a planned figure, the as-built figure here
+applies.
 
-2. Hand-off Views
-=================
+The outlines of both levels are listed below. Coordinates in this document
+are in um from the lower-left corner of the level's outline.
 
-The block is handed off as two levels, the slice ``imw_slice`` and the top
-``imw_top``, which holds four slice instances. ``make signoff`` builds the
-views of each level, listed below, under ``build/``. Every timing view is
-written in a session that holds only its own corner.
+.. table:: Outlines as built
 
-.. table:: Hand-off views per level
+   =============  =========================  =========================  ==============
+   Level          Die (um)                   Core (um)                  Core origin
+   =============  =========================  =========================  ==============
+   ``imw_top``    5,435.52 x 1,073.52        5,435.52 x 1,073.52        (0, 0)
+   ``imw_slice``  1,164.96 x 1,043.28        1,154.40 x 1,028.16        (5.28, 7.56)
+   =============  =========================  =========================  ==============
 
-   ===========  ===================================================  ===============================================
-   View         Contents                                             Where make signoff writes it
-   ===========  ===================================================  ===============================================
-   GDS          layout of the level                                  ``build/imw_<level>/6_final.gds``
-   LEF          abstract with pins, blockages and supply pins        ``build/imw_<level>/imw_<level>.lef``
-   Liberty      slow (1.08 V, 125 C), typical (1.2 V, 25 C), fast    ``build/imw_<level>/imw_<level>_<corner>.lib``
-   netlist      Verilog netlist after scan insertion and routing     ``build/imw_<level>/6_final.v``
-   SPEF         extracted parasitics for each corner                 ``build/signoff/imw_<level>/parasitics/``
-   SDC          constraints of ``func``, ``shift`` and capture       ``constraints/``
-   reports      hold by corner, mode and level                       ``runs/hold_signoff.txt``, ``build/handoff/hold/``
-   ===========  ===================================================  ===============================================
+The top's outline is 5.84 mm2 with a ratio of 5.06 to 1. Its regions from
+west to east are listed below. The slices stand on the south edge
+(y = 0 to 1,043.28), and a north band of standard-cell rows runs above them
+over the full width (y = 1,043.28 to 1,073.52).
 
-The register map that software needs is given in the Interface
-Specification, section 7.3.
+.. table:: Top regions and slice placements, west to east
+
+   ============  ==========================  ==========  ======  ===========
+   Region        x (um)                      Width (um)  Orient  Inner edge
+   ============  ==========================  ==========  ======  ===========
+   west pocket   0 to 24.96                  24.96
+   ``u_slice0``  24.96 to 1,189.92           1,164.96    R0      east
+   channel       1,189.92 to 1,220.16        30.24
+   ``u_slice1``  1,220.16 to 2,385.12        1,164.96    R0      east
+   top strip     2,385.12 to 3,050.40        665.28
+   ``u_slice2``  3,050.40 to 4,215.36        1,164.96    MY      west
+   channel       4,215.36 to 4,245.60        30.24
+   ``u_slice3``  4,245.60 to 5,410.56        1,164.96    MY      west
+   east pocket   5,410.56 to 5,435.52        24.96
+   ============  ==========================  ==========  ======  ===========
+
+Both calendar macros (``RM_IHPSG13_1P_256x16_c2_bm_bist``, 236.80 x 118.78 um)
+are placed R0 in the north half of the top strip, at (2,471.04, 910.98) and
+(2,727.84, 910.98). The top's LEF obstructs every layer from Metal1 to
+TopMetal2 over its whole outline, so the chip routes nothing across the
+block. The slice's LEF obstructs Metal1 to TopMetal1 from y = 6.93 um to its
+north edge.
+
+2. Pins
+=======
+
+Every signal pin of the top is on Metal2 (0.20 x 1.00 um) at the north and
+south edges, or on Metal3 (1.00 x 0.30 um) at the west edge. The pin groups
+are listed below, with the span of their pin centres along the edge. Buses
+have bit 0 at the west end, except above slices 2 and 3, which are mirrored
+and have bit 0 at the east end. The port list is given in the Interface
+Specification, section 2.
+
+.. table:: Top pins as built
+
+   =====================================================  =====  =========================  ======
+   Ports                                                  Edge   Span (um)                  Layer
+   =====================================================  =====  =========================  ======
+   port 0 (``rx0_*``, ``rst_rx0_n``, ``clk_rx0``)         north  x = 902.88 to 1,024.80     Metal2
+   ``slice0_scan_in``, ``slice0_scan_out``                north  x = 1,055.04 to 1,134.24   Metal2
+   port 1 (``rx1_*``, ``rst_rx1_n``, ``clk_rx1``)         north  x = 2,098.08 to 2,220.00   Metal2
+   ``slice1_scan_in``, ``slice1_scan_out``                north  x = 2,250.24 to 2,329.44   Metal2
+   ``slice2_scan_out``, ``slice2_scan_in``                north  x = 3,106.08 to 3,185.28   Metal2
+   port 2 (``clk_rx2``, ``rst_rx2_n``, ``rx2_*``)         north  x = 3,215.52 to 3,337.44   Metal2
+   ``slice3_scan_out``, ``slice3_scan_in``                north  x = 4,301.28 to 4,380.48   Metal2
+   port 3 (``clk_rx3``, ``rst_rx3_n``, ``rx3_*``)         north  x = 4,410.72 to 4,532.64   Metal2
+   ``fab_data``, ``fab_ctrl``                             south  x = 2,535.36 to 2,705.76   Metal2
+   ``fab_credit``, ``fab_frame_start``                    south  x = 2,708.16 and 2,710.56  Metal2
+   ``rst_fab_n``, ``clk_fab``                             south  x = 2,712.96 and 2,715.36  Metal2
+   ``clk_core``, ``rst_core_n``                           south  x = 2,717.76 and 2,720.16  Metal2
+   ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``  south  x = 2,722.56 to 2,753.76   Metal2
+   test access port (``tck`` to ``tdo_en``)               west   y = 1,045.38 to 1,066.80   Metal3
+   =====================================================  =====  =========================  ======
+
+The south pins are 2.40 um apart, and ``clk_core`` is at the middle of the
+top strip. Each north pin lies straight above the slice pin that it
+reaches. The test access port pins sit in the north band at the north-west
+corner, in the order ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo`` and
+``tdo_en`` from south to north.
+
+The slice's own pins are listed below in the slice's frame, for a user of
+the slice abstract. Its inner edge is east and its outer edge west, so the
+inner pins of one slice and the outer pins of its neighbour line up across
+the channel. The slice ports are given in the Interface Specification,
+section 9.
+
+.. table:: Slice pins as built
+
+   =====================================================  =====  ======================  ======
+   Ports                                                  Edge   Span (um)               Layer
+   =====================================================  =====  ======================  ======
+   port, clocks, resets, scan, BIST and ``slice_id``      north  x = 877.92 to 1,152.00  Metal2
+   ``inner_beat_data``, ``inner_beat_ctrl``               east   y = 231.84 to 432.18    Metal3
+   ``inner_offer``, ``inner_far_offer``, ``inner_grant``  east   y = 613.20 to 809.34    Metal3
+   ``outer_beat_data``, ``outer_beat_ctrl``               west   y = 231.84 to 432.18    Metal3
+   ``outer_offer``, ``outer_grant``                       west   y = 613.20 to 809.34    Metal3
+   =====================================================  =====  ======================  ======
+
+The slice's north pins are 0.30 x 1.00 um and its side pins 1.00 x 0.30 um.
 
 3. Supply
 =========
 
-The slices carry their supply pins on TopMetal1. The top's TopMetal2
-horizontal straps run over the slices and join every slice's TopMetal1 pins,
-and the chip connects its supply to these TopMetal2 straps. The block routes
-signals up to TopMetal1. Its static IR-drop limit of 3% per rail (2.0% in the
-slice and 1.0% in the top) covers the drop inside the block only.
+The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the
+top's horizontal TopMetal2 straps, which run over the full width of the
+outline. The grids of both levels are listed below.
+
+.. table:: Supply straps as built
+
+   =====  =========  ==========  ==========  ==============  =============================================
+   Level  Layer      Direction   Width (um)  Pitch per net   Net and position of the centres
+   =====  =========  ==========  ==========  ==============  =============================================
+   top    TopMetal2  horizontal  3.60        40.0 um         ``VSS`` y = 7.28 to 1,047.28 (27 straps),
+                                                             ``VDD`` y = 27.28 to 1,067.28 (27 straps)
+   top    TopMetal1  vertical    2.20        75.6 um         ``VSS`` from x = 30.00, ``VDD`` from x = 67.80,
+                                                             full height in the strip and the channels,
+                                                             short pieces in the north band
+   top    Metal5     horizontal  2.00        20.0 um         over the two calendars only
+   top    Metal2     vertical    1.00        one pair        in each end pocket
+   top    Metal1     horizontal  0.44        row pitch       rails of the top's own rows
+   slice  TopMetal1  vertical    2.20        75.6 um         ``VSS`` x = 18.88 to 1,152.88 (16 straps),
+                                                             ``VDD`` x = 56.68 to 1,115.08 (15 straps)
+   slice  Metal5     horizontal  2.00        40.0 um         over the three SRAM macros only
+   slice  Metal1     horizontal  0.44        row pitch       rails of the slice's rows
+   =====  =========  ==========  ==========  ==============  =============================================
+
+The slice's supply pins are its TopMetal1 straps, which run the height of
+its core. The slice has no Metal5 straps over its standard cells, and Metal5
+carries supply only across the SRAMs' Metal4 supply pins. Every top
+TopMetal2 strap that crosses a slice is joined by a via to each slice
+TopMetal1 strap of its net beneath it, which gives 390 ``VDD`` and 405
+``VSS`` vias per slice.
+
+The chip must feed every TopMetal2 strap at both its west end (x = 0) and
+its east end (x = 5,435.52). TopMetal2 is the kit's top metal, so the straps
+cannot be reached from above. Sign-off computed static IR drop with ideal
+sources 1 um inside both ends of each strap (54 points per net) and found
+the drops below. The power behind them is the sign-off figure of the
+sustained workload run at the typical corner, 55.9 mW for the whole block,
+of which each slice takes 10.27 mW. Glitch power is left out.
+
+.. table:: Static IR drop at sign-off, run r17
+
+   =====  ======  ======  ======
+   Level  VDD     VSS     Limit
+   =====  ======  ======  ======
+   top    0.405%  0.399%  1.0%
+   slice  0.125%  0.068%  2.0%
+   =====  ======  ======  ======
+
+The top's LEF also lists the Metal1 rail ends at the west and east edges
+(0.16 x 0.44 um) and a 0.20 um ``VSS`` Metal2 strip along the west edge as
+supply pins. They are the ends of rails and of the pocket straps, and the
+chip should not connect to them. The ``VSS`` rails on the south and north
+edges of the top are centred on the edge, so ``VSS`` shapes on Metal1,
+Metal2, Metal5 and TopMetal1 reach 0.63 um beyond the outline (y = -0.63 to
+1,074.15 um). The top's LEF obstruction and its GDS cover the same extent,
+and the chip must keep its own shapes clear of it. The slice has no shape
+beyond its outline.
 
 4. Clocks and Resets
 ====================
 
-The clock and reset inputs are listed below. The four clock groups are
-asynchronous to each other.
+The clock and reset inputs are listed below. The four functional clock
+groups are asynchronous to each other. The insertion delay is that of the
+flat design at the slow corner, from the clock pin to the block's registers,
+as the project's clock-tree check measured it in run r17 (``tck`` from the
+top's sign-off).
 
-.. table:: Clock and reset sources
+.. table:: Clock and reset inputs
 
-   =================  =======================  ==========================================================
-   Input              Source                   Requirement
-   =================  =======================  ==========================================================
-   ``clk_core``       chip clock pin           115 MHz, south centre
-   ``clk_rxN``        port framer ``N``        62.5 MHz, forwarded with the port's words, north edge
-   ``clk_fab``        fabric interface         100 MHz, south centre
-   ``tck``            chip test access port    10 MHz, west end
-   ``rst_core_n``     chip reset               active low, any time
-   ``rst_rxN_n``      port framer ``N``        active low, any time
-   ``rst_fab_n``      fabric interface         active low, any time
-   ``trst_n``         chip test access port    active low, any time
-   =================  =======================  ==========================================================
+   ================  ======================  ==============  ============================  ==================
+   Input             Source                  Pin             Requirement                   Insertion (ns)
+   ================  ======================  ==============  ============================  ==================
+   ``clk_core``      chip clock pin          south centre    115 MHz                       2.55 to 3.19,
+                                                                                           register mean 3.02
+   ``clk_rxN``       port framer ``N``       north, port N   62.5 MHz, forwarded with the  2.91 to 3.03
+                                                             port's words
+   ``clk_fab``       fabric interface        south centre    100 MHz                       3.10 to 3.18
+   ``tck``           chip test access port   north-west      10 MHz                        mean 2.59
+   ``rst_core_n``    chip reset              south centre    active low, any time
+   ``rst_rxN_n``     port framer ``N``       north, port N   active low, any time
+   ``rst_fab_n``     fabric interface        south centre    active low, any time
+   ``trst_n``        chip test access port   north-west      active low, any time
+   ================  ======================  ==============  ============================  ==================
 
-Every reset is released inside the block through a synchronizer in its clock.
-A reset also clears the far side of each asynchronous FIFO in that side's
-clock, so every clock should run while a reset is asserted and released. What
-a reset of one domain does is given in the Interface Specification, section
+The boundary delays of the Design Specification, section 3.3, count from the
+clock edge at the block's registers near their mean arrival, not from the
+clock pin. A framer or fabric interface whose clock is not delayed by the
+insertion above must take the difference out of its own budget.
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its clock, so every clock must run while its domain leaves
+reset. A reset also clears the far side of each asynchronous FIFO in that
+side's clock. What a reset of one domain does, and the first edge at which
+each input is acted on, are given in the Interface Specification, section
 3.2.
 
-5. Scan and Test
-================
+In both test modes ``test_mode`` is 1, and every reset input then acts on its
+registers directly, without its synchronizer. The tester must hold every
+reset inactive while it shifts, and change a reset only between shift and
+capture.
 
-In mission mode ``scan_en`` and ``test_mode`` are tied to 0, and every scan
-input is held at 0. For shift, one chip scan clock of 25 MHz drives every clock
-pin (``clk_core``, ``clk_rx0`` to ``clk_rx3``, ``clk_fab`` and ``tck``), with
-``scan_en`` and ``test_mode`` at 1. For capture, ``scan_en`` is 0 and
-``test_mode`` stays at 1. With ``test_mode`` at 1 every reset input acts
-directly, without its synchronizer. The block has 34 chains of at most 700
-flops, seven per slice and six at the top.
-
-The test access port follows IEEE 1149.1. It has no boundary-scan register,
-and the manufacturer field of its identification code is left at zero for the
-chip owner to set. The MBIST instruction starts a march of all 14 macros, as
-the Interface Specification, section 8, describes.
-
-6. Obligations of the Fabric
+5. Obligations of the Fabric
 ============================
 
 The fabric interface must do the following.
 
-* After ``rst_fab_n``, announce its free cell buffers by ``fab_credit``
-  pulses, one per buffer, and return one pulse for each buffer it frees
-  later. Pulses may come in consecutive cycles, and the count never exceeds
-  255.
+* Hold ``fab_credit`` and ``fab_frame_start`` low at the first two rising
+  ``clk_fab`` edges after ``rst_fab_n`` rises, because pulses there are not
+  counted.
+* Announce its free cell buffers by ``fab_credit`` pulses, one per buffer,
+  and return one pulse for each buffer that it frees later. Pulses may come
+  in consecutive cycles, and the count never exceeds 255.
 * Send ``fab_frame_start`` every 2,048 ``clk_fab`` cycles, sampled at the
   edge that launches beat 0 of slot 255. Slot 0 then starts 8 cycles after
   the frame start.
 * Discard a copy that arrives without its last beat. Such a copy follows only
   a reset.
 * Sample ``fab_data`` and ``fab_ctrl`` against the 4.5 ns output delay and the
-  0.3 ns hold of the Design Specification, section 3.3.
+  0.3 ns hold of the Design Specification, section 3.3, counted as section 4
+  above states.
 
-7. Power-up Sequence
+The slot and credit rules are given in the Interface Specification, sections
+5.1 and 5.4.
+
+6. Power-up Sequence
 ====================
 
 The block is brought up in this order.
 
-1. Start every clock and release the resets.
-2. The fabric announces its credits and sends its first frame start, which
+1. Hold ``scan_en``, ``test_mode`` and every scan input at 0, and hold
+   ``trst_n`` low, so that the test access port is in Test-Logic-Reset and no
+   march test is requested.
+2. Start every clock and release the resets. ``trst_n`` may stay low in
+   mission mode.
+3. The fabric announces its credits and sends its first frame start, which
    aligns the transmitter.
-3. Load the shadow calendar by configuration cells on port 0. Their answers
-   return on the fabric bus, which needs step 2.
-4. Request a swap through ``CONTROL.SWAP`` and wait until it reads 0. The
+4. Load the shadow calendar by configuration cells on port 0. Their answers
+   return on the fabric bus, which needs step 3.
+5. Request a swap through ``CONTROL.SWAP`` and wait until it reads 0. The
    calendar is then valid.
-5. Start data traffic.
+6. Start data traffic.
 
-Cells accepted before step 4 wait in their queues and are not sent. A march
-test leaves the calendar invalid, so steps 3 and 4 are repeated after it.
+Cells accepted before step 5 wait in their queues and are not sent. A march
+test leaves the calendar invalid, so steps 4 and 5 are repeated after it.
 
-8. Open Items
-=============
+7. Configuration Registers
+==========================
+
+Software reaches the registers through configuration cells on port 0, and
+the answers return on the fabric bus. The register map, with the address,
+name, width, access, reset value and meaning of every register, is the
+table "Register map" in the Interface Specification, section 7.3. The
+cell and answer formats are given in sections 7.1 and 7.2 of the same
+document.
+
+8. Scan Test
+============
+
+In mission mode ``scan_en`` and ``test_mode`` are held at 0, and every scan
+input at 0. For shift, one chip scan clock of 25 MHz drives all seven clock
+pins (``clk_core``, ``clk_rx0`` to ``clk_rx3``, ``clk_fab`` and ``tck``), with
+``scan_en`` and ``test_mode`` at 1. For capture, ``scan_en`` is 0 and
+``test_mode`` stays at 1.
+
+The block's trees are balanced for one scan clock that reaches the seven
+pins at the same time. The flat timing in shift and capture applied the scan
+clock to all seven pins at the same instant, with the constraints' hold
+uncertainty of 50 ps, and kept 5 ps (shift) and 15 ps (capture) of hold
+slack at the fast corner. Nothing beyond that uncertainty covers skew
+between the pins, so the chip must deliver the scan clock to the seven pins
+with less than 50 ps of skew. In shift
+the scan inputs are timed from the clock at the block's registers, with 0 ns
+hold and 10 ns setup (Design Specification, section 3.3). The worst of them,
+``slice1_scan_in[0]`` into slice 1's first register, keeps 5 ps at the fast
+corner, so the chip should launch the scan inputs with margin, for example
+from the falling edge of the scan clock.
+
+The block has 34 chains, seven per slice and six at the top, with 20,204
+scan registers in all (4,050 per slice and 4,004 at the top). They are listed
+below as the databases hold them, and each chain runs from its scan input to
+the scan output of the same name and index. Each chain ends on a ``clk_core``
+register, and where it passes from one clock tree to the next it passes
+through a lockup latch (``sg13g2_dllrq_1``) gated by the launching tree.
+
+.. table:: Scan chains as built
+
+   =================================  ======  =========  =====================================  ======================================
+   Scan input                         Chains  Registers  Clock trees in shift order             Lockup latches
+   =================================  ======  =========  =====================================  ======================================
+   ``sliceN_scan_in[k]``, k = 0 to 5  24      580        ``clk_rxN`` 88, ``clk_core`` 492       ``scan_lockup_k`` after register 88
+   ``sliceN_scan_in[6]``              4       570        ``clk_rxN`` 84, ``clk_core`` 486       ``scan_lockup_6`` after register 84
+   ``scan_in[0]``                     1       668        ``tck`` falling 7, ``tck`` rising 59,  ``scan_lockup_0_1`` after register 66,
+                                                         ``clk_fab`` 176, ``clk_core`` 426      ``scan_lockup_0_2`` after register 242
+   ``scan_in[1]`` to ``scan_in[4]``   4       668        ``clk_core`` 668                       none
+   ``scan_in[5]``                     1       664        ``clk_core`` 664                       none
+   =================================  ======  =========  =====================================  ======================================
+
+In the slice the seven lockup latches sit beside the last port-clock register
+of their chains, between x = 520 and 926 um and y = 650 and 888 um of the
+slice's frame. At the top, ``scan_lockup_0_1`` is in the north band at
+(2,203.68, 1,062.18) and ``scan_lockup_0_2`` in the strip at (2,412.00,
+903.42). The falling-edge ``tck`` registers lead chain 0, so no latch is
+needed between them and the rising-edge ones, and the chain shifts its 668
+registers in 667 cycles. Every other chain takes one cycle per register. A
+full load of the longest chain takes 668 cycles (26.7 us at 25 MHz).
+
+The project's scan shift simulation shifted a pattern through all 34 chains
+of the run r17 netlists, and every chain passed.
+
+9. March Test through the Test Access Port
+==========================================
+
+The test access port follows IEEE 1149.1 and has no boundary-scan register.
+Its identification code leaves the manufacturer field at zero. The march test of all 14 macros is started and read through its MBIST
+instruction and 16-bit MBIST data register, as follows.
+
+1. With ``clk_core`` running and ``rst_core_n`` and ``trst_n`` high, shift
+   the MBIST instruction into the 4-bit instruction register and pass
+   Update-IR.
+2. Shift the MBIST register with its start bit (bit 0) at 1 and pass
+   Update-DR. The start bit is updated on the falling ``tck`` edge, and its
+   change from 0 to 1 starts the march. A start bit that is already 1 must
+   first be written 0.
+3. Wait for the march to end, or poll the done bit, which reads 0 while the
+   march runs.
+4. Capture and shift the MBIST register again. Bit 1 is done, and bits 15 to
+   2 hold one fail bit per macro. Each update also writes the start bit, so
+   a poll should shift 1 into bit 0 to leave it unchanged.
+
+The march acts as a traffic reset for its whole length, and it leaves the
+calendar invalid. The instruction codes are given in the Interface
+Specification, section 8.2, and the register's bits, the march length and
+the effect on traffic in section 8.3. The start and the result cross between
+``tck`` and ``clk_core`` through two-stage synchronizers, which the Design
+Specification, section 8.2, describes.
+
+10. Hand-off Views
+==================
+
+Each level is handed off in its own folder, ``build/handoff/imw_slice/`` and
+``build/handoff/imw_top/``, which one make target writes from the signed-off
+layouts. Both levels get the views listed below, with ``<level>`` standing
+for ``imw_slice`` or ``imw_top``. The top's views refer to ``imw_slice`` as a
+cell, so a flat analysis needs both folders.
+
+.. table:: Hand-off views of each level
+
+   ==============  ===================================================  ========================================================
+   View            File in ``build/handoff/<level>/``                   Contents
+   ==============  ===================================================  ========================================================
+   manifest        ``MANIFEST.txt``                                     the folder's files and the run they come from
+   layout          ``<level>.gds``                                      GDS of the level, with the macros' and, at the top,
+                                                                        the slices' layout
+   abstract        ``<level>.lef``                                      outline, signal pins, supply pins and obstructions
+   timing          ``<level>_slow.lib``, ``<level>_typ.lib``,           Liberty at 1.08 V and 125 C, 1.2 V and 25 C, and
+                   ``<level>_fast.lib``                                 1.32 V and -40 C
+   netlist         ``<level>.v``                                        final netlist after scan, clock tree and routing
+   parasitics      ``<level>_slow.spef``, ``<level>_typ.spef``,         extraction of the routed layout by the flow, at maximum
+                   ``<level>_fast.spef``                                RC (slow), typical RC and minimum RC (fast)
+   constraints     SDC of ``func``, ``shift`` and capture               the modes of the Design Specification, section 3.2
+   hold reports    ``hold/``                                            hold by mode and corner at sign-off
+   ==============  ===================================================  ========================================================
+
+The fast Liberty takes the SRAMs' fast models, which the kit gives at
+1.32 V and -55 C. An integrator's load test reads ``imw_top.lef`` and
+``imw_top_slow.lib`` from the hand-off folder in a fresh OpenROAD session.
+What it read is to be entered here from the final hand-off target.
+
+11. Open Items
+==============
 
 Both levels are signed off by one ``make signoff`` from a clean checkout
-(run r17), and the pending list is empty. The README gives the state of every
-target and the weaknesses that no check covers.
+(run r17), and the pending list is empty. The items below remain for
+integration.
+
+* The flat shift hold keeps 5 ps at ``slice1_scan_in[0]`` at the fast corner,
+  so the chip's scan input timing decides whether it holds (section 8).
+* The ``VSS`` shapes of the top reach 0.63 um beyond its south and north
+  edges (section 3).
+* Neither level's sign-off checked metal density, so the chip's fill and
+  density check must cover the block.
+* A simulation that starts every register at a random value can fail
+  ``test=spacing``, because configuration counters may then read random
+  values after reset. The README gives the traced cause.
+* No test reaches the saturation of the 16-bit counters at 65535, or the
+  loss of a fourth pending event of one counter in a slice.
+
+The README lists the remaining weaknesses, which lie inside the block.
