@@ -326,8 +326,9 @@ of the run r17 netlists, and every chain passed.
 ==========================================
 
 The test access port follows IEEE 1149.1 and has no boundary-scan register.
-Its identification code leaves the manufacturer field at zero. The march test of all 14 macros is started and read through its MBIST
-instruction and 16-bit MBIST data register, as follows.
+Its identification code leaves the manufacturer field at zero. The march
+test of all 14 macros is started and read through the MBIST instruction and
+the 16-bit MBIST data register, as follows.
 
 1. With ``clk_core`` running and ``rst_core_n`` and ``trst_n`` high, shift
    the MBIST instruction into the 4-bit instruction register and pass
@@ -373,7 +374,7 @@ cell, so a flat analysis needs both folders.
    parasitics      ``<level>_slow.spef``, ``<level>_typ.spef``,         extraction of the routed layout by the flow, at maximum
                    ``<level>_fast.spef``                                RC (slow), typical RC and minimum RC (fast)
    constraints     SDC of ``func``, ``shift`` and capture               the modes of the Design Specification, section 3.2
-   hold reports    ``hold/``                                            hold by mode and corner at sign-off
+   hold reports    ``hold/``                                            hold paths of each mode and corner
    ==============  ===================================================  ========================================================
 
 The fast Liberty takes the SRAMs' fast models, which the kit gives at
