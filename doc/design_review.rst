@@ -5,7 +5,9 @@ Design Review
 The Jonesboro-IMW plan was reviewed twice, by working concrete cases through
 it. Both reviews worked by reading the plan and the requirements, and nothing
 was run for them. Findings R1 to R12 come from the first review and S1 to S6
-from the second. Every fix below is now in the Design Specification or the
+from the second. Findings C1 to C6 come from a third review, of the
+signed-off layouts of run r17 and the documents that describe them, which
+read the sign-off reports and the final databases. Every fix below is now in the Design Specification or the
 Interface Specification. Every testbench run named in the last column passes
 at both levels. The flat timing across the hierarchy and the capture hold
 view are run by the project's own scripts (runs r11 and later).
@@ -163,3 +165,69 @@ The findings are listed below.
        this kit, whose scan flop checks hold at D in both modes. On run r15
        flat capture hold is +0.015 ns at the fast corner.
      - capture hold view, ``make flat-timing`` and ``make typical-hold``
+
+The findings on the signed-off design are listed below.
+
+.. list-table:: Findings on the signed-off design
+   :header-rows: 1
+   :widths: 14 40 8 26 12
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1. Size reported as synthesized cells only
+     - The requirement counts about 83,000 placed instances, and the README
+       gave 83,444 synthesized cells against it. Run r17 placed
+       4 x 26,696 + 21,358 = 128,142 standard cells, and no document said so.
+     - minor
+     - Placed and synthesized counts per level in the README and the Design
+       Specification, section 1, and the growth by kind in section 9.8. No
+       cell is added or removed to meet the figure.
+     - ``make records`` (``runs/instance_kinds.txt``) in every
+       ``make signoff``
+   * - C2. One tie cell per reset-less flop
+     - Every storage flop without a reset has its reset pin tied by a tie cell
+       of its own, 3,264 per slice in the final layout (23,689 um2, 4.9% of
+       the slice's cell area), because the kit's flops all have a reset pin.
+     - minor
+     - None for release 1.0. It is listed as a known weakness. Sharing tie
+       cells is the first area recovery after release 1.0.
+     - ``runs/instance_kinds.txt``
+   * - C3. Calendar clock lead outside the plan
+     - Calendar 0's clock pin leads its tree's register mean by 0.477 ns, above
+       the plan's 0.2 to 0.4 ns, and the clock check only reported it.
+     - minor
+     - The Design Specification, section 10.1, derives the window from the
+       macros' input hold (lower end) and the 0.7 ns spread (upper end), as
+       0.2 to 0.5 ns. The paths that lose a lead keep at least 1.5 ns. The
+       clock check now fails on a pin outside the window.
+     - ``make clock-trees``, and ``make clock-trees-bad`` with a late
+       calendar tap
+   * - C4. Integration notes on estimates
+     - The notes gave the outline as an estimate of 5,275 x 1,030 um, with no
+       pin edges or supply straps as built, and named no run.
+     - minor
+     - The Integration Notes give the as-built outline, pin edges and layers,
+       supply straps, scan chains and test access from run r17's databases,
+       read by ``scripts/records/layout_facts.tcl``.
+     - Integration Notes, sections 1 to 6
+   * - C5. Thin margins not named
+     - The README gave the smallest slack per level but not the paths or what
+       limits them, among them the 5 ps of flat shift hold.
+     - minor
+     - The README names the three smallest setup and hold margins per level
+       with their paths and limiting cause. No change where the limit is met.
+     - ``make records`` (``runs/margins.txt``)
+   * - C6. Supply shapes beyond the top's outline
+     - The top's core fills its die, so the ``VSS`` rails of the south and
+       north rows are centred on the edge. Their shapes and vias on Metal1,
+       Metal2, Metal5 and TopMetal1 reach up to 0.63 um outside the outline
+       (y = -0.63 to 1,074.15 um), and the LEF obstruction and the GDS cover
+       the same extent. A neighbour placed at the edge could touch them.
+     - minor
+     - None for release 1.0, because a core margin would grow the outline past
+       its frozen area. The Integration Notes give the extent and ask the chip
+       to keep its own shapes clear of it.
+     - Integration Notes, section 3

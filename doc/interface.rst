@@ -392,7 +392,8 @@ all zero.
 The registers are listed below. Counters are 16 bits wide, saturate at 65535,
 and clear on any write. A counter that counts and is written in the same cycle
 is cleared, and the count is lost. Unlisted addresses read as zero and ignore
-writes.
+writes. The access codes are RO (read only), RW (read and write) and R/WC
+(read, and any write clears).
 
 .. table:: Register map
 
@@ -405,9 +406,9 @@ writes.
    0x0002           ``STATUS``          4      RO      0            bit 0 calendar valid, bit 1 active calendar (0 or 1),
                                                                     bit 2 swap pending, bit 3 transmitter aligned
    0x0003           ``CREDITS``         8      RO      0            bits 7:0 credits available to the core
-   0x0004           ``FRAME_ERRORS``    16     RC      0            frame errors (section 5.1)
-   0x0005           ``DISCARDS``        16     RC      0            copies discarded at realignment
-   0x0010 + 4s + k  ``DROPS_s_k``       16     RC      0            slice ``s`` (0 to 3) counter ``k``: 0 zero-mask drops,
+   0x0004           ``FRAME_ERRORS``    16     R/WC    0            frame errors (section 5.1)
+   0x0005           ``DISCARDS``        16     R/WC    0            copies discarded at realignment
+   0x0010 + 4s + k  ``DROPS_s_k``       16     R/WC    0            slice ``s`` (0 to 3) counter ``k``: 0 zero-mask drops,
                                                                     1 timeout drops, 2 rejected cells, 3 framing errors
    0x0100 + e       ``SHADOW_e``        16     RW      undefined    entry ``e`` (0 to 255) of the shadow calendar,
                                                                     bits 15:0
@@ -483,8 +484,9 @@ class queues, slot engine and credits restart from their reset state. The
 march overwrites every macro word, so the calendar is invalid afterwards and
 must be written and swapped again. Done and fail read 0 from the fourth
 ``tck`` cycle after the update that starts a march until its end, because
-the start and the status pass synchronizers in both directions. A march of the 512-word banks takes about 5,200 core
-cycles (45 us).
+the start and the status pass synchronizers in both directions. A march of
+the 512-word banks takes 5,124 core cycles (44.6 us) from the edge that
+samples the start, and done reaches ``tck`` a few cycles later.
 
 Each level's traffic reset lasts until its own march ends. The calendar
 march is the shortest, so the top leaves its traffic reset first and runs

@@ -15,9 +15,11 @@ block is built in IHP SG13G2 and its core runs at 115 MHz.
 The block has two levels. Four identical slices, one per port, are hardened
 once as ``imw_slice`` and placed four times. The top level ``imw_top`` joins
 them and holds the slot schedule, the fabric transmitter, the configuration
-unit and the test access port. The design contains 14 SRAM macros and about
-83,200 placed instances (4 x 17,400 in the slices and 13,600 at the top, an
-estimate).
+unit and the test access port. The design contains 14 SRAM macros and 83,444
+synthesized cells (17,776 in each slice and 12,340 at the top). Placement adds
+tie cells, clock trees, repair and hold buffers and antenna diodes, so 128,142
+standard cells are placed (26,696 in each slice and 21,358 at the top, run
+r17). Section 9.8 breaks the growth down by kind.
 
 This document gives the implementation with its floorplan and clocking. What
 is seen at the ports and registers is specified in the Jonesboro-IMW Interface
@@ -434,8 +436,8 @@ Each slice has seven chains. A slice holds about 3,300 flops at
 ``FIFO_DEPTH`` 16 (about 470 per chain) and about 4,230 at depth 24 (about 604
 per chain), because the class queues hold 16 x ``FIFO_DEPTH`` x 7 flops. Six
 chains would need 705 flops each at depth 24. At the chosen depth of 22 the
-slice has 4,050 flops in seven chains of 579 or fewer, and the top 4,052 in
-six chains of 676 or fewer. Each slice chain takes the port-clock registers
+slice has 4,050 flops in seven chains of 580 or fewer, and the top 4,004 in
+six chains of 668 or fewer (run r17). Each slice chain takes the port-clock registers
 first and passes to the core clock through a lockup latch, so every chain
 ends on a core-clock register, which the top budgets the scan outputs
 against. Every clock gate is enabled by ``scan_en``.
@@ -454,8 +456,9 @@ Each BIST unit holds traffic from the start edge until its done. Done is the
 AND of the five units' done bits and is synchronized into ``tck``. The 14 fail
 bits are sampled in ``tck`` only while the synchronized done is 1. March C- has
 10 operations per word, so a march of the 512-word banks takes 5,124 core
-cycles (44.6 us) from the edge that samples the start. During the march the slot engine grants nothing, every
-``rx_ready`` is low and the egress FIFO is cleared. Afterwards the free lists,
+cycles (44.6 us) from the edge that samples the start. During the march the
+slot engine grants nothing, every ``rx_ready`` is low and the egress FIFO is
+cleared. Afterwards the free lists,
 queues, credits and slot engine restart from reset, and the calendar is
 invalid until it is written and swapped again.
 
@@ -544,6 +547,12 @@ Interface Specification, sections 2 and 9.
    top west                     1,030                            6     172
    ===========================  ===============================  ====  ===============
 
+The table gives the planned spread. The layout packs each group more
+closely, as the Integration Notes, section 2, list. In run r17 the top's
+south pins span 218 um at a 2.4 um pitch, each north group stands straight
+above its slice's pins at about 6 um, and the west pins lie within 21 um in
+the north band.
+
 The top's north edge carries 140 pins and the whole block 238. The densest
 edge uses about one track in ten of Metal2 (0.48 um) or Metal3 (0.42 um). The
 outer edge is free of macros on Metal1 to Metal4 only between the banks and
@@ -567,14 +576,18 @@ channel width.
 9.6 Power grid and IR drop
 --------------------------
 
-The slices route on Metal1 to Metal5. Their grid is Metal1 rails, Metal5
-horizontal straps and TopMetal1 vertical straps, with Metal5 stripes across
-the SRAMs' Metal4 supply pins, and their supply pins are on TopMetal1. The top
-routes signals up to TopMetal1, and its TopMetal2 horizontal straps join every
+The slices route on Metal1 to Metal5. Their grid is Metal1 rails joined
+straight to TopMetal1 vertical straps (2.20 um wide at a 75.6 um pitch), with
+Metal5 stripes across the SRAMs' Metal4 supply pins, and their supply pins
+are on TopMetal1. The plan's Metal5 horizontal straps over the cells were
+dropped, because beside the rails' via stacks to TopMetal1 they left rails
+unconnected, so Metal5 carries signals outside the SRAMs. The top routes
+signals up to TopMetal1, and its TopMetal2 horizontal straps join every
 slice's TopMetal1 pins. The 3% static IR-drop limit per rail is split into
 2.0% in the slice and 1.0% in the top, because the drops of the two levels
-add. The power figure comes from the workload run's activity and is not known
-yet.
+add. On the workload run's activity, run r17 gives 10.3 mW and 0.125% of drop
+for a slice, and 55.9 mW for the whole block with 0.405% of drop in the
+top's own grid.
 
 9.7 Floorplan as built
 ----------------------
@@ -602,6 +615,44 @@ below come from the flow's floorplan stages of runs r12 and r13.
 The band's lowest row is left out over the slices and channels, because its
 Metal1 rail would lie half inside each slice's obstruction, and rows under
 the calendars stop at their halos for the same reason.
+
+9.8 Instances as built
+----------------------
+
+The requirement's figure of about 83,000 instances matches the synthesized
+netlists, 83,444 logic cells over all levels. The placed designs of run r17
+hold 128,142 standard cells, 54% more. The kinds of placed instance are
+listed below per level, as ``scripts/records/instance_kinds.tcl`` counts them
+in each level's final database. Fillers and macros are not counted as
+placed.
+
+.. table:: Placed instances by kind, run r17
+
+   ===============================================  ======  ======  ========  ============
+   Kind                                             Slice   Top     Block     Slice area
+                                                                              (um2)
+   ===============================================  ======  ======  ========  ============
+   synthesized logic, flops and clock gates         17,823  12,346  83,638    378,076
+   tie cells on the reset pins of reset-less flops  3,264   2,882   15,938    23,689
+   other tie cells (macro pins, constant inputs)    375     258     1,758     2,722
+   timing and electrical repair buffers             2,955   2,262   14,082    22,450
+   port buffers                                     235     225     1,165     2,170
+   clock tree buffers and dummy loads               1,420   1,924   7,604     44,876
+   delay chains on clock roots                      25      118     218       1,134
+   hold buffers and delay cells                     390     744     2,304     6,369
+   scan lockup latches                              7       2       30        203
+   antenna diodes                                   202     597     1,405     1,100
+   placed in all                                    26,696  21,358  128,142   482,786
+   ===============================================  ======  ======  ========  ============
+
+The block column counts four slices and the top. The synthesized row counts
+the cells of the synthesized netlist that are still placed, 17,823 of the
+slice netlist's 17,826. The logic count of 17,776 leaves out its 48 buffers
+and two tie cells. Tie cells are the largest addition: every register
+without a reset gets its own tie cell on its reset pin at the floorplan
+stage (3,585 inserted in the slice, 3,264 left on reset pins at the end),
+about 4.9% of the slice's cell area. The clock trees hold the most area
+among the additions, because their leaf buffers are large.
 
 10. Clock Trees
 ===============
