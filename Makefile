@@ -13,6 +13,7 @@ include flow/top.mk
 -include model/murphi/model.mk
 include scripts/checks.mk
 include scripts/flat.mk
+include scripts/handoff.mk
 
 # ----------------------------------------------------------------
 # Continuous integration
