@@ -14,7 +14,7 @@ HANDOFF_MODES           := func shift capture
 HANDOFF_SIGNOFF_MODES   := func shift
 HANDOFF_SIGNOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-.PHONY: handoff handoff-slice handoff-top handoff-check-bad
+.PHONY: handoff handoff-slice handoff-top handoff-check-bad handoff-load-bad
 
 handoff: handoff-slice handoff-top
 
@@ -44,6 +44,7 @@ HANDOFF_TOP_FLAT      := $(foreach mode,$(HANDOFF_MODES),$(foreach type,log rows
                            $(HANDOFF_TOP)/hold/flat/typical/imw_top-$(mode)-typ.$(type) \
                            $(HANDOFF_TOP)/hold/flat/typical/flat-$(mode)-typ.$(type) \
                            $(foreach corner,slow fast,$(HANDOFF_TOP)/hold/flat/timing/flat-$(mode)-$(corner).$(type))))
+HANDOFF_TOP_LOAD      := $(HANDOFF_TOP)/load/load_test.log
 
 HANDOFF_KINDS         := GDS LEF LIB NETLIST SPEF SDC HOLD FLAT
 HANDOFF_KIND_GDS      := gds
@@ -55,9 +56,10 @@ HANDOFF_KIND_SDC      := sdc
 HANDOFF_KIND_HOLD     := hold-signoff
 HANDOFF_KIND_FLAT     := hold-flat
 HANDOFF_SLICE_FILES   := $(foreach kind,$(HANDOFF_KINDS),$(HANDOFF_SLICE_$(kind)))
-HANDOFF_TOP_FILES     := $(foreach kind,$(HANDOFF_KINDS),$(HANDOFF_TOP_$(kind)))
+HANDOFF_TOP_FILES     := $(foreach kind,$(HANDOFF_KINDS),$(HANDOFF_TOP_$(kind))) $(HANDOFF_TOP_LOAD)
 HANDOFF_SLICE_EXPECT  := $(foreach kind,$(HANDOFF_KINDS),$(HANDOFF_KIND_$(kind))=$(words $(HANDOFF_SLICE_$(kind))))
-HANDOFF_TOP_EXPECT    := $(foreach kind,$(HANDOFF_KINDS),$(HANDOFF_KIND_$(kind))=$(words $(HANDOFF_TOP_$(kind))))
+HANDOFF_TOP_EXPECT    := $(foreach kind,$(HANDOFF_KINDS),$(HANDOFF_KIND_$(kind))=$(words $(HANDOFF_TOP_$(kind)))) \
+                         load-test=$(words $(HANDOFF_TOP_LOAD))
 
 # ----------------------------------------------------------------
 # Manifest and completeness
@@ -133,6 +135,23 @@ $(HANDOFF_TOP)/hold/flat/%: $(HANDOFF_FLAT)/%
 	$(HANDOFF_COPY)
 
 # ----------------------------------------------------------------
+# Integrator's load test
+# ----------------------------------------------------------------
+# $(call handoff_load,DESIGN,LEF,LIBERTY,LOG): read the views in a fresh session, then count its warnings
+define handoff_load
+	@mkdir -p $(dir $(4))
+	@LOAD_DESIGN=$(1) LOAD_LEF=$(2) LOAD_LIB=$(3) $(HANDOFF_OPENROAD) scripts/handoff/load_test.tcl > $(4).new 2>&1; \
+	status=$$?; \
+	echo "load: $$(grep -ciE '^\[?warning' $(4).new) warnings in this session" >> $(4).new; \
+	grep '^load:' $(4).new; \
+	if [ $$status -ne 0 ]; then echo "load test of $(2) and $(3) failed, see $(4).new"; exit 1; fi; \
+	mv $(4).new $(4)
+endef
+
+$(HANDOFF_TOP_LOAD): $(HANDOFF_TOP_LEF) $(HANDOFF_TOP)/lib/imw_top_slow.lib scripts/handoff/load_test.tcl
+	$(call handoff_load,imw_top,$(HANDOFF_TOP_LEF),$(HANDOFF_TOP)/lib/imw_top_slow.lib,$@)
+
+# ----------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------
 # The check must fail on a listed file removed, on a file removed before the manifest is written, and on an
@@ -159,3 +178,17 @@ handoff-check-bad: handoff-slice
 	  echo "the package check failed with '$$expect' ($$case), as it must"; \
 	done
 	@rm -rf $(HANDOFF_BAD_SLICE)
+
+# The load test must fail on the top's LEF without the pin rst_fab_n.
+handoff-load-bad: $(HANDOFF_TOP_LEF) $(HANDOFF_TOP)/lib/imw_top_slow.lib
+	@mkdir -p $(HANDOFF_BAD)
+	@sed '/^  PIN rst_fab_n$$/,/^  END rst_fab_n$$/d' $(HANDOFF_TOP_LEF) > $(HANDOFF_BAD)/imw_top_no_rst_fab_n.lef
+	@if $(MAKE) --no-print-directory $(HANDOFF_BAD)/load_no_rst_fab_n.log; then \
+	  echo "the load test passed $(HANDOFF_BAD)/imw_top_no_rst_fab_n.lef"; exit 1; \
+	fi
+	@grep -qF "load: FAIL pin rst_fab_n is in the Liberty and not in the LEF" $(HANDOFF_BAD)/load_no_rst_fab_n.log.new \
+	  || { echo "the load test failed without naming rst_fab_n"; exit 1; }
+	@echo "the load test failed on the LEF without rst_fab_n, as it must"
+
+$(HANDOFF_BAD)/load_no_rst_fab_n.log: $(HANDOFF_BAD)/imw_top_no_rst_fab_n.lef
+	$(call handoff_load,imw_top,$<,$(HANDOFF_TOP)/lib/imw_top_slow.lib,$@)

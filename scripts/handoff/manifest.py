@@ -59,6 +59,8 @@ RULES = [
     (r"hold/flat/(?P<group>timing|typical)/(?P<scope>imw_slice|imw_top|flat)-(?P<mode>func|shift|capture)"
      r"-(?P<corner>slow|typ|fast)\.(?P<type>log|rows)", "hold-flat", "{check}", "{flat}/{group}/{scope}-{mode}-{corner}.{type}",
      "flat-check {what} of {scope_text}"),
+    (r"load/load_test\.log", "load-test", f"handoff-{short}", "scripts/handoff/load_test.tcl",
+     "integrator's load test: the LEF and slow Liberty read in a fresh OpenROAD session"),
 ]
 
 # ----------------------------------------------------------------
