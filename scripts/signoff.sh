@@ -26,8 +26,8 @@ step "power sources in the top's configuration" make top-power-check
 make top-power-sources
 step "top: sign-off" signoff run signoff/imw_top.toml --out build/signoff/imw_top
 
-# Hold by level, mode and corner, for the record and the hand-off
-step "hold reports" python3 scripts/records/hold_reports.py --out runs/hold_signoff.txt --copy build/handoff/hold \
+# Hold by level, mode and corner, for the record
+step "hold reports" python3 scripts/records/hold_reports.py --out runs/hold_signoff.txt \
   --label "make signoff at $(git rev-parse --short HEAD)"
 
 # The project's own checks on the same layouts
@@ -37,5 +37,8 @@ step "four-state reset simulation" make xcheck
 step "floorplan check, slice" make slice-check
 step "floorplan check, top" make top-check
 step "checks across the hierarchy" make flat-checks
+
+# Views, parasitics, constraints and the hold reports above, one folder a level
+step "hand-off package" make -j3 handoff
 
 summary

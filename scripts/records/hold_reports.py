@@ -6,14 +6,12 @@ import argparse
 import json
 import pathlib
 import re
-import shutil
 import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--signoff", default="build/signoff")
 parser.add_argument("--levels", nargs="+", default=["imw_slice", "imw_top"])
 parser.add_argument("--out", required=True, help="summary file")
-parser.add_argument("--copy", help="folder for the full hold reports")
 parser.add_argument("--label", default="", help="run and commit the figures come from")
 args = parser.parse_args()
 
@@ -45,10 +43,6 @@ for level in args.levels:
             continue
         slack, start, end = min(paths)
         rows.append((level, mode, corner, figure, slack, start, end))
-        if args.copy:
-            target = pathlib.Path(args.copy) / level / mode
-            target.mkdir(parents=True, exist_ok=True)
-            shutil.copy(hold, target / f"{corner}_hold.rpt")
 
 if missing:
     sys.exit("hold reports missing or unread:\n  " + "\n  ".join(missing))

@@ -121,3 +121,6 @@ synthesis, and the early sign-off of both levels. `make signoff` rebuilds
 both levels from RTL to GDS, runs sign-off on each and every own check, and
 writes `runs/hold_signoff.txt` (about 2 h 40 on this machine). `make
 flat-checks` runs the checks across the hierarchy on the latest layouts.
+The last step of `make signoff`, `make -j3 handoff`, writes the hand-off
+package of each level to `build/handoff/imw_slice` and `build/handoff/imw_top`,
+with a manifest that the same target checks for completeness.
