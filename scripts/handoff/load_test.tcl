@@ -15,8 +15,9 @@ puts ""
 # LEF
 # ----------------------------------------------------------------
 set db [ord::get_db]
-puts [format "load: technology %s, %d routing layers, %d sites" [[$db getTech] getName] \
-  [[$db getTech] getRoutingLayerCount] [llength [concat {*}[lmap lib [$db getLibs] {$lib getSites}]]]]
+set sites [lmap site [concat {*}[lmap lib [$db getLibs] {$lib getSites}]] {$site getName}]
+puts [format "load: technology %s, %d routing layers, sites %s" [[$db getTech] getName] \
+  [[$db getTech] getRoutingLayerCount] [join $sites ", "]]
 foreach lib [$db getLibs] {
   puts [format "load: LEF library %-24s %4d macros" [$lib getName] [llength [$lib getMasters]]]
 }
