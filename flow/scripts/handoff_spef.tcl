@@ -22,12 +22,13 @@ foreach {layer ohms} {
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
-# The rules hold one typical model. Sign-off scales its capacitance by 1.12 for max RC and 0.88 for min RC
-# and leaves resistance alone, so adjust_rc scales ground and coupling capacitance here in the same way.
+# The rules hold one model. Sign-off scales its capacitance by 1.12 for max RC and 0.88 for min RC and
+# leaves resistance alone, so adjust_rc scales ground and coupling capacitance here in the same way.
 switch -- $corner {
-  slow    { set cap_factor 1.12 }
-  fast    { set cap_factor 0.88 }
-  default { set cap_factor 1.0 }
+  slow          { set cap_factor 1.12 }
+  typ - typical { set cap_factor 1.0 }
+  fast          { set cap_factor 0.88 }
+  default       { error "handoff_spef: no corner $corner" }
 }
 adjust_rc -res_factor 1.0 -cc_factor $cap_factor -gndc_factor $cap_factor
 write_spef $::env(HANDOFF_SPEF)
