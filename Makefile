@@ -14,6 +14,7 @@ include flow/top.mk
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/records.mk
+include scripts/handoff.mk
 
 # ----------------------------------------------------------------
 # Continuous integration
