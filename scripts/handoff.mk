@@ -9,6 +9,8 @@ HANDOFF_SLICE    := $(HANDOFF_DIR)/imw_slice
 HANDOFF_TOP      := $(HANDOFF_DIR)/imw_top
 HANDOFF_OPENROAD  = $(OPENROAD) -no_init -no_splash -exit
 HANDOFF_COPY      = @mkdir -p $(@D) && cp $< $@
+# write_timing_model leaves the semicolon off the cell's area line, which stricter Liberty readers refuse
+HANDOFF_LIB_COPY  = @mkdir -p $(@D) && sed -E 's/^( *area : [0-9.]+) *$$/\1;/' $< > $@
 
 HANDOFF_MODES           := func shift capture
 HANDOFF_SIGNOFF_MODES   := func shift
@@ -85,7 +87,7 @@ $(HANDOFF_SLICE_GDS): $(SLICE_BUILD)/6_final.gds
 $(HANDOFF_SLICE_LEF): $(SLICE_BUILD)/imw_slice.lef
 	$(HANDOFF_COPY)
 $(HANDOFF_SLICE)/lib/%.lib: $(SLICE_BUILD)/%.lib
-	$(HANDOFF_COPY)
+	$(HANDOFF_LIB_COPY)
 $(HANDOFF_SLICE_NETLIST): $(SLICE_BUILD)/6_final.v
 	$(HANDOFF_COPY)
 $(HANDOFF_SLICE)/sdc/%.sdc: constraints/%.sdc
@@ -96,7 +98,7 @@ $(HANDOFF_TOP_GDS): $(TOP_BUILD)/6_final.gds
 $(HANDOFF_TOP_LEF): $(TOP_BUILD)/imw_top.lef
 	$(HANDOFF_COPY)
 $(HANDOFF_TOP)/lib/%.lib: $(TOP_BUILD)/%.lib
-	$(HANDOFF_COPY)
+	$(HANDOFF_LIB_COPY)
 $(HANDOFF_TOP_NETLIST): $(TOP_BUILD)/6_final.v
 	$(HANDOFF_COPY)
 $(HANDOFF_TOP)/sdc/%.sdc: constraints/%.sdc

@@ -38,6 +38,9 @@ step "floorplan check, slice" make slice-check
 step "floorplan check, top" make top-check
 step "checks across the hierarchy" make flat-checks
 
+# Placed instances by kind and the smallest margins, for the record
+step "records" make records RECORD_LABEL="make signoff at $(git rev-parse --short HEAD)"
+
 # Views, parasitics, constraints and the hold reports above, one folder a level
 step "hand-off package" make -j3 handoff
 

@@ -118,7 +118,14 @@ with open(folder / "MANIFEST.txt", "w") as out:
     out.write("Each SDC sources /opt/signoff/sdc.tcl, the sign-off command's clock-arrival procedures, which is not\n")
     out.write("copied here. Its at_mean_arrival sets the port budgets against the loaded layout's clock tree, so the\n")
     out.write("SDC is read after the netlist and its SPEF, with that file present at the same path.\n")
+    out.write("\nThe Liberty files are the flow's timing views with one change: the copy adds the semicolon that\n")
+    out.write("OpenSTA's write_timing_model leaves off the cell's area line.\n")
+    if level == "imw_slice":
+        out.write("\nThe slice's views take the extracted capacitance unscaled at every corner, as the top was built and\n")
+        out.write("signed off with them. The SPEF here carry the sign-off scale, and the flat checks time the slices on them.\n")
     if level == "imw_top":
+        out.write("\nThe top's min_clock_tree_path and max_clock_tree_path values do not describe its clock tree (min lies\n")
+        out.write("above max). Take the insertion delays from the Integration Notes instead.\n")
         out.write("\nThe netlist, SPEF and SDC of this level time the top around four imw_slice instances. The slice's\n")
         out.write("own netlist, SPEF and views are in ../imw_slice; the GDS already holds the slice's layout.\n")
 print(f"manifest: {len(rows)} files of {level} in {folder / 'MANIFEST.txt'}")
