@@ -354,33 +354,65 @@ Specification, section 8.2, describes.
 ==================
 
 Each level is handed off in its own folder, ``build/handoff/imw_slice/`` and
-``build/handoff/imw_top/``, which one make target writes from the signed-off
-layouts. Both levels get the views listed below, with ``<level>`` standing
-for ``imw_slice`` or ``imw_top``. The top's views refer to ``imw_slice`` as a
-cell, so a flat analysis needs both folders.
+``build/handoff/imw_top/``, which ``make handoff`` writes from the signed-off
+layouts as the last step of ``make signoff``. The files are listed below, with
+``<level>`` standing for ``imw_slice`` or ``imw_top``. The slice names its
+typical corner ``typ`` and the top ``typical``. The top's views refer to
+``imw_slice`` as a cell, so a flat analysis needs both folders.
 
-.. table:: Hand-off views of each level
+.. table:: Hand-off files of each level
 
-   ==============  ===================================================  ========================================================
-   View            File in ``build/handoff/<level>/``                   Contents
-   ==============  ===================================================  ========================================================
-   manifest        ``MANIFEST.txt``                                     the folder's files and the run they come from
-   layout          ``<level>.gds``                                      GDS of the level, with the macros' and, at the top,
-                                                                        the slices' layout
-   abstract        ``<level>.lef``                                      outline, signal pins, supply pins and obstructions
-   timing          ``<level>_slow.lib``, ``<level>_typ.lib``,           Liberty at 1.08 V and 125 C, 1.2 V and 25 C, and
-                   ``<level>_fast.lib``                                 1.32 V and -40 C
-   netlist         ``<level>.v``                                        final netlist after scan, clock tree and routing
-   parasitics      ``<level>_slow.spef``, ``<level>_typ.spef``,         extraction of the routed layout by the flow, at maximum
-                   ``<level>_fast.spef``                                RC (slow), typical RC and minimum RC (fast)
-   constraints     SDC of ``func``, ``shift`` and capture               the modes of the Design Specification, section 3.2
-   hold reports    ``hold/``                                            hold paths of each mode and corner
-   ==============  ===================================================  ========================================================
+   ==============  ======================================================  ======================================================
+   View            File in ``build/handoff/<level>/``                      Contents
+   ==============  ======================================================  ======================================================
+   manifest        ``MANIFEST.txt``                                        every file with its size, SHA-256, corner, mode and
+                                                                           the make stage that wrote it, and the commit
+   layout          ``gds/<level>.gds``                                     GDS of the level, with the macros' and, at the top,
+                                                                           the slices' layout
+   abstract        ``lef/<level>.lef``                                     outline, signal pins, supply pins and obstructions
+   timing          ``lib/<level>_slow.lib``, ``lib/<level>_typ.lib``,      Liberty at 1.08 V and 125 C, 1.2 V and 25 C, and
+                   ``lib/<level>_fast.lib``                                1.32 V and -40 C
+   netlist         ``netlist/<level>.v``                                   final netlist after scan, clock tree and routing
+   parasitics      ``spef/<level>_slow.spef``, ``spef/<level>_typ.spef``,  the flow's extraction of the routed layout, at
+                   ``spef/<level>_fast.spef``                              maximum RC (slow), typical RC and minimum RC (fast)
+   constraints     ``sdc/<level>_func.sdc``, ``sdc/<level>_shift.sdc``,    the modes of the Design Specification, section 3.2
+                   ``sdc/<level>_capture.sdc``
+   hold reports    ``hold/signoff/<mode>/<corner>.rpt``                    sign-off's hold paths of ``func`` and ``shift`` at
+                                                                           each corner
+   hold, own       ``hold/flat/typical/``, ``hold/flat/timing/`` (top)     the project's typical-corner hold of each level and
+                                                                           mode, and the flat design's three modes at the slow
+                                                                           and fast corners
+   load test       ``load/load_test.log`` (top)                            the integrator's load test below
+   ==============  ======================================================  ======================================================
 
 The fast Liberty takes the SRAMs' fast models, which the kit gives at
-1.32 V and -55 C. An integrator's load test reads ``imw_top.lef`` and
-``imw_top_slow.lib`` from the hand-off folder in a fresh OpenROAD session.
-What it read is to be entered here from the final hand-off target.
+1.32 V and -55 C. Each SDC sources the sign-off command's clock-arrival
+procedures (``/opt/signoff/sdc.tcl``), which set the port budgets against
+the loaded layout's clock tree, so it is read after the netlist and its SPEF.
+The Liberty files are the flow's timing views, with the semicolon that
+OpenSTA leaves off the cell's area line added in the copy. The top's views
+take the sign-off capacitance scale of their corner. The slice's views take
+the extracted capacitance unscaled at every corner, because the top was built
+and signed off with them. The flat checks time the slices on the scaled SPEF.
+
+An integrator's load test reads the kit's technology and cell LEF, then
+``imw_top.lef`` and ``imw_top_slow.lib``, in a fresh OpenROAD session. It
+reads ``imw_top`` as a block of 5,435.52 x 1,073.52 um with 238 signal pins
+(232 on Metal2 and 6 on Metal3), the ``VDD`` and ``VSS`` supply pins and one
+obstruction on each layer from Metal1 to TopMetal2. The Liberty cell has the
+same 238 signal pins by name and direction, seven clock pins and 297 timing
+arc sets. The session gives no warning. What the views do not carry is listed
+below.
+
+* The Liberty has no ``pg_pin``, so ``VDD`` and ``VSS`` are plain input pins.
+* The views are written in ``func``, so ``scan_en``, ``test_mode`` and the
+  scan inputs have no timing arc, and no view of ``shift`` exists. Section 8
+  gives the scan timing.
+* The top's ``min_clock_tree_path`` and ``max_clock_tree_path`` values do not
+  describe its clock tree (at the slow corner ``clk_core`` reads 2.08 ns and
+  1.37 ns, min above max). The insertion delays of section 4 apply instead.
+* The load test reads the top's views only. The slice's views serve the
+  top's own flow.
 
 11. Open Items
 ==============
