@@ -76,7 +76,7 @@ set status [catch {
   # Five worst endpoints of each side, one line each, for the margin summary
   foreach side {max min} {
     foreach path [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] {
-      puts [format "worst_path\t%s\t%s\t%s\t%s\t%s\t%s" $mode $corner $side [ns [get_property $path slack]] \
+      puts [format "worst_path\t%s\t%s\t%s\t%.3f\t%s\t%s" $mode $corner $side [get_property $path slack] \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     }
   }
