@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------
-# checks.mk : scan shift and four-state reset checks
+# checks.mk : scan shift, four-state reset and counter unit checks
 # ----------------------------------------------------------------
 PYTHON            ?= python3
 OPENROAD          ?= openroad
@@ -9,7 +9,7 @@ KIT_CELLS         ?= $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 KIT_PRIMITIVES    ?= $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
 KIT_MACROS        ?= $(KIT_REF)/sg13g2_sram/verilog
 
-.PHONY: scan-shift-slice scan-shift-slice-bad scan-shift-top xcheck xcheck-bad
+.PHONY: scan-shift-slice scan-shift-slice-bad scan-shift-top xcheck xcheck-bad counter-unit counter-unit-bad
 
 # ----------------------------------------------------------------
 # Scan shift
@@ -85,4 +85,46 @@ xcheck-bad: $(XCHECK_RTL) scripts/xcheck/xcheck_tb.sv scripts/xcheck/xcheck.py t
 	if [ $$status -ne 1 ] || [ "$$(grep -c ' FAIL$$' $(XCHECK_BUILD)/unreset.log)" -ne 1 ] \
 	  || ! grep -q '^xcheck: tdo_en .* FAIL$$' $(XCHECK_BUILD)/unreset.log; then \
 	  echo "xcheck did not fail on tdo_en alone with tests/cases/xcheck_unreset_top.sv"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------
+# Register counter unit testbench
+# ----------------------------------------------------------------
+COUNTER_BUILD     ?= build/unit
+COUNTER_RTL       := rtl/top/imw_saturating_counter.sv
+COUNTER_BAD       := tests/cases/imw_saturating_counter_wrap.sv
+COUNTER_BENCH     := model/imw_model_pkg.sv tb/unit/imw_saturating_counter_tb.sv \
+                     rtl/common/imw_clock_gate.sv tb/models/sg13g2_slgcp_1.sv
+
+# $(1) build folder, $(2) counter source
+define counter_build
+	@mkdir -p $(1)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module imw_saturating_counter_tb -j 4 --Mdir $(1) -o Vcounter_tb \
+	  $(COUNTER_BENCH) $(2) > $(1)/build.log 2>&1 || (tail -20 $(1)/build.log; exit 1)
+endef
+
+$(COUNTER_BUILD)/counter/Vcounter_tb: $(COUNTER_BENCH) $(COUNTER_RTL)
+	$(call counter_build,$(COUNTER_BUILD)/counter,$(COUNTER_RTL))
+
+$(COUNTER_BUILD)/counter_wrap/Vcounter_tb: $(COUNTER_BENCH) $(COUNTER_BAD)
+	$(call counter_build,$(COUNTER_BUILD)/counter_wrap,$(COUNTER_BAD))
+
+counter-unit: $(COUNTER_BUILD)/counter/Vcounter_tb
+	@$< > $(COUNTER_BUILD)/counter.log 2>&1; status=$$?; \
+	grep -E '^(PHASE|FAIL|UNIT)' $(COUNTER_BUILD)/counter.log; \
+	if [ $$status -ne 0 ] || [ "$$(grep -v '^- ' $(COUNTER_BUILD)/counter.log | tail -1)" != "UNIT PASS" ]; then \
+	  echo "counter unit testbench failed (exit $$status), see $(COUNTER_BUILD)/counter.log"; exit 1; \
+	fi
+
+# The bench must fail on the wrapping counter in its saturation phase,
+# while the phases below the limit still pass.
+counter-unit-bad: $(COUNTER_BUILD)/counter_wrap/Vcounter_tb
+	@$< > $(COUNTER_BUILD)/counter_wrap.log 2>&1; status=$$?; \
+	grep -E '^(PHASE|FAIL|UNIT)' $(COUNTER_BUILD)/counter_wrap.log; \
+	if [ $$status -ne 0 ] || [ "$$(grep -v '^- ' $(COUNTER_BUILD)/counter_wrap.log | tail -1)" != "UNIT FAIL" ] \
+	  || ! grep -q '^PHASE saturation FAIL' $(COUNTER_BUILD)/counter_wrap.log \
+	  || ! grep -q '^PHASE counting PASS' $(COUNTER_BUILD)/counter_wrap.log \
+	  || ! grep -q '^PHASE clear over event PASS' $(COUNTER_BUILD)/counter_wrap.log; then \
+	  echo "counter unit testbench did not fail on saturation alone with $(COUNTER_BAD)"; exit 1; \
 	fi

@@ -23,6 +23,8 @@ step "slice: scan shift through every chain" make scan-shift-slice
 step "slice: scan shift check fails on a broken chain" make scan-shift-slice-bad
 step "top: four-state reset simulation" make xcheck
 step "top: four-state check fails on an unreset output" make xcheck-bad
+step "top: register counter unit testbench" make counter-unit
+step "top: counter unit testbench fails on a wrapping counter" make counter-unit-bad
 step "top: power source comparison fails on another outline" make top-power-check-bad
 step "top: synthesis" make top-synth
 step "top: early sign-off on the synthesized netlist" \
