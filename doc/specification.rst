@@ -765,8 +765,10 @@ runs are listed below, and all twelve pass at both levels.
                                  afterwards, and a fault in one macro reporting its own fail bit
    ``test=config_starve``        an unscheduled class on port 0 ahead of a configuration cell, two port 0
                                  timeouts pending in slice 0 at once while slice 1 sends a copy in every
-                                 slot (``DROPS_0_1`` reads 2), a port that holds through eight frame ticks
-                                 on full queues with no credit, and configuration under saturating load
+                                 slot (``DROPS_0_1`` reads 2), four framing errors on port 1 in the same
+                                 streak, of which slice 1 keeps three and loses the fourth, a port that
+                                 holds through eight frame ticks on full queues with no credit, and
+                                 configuration under saturating load
    ``test=reset_core``           ``rst_core_n`` alone in mid-traffic, with an access in the first cycle after
    ``test=reset_port``           ``rst_rxN_n`` alone in mid-traffic, with an access in the first cycle after
    ``test=reset_fab``            ``rst_fab_n`` alone in mid-traffic, with an access in the first cycle after
@@ -777,6 +779,49 @@ runs are listed below, and all twelve pass at both levels.
 Every run carries the assertions of the RTL. They flag a collision in a chain
 register or at the egress FIFO, an egress FIFO overflow, a pop of an empty
 class queue, a push into a full one, and a fabric underrun inside a copy.
+
+The counter rules of the Interface Specification are checked as listed
+below. For events held in a slice, the reference model keeps up to three
+pending events per counter and counts any further event as lost. The bench
+tells the model when a half of the outline holds its events, which is
+throughout a streak of copies from that half with slot events 8 core cycles
+apart. Timeout drops are counted by the scoreboard instead and never reach
+that limit in any run.
+
+.. table:: Counter checks
+
+   ==============================================  ==============================================================
+   Outcome                                         Check
+   ==============================================  ==============================================================
+   Three pending events of one counter, and a      ``test=config_starve``: four framing errors on port 1 during
+   fourth lost (Interface Specification, section   slice 1's streak. ``DROPS_1_3`` reads the model's count of 3
+   9.3)                                            in the swap cell's answer and again at the end of the run.
+   Two pending timeouts in an end slice            ``test=config_starve``: ``DROPS_0_1`` reads 2.
+   Clear on write, each counter alone (Interface   ``test=config_starve``: every counter read and cleared in
+   Specification, section 7.3)                     address order, then the drop counters in reverse order.
+   Saturation at 65,535, an amount that would      Counter unit testbench (``make counter-unit``), below.
+   pass it, and a clear that wins over an event
+   in the same cycle (Interface Specification,
+   section 7.3)
+   ==============================================  ==============================================================
+
+The counter unit testbench drives ``imw_saturating_counter`` alone, with the
+clock gate model of the top-level testbench. The configuration unit holds 15
+instances of it: the 13 drop counters, which see at most one event per
+cycle, and ``FRAME_ERRORS`` and ``DISCARDS``, which add a step of up to 255
+taken from the fabric's Gray counts. They share the module because the
+Interface Specification gives all of them one rule in its section 7.3 (16
+bits, saturating, cleared by a write that wins over an event in the same
+cycle). The bench counts single
+events from zero to 65,535 and on past it, adds every amount from 1 to 255,
+adds 255 at several distances below the limit, clears with and without an
+event in the same cycle, resets between clock edges, and runs 20,000 random
+cycles against its own saturating sum. It does not cover how each instance
+is connected: the event decode and address of each drop counter, the
+clear decode, and the Gray-count steps of the fabric counters. The
+top-level runs check those below the limit only, because 65,535 events take
+about a millisecond of simulation at one event per port cycle, far beyond
+the bench's time budget.
 
 13.2 Mutants that no test can catch
 -----------------------------------
@@ -838,6 +883,8 @@ Each is a script with a make target and is seen to fail on a bad input under
    slice utilization and channel widths                 52% at the start, channels under 40 um
    floorplan and scan settings in CI                    utilization, keep-outs, pin sides, macro
                                                         orientation, chains and routing layers
+   register counter unit testbench                      counting, saturation at 65,535 and clear
+                                                        (section 13.1)
    ===================================================  ===================================================
 
 14. RTL Freeze
