@@ -66,10 +66,12 @@ and things that no check covers.
   into `u_slice1/rx_ready`).
 * Calendar 0's clock pin leads the register mean by 0.466 ns, outside the
   plan's 0.2 to 0.4 ns. This is reported by the clock check and is not a limit.
-* No test reaches the limit of three pending events per counter in a slice,
-  or the loss of a fourth; two pending timeouts are tested. The 16-bit
-  counters' saturation at 65535 is not tested, because it would take 0.6 ms
-  or more of simulation, beyond the bench's time budget.
+* The limit of three pending events per counter, and the loss of a fourth,
+  is tested on one counter (slice 1's framing errors, `test=config_starve`),
+  while slot events are 8 core cycles apart. The 16-bit counters' saturation
+  at 65535 is tested on the counter module alone (`make counter-unit`). No
+  top-level run reaches it, because that takes about a millisecond of
+  simulation, beyond the bench's time budget.
 * The twelve bench runs took 37.1 s together in run r17 (slice sign-off, on a
   loaded machine), close to the sign-off command's guide of 40 s.
 * Four mutants survive because they change no port in any cycle (Design
