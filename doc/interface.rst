@@ -585,7 +585,9 @@ Copies reach the top in the same cycles whichever slice sends them, as the
 Design Specification's slot pipeline states.
 
 Each slice counts its pending events per counter, up to 3. An event that finds
-3 pending of its counter is lost and never reaches ``DROPS_s_k``. A slice sends
+3 pending of its counter is lost and never reaches ``DROPS_s_k``, unless the
+slice sends one of that counter's pending events in the same cycle, in which
+case the new event takes its place and is kept. A slice sends
 its lowest-numbered pending counter first, and only in a cycle in which it has
 no own beat and its outer neighbour sends nothing. It also holds its events in
 cycles 4 to 11 after a data command on ``inner_grant`` for a slice of its own

@@ -837,6 +837,15 @@ The self-checking top-level testbench is written from the Interface
 Specification and scores the fabric output against a reference model. Its
 runs are listed below, and all twelve pass at both levels.
 
+One known miss stands outside the sign-off runs. With Verilator's own random
+initial values (``+verilator+rand+reset+2 +verilator+seed+4``),
+``test=spacing`` fails, because configuration counters then read random
+values after reset. A trace showed a reset synchronizer whose output starts
+low and so never makes the falling edge that the simulator's asynchronous
+reset waits for, while the counters' clock gates stay closed. Silicon resets
+them, because the reset is level-sensitive. The sign-off command's three random starts and its
+all-ones start pass.
+
 .. table:: Testbench runs
 
    ============================  =============================================================================
@@ -902,8 +911,7 @@ cycle, and ``FRAME_ERRORS`` and ``DISCARDS``, which add a step of up to 255
 taken from the fabric's Gray counts. They share the module because the
 Interface Specification gives all of them one rule in its section 7.3 (16
 bits, saturating, cleared by a write that wins over an event in the same
-cycle). The bench counts single
-events from zero to 65,535 and on past it, adds every amount from 1 to 255,
+cycle). The bench counts single events from zero to 65,535 and on past it, adds every amount from 1 to 255,
 adds 255 at several distances below the limit, clears with and without an
 event in the same cycle, resets between clock edges, and runs 20,000 random
 cycles against its own saturating sum. It does not cover how each instance
