@@ -8,10 +8,10 @@ cd "$(dirname "$0")/.."
 source scripts/steps.sh
 
 # The slice first, because the top is assembled on its views and GDS. The slice's sign-off runs while the
-# top is built; SIGNOFF OPEN and PASS exit 0.
+# top is built. Both run at the release bars, where an open row fails too.
 step "slice: RTL to GDS and views" make slice-all
 mkdir -p build/signoff
-signoff run signoff/imw_slice.toml --out build/signoff/imw_slice > build/signoff/imw_slice.log 2>&1 &
+signoff run signoff/imw_slice.toml --release --out build/signoff/imw_slice > build/signoff/imw_slice.log 2>&1 &
 slice_signoff=$!
 step "top: RTL to GDS and hand-off views" make top-all
 slice_verdict() {
@@ -24,7 +24,7 @@ step "slice: sign-off" slice_verdict
 # A stale [power] block counts as a failure here, and is then rewritten from the layout for the top's run.
 step "power sources in the top's configuration" make top-power-check
 make top-power-sources
-step "top: sign-off" signoff run signoff/imw_top.toml --out build/signoff/imw_top
+step "top: sign-off" signoff run signoff/imw_top.toml --release --out build/signoff/imw_top
 
 # Hold by level, mode and corner, for the record
 step "hold reports" python3 scripts/records/hold_reports.py --out runs/hold_signoff.txt \
