@@ -417,9 +417,9 @@ below.
 11. Open Items
 ==============
 
-Both levels are signed off by one ``make signoff`` from a clean checkout
-(run r17), and the pending list is empty. The items below remain for
-integration.
+Release 1.0 is signed off by one ``make signoff`` from a clean checkout at
+the release bars (README), and the pending list is empty. The items below
+remain for integration.
 
 * The flat shift hold keeps 5 ps at ``slice1_scan_in[0]`` at the fast corner,
   so the chip's scan input timing decides whether it holds (section 8).
@@ -427,10 +427,11 @@ integration.
   edges (section 3).
 * Neither level's sign-off checked metal density, so the chip's fill and
   density check must cover the block.
+* The timing views carry no supply pins and no ``shift`` view, and the top's
+  clock-tree-path values are not usable (section 10).
 * A simulation that starts every register at a random value can fail
   ``test=spacing``, because configuration counters may then read random
-  values after reset. The README gives the traced cause.
-* No test reaches the saturation of the 16-bit counters at 65535, or the
-  loss of a fourth pending event of one counter in a slice.
+  values after reset. The Design Specification, section 13.1, gives the
+  traced cause.
 
 The README lists the remaining weaknesses, which lie inside the block.
