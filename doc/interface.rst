@@ -456,8 +456,9 @@ The instruction register is 4 bits and captures 0b0001.
    ========  ============  ==================================================
 
 The block has no boundary-scan register. EXTEST and SAMPLE/PRELOAD select
-the bypass register. The manufacturer field of the identification code is left
-at zero for the chip's owner to set.
+the bypass register. The manufacturer field of the identification code is
+zero. It is a constant of the top's RTL, so another code needs a new build
+of the top.
 
 8.3 March test register
 -----------------------
