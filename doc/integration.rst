@@ -10,7 +10,9 @@ placements of the hardened slice ``imw_slice``. It sits between the port
 framers on its north side and the fabric interface on its south side. Every
 figure in this document was read off the signed-off layouts of run r17
 (``make signoff`` from a clean checkout of commit ``1d36941``) by
-``scripts/records/layout_facts.tcl``, unless another source is named. Where
+``scripts/records/layout_facts.tcl``, unless another source is named. The
+release run of release 1.0, run r18, built the same layouts (the same final
+slice database and top netlist and LEF, and the same layout figures). Where
 the Design Specification gives a planned figure, the as-built figure here
 applies.
 

@@ -32,6 +32,8 @@ macros. A dash means the run did not reach that stage.
    r16    top        make signoff, clean clone      +0.826    0         +0.051     0         0      435,483     r16_release.rst
    r17    slice      make signoff, final commit     +0.081    0         +0.025     0         0      482,786     r17_release.rst
    r17    top        make signoff, final commit     +0.826    0         +0.051     0         0      435,483     r17_release.rst
+   r18    slice      release 1.0, release bars      +0.081    0         +0.025     0         0      482,786     r18_release.rst
+   r18    top        release 1.0, release bars      +0.826    0         +0.051     0         0      435,483     r18_release.rst
    =====  =========  =============================  ========  ========  =========  ========  =====  ==========  =============================================
 
 The r01 cell area is the synthesized area at depth 22. Slack of r05 and r06

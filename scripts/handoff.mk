@@ -67,7 +67,7 @@ HANDOFF_TOP_EXPECT    := $(foreach kind,$(HANDOFF_KINDS),$(HANDOFF_KIND_$(kind))
 # Manifest and completeness
 # ----------------------------------------------------------------
 HANDOFF_MANIFEST = $(PYTHON) scripts/handoff/manifest.py --commit $$(git rev-parse HEAD) \
-                   --dirty "$$(git status --porcelain --untracked-files=no)" \
+                   --dirty "$$(git status --porcelain --untracked-files=no -- . ':!runs')" \
                    --signoff $(HANDOFF_SIGNOFF) --flat $(HANDOFF_FLAT)
 HANDOFF_CHECK    = $(PYTHON) scripts/handoff/check_package.py
 

@@ -12,7 +12,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--level", required=True, choices=["imw_slice", "imw_top"])
 parser.add_argument("--folder", required=True)
 parser.add_argument("--commit", required=True, help="git rev-parse HEAD")
-parser.add_argument("--dirty", default="", help="git status --porcelain of tracked files")
+parser.add_argument("--dirty", default="", help="git status --porcelain of tracked files outside runs/, which make signoff rewrites")
 parser.add_argument("--build", default="build")
 parser.add_argument("--signoff", default="build/signoff")
 parser.add_argument("--flat", default="build/flat")
@@ -98,7 +98,7 @@ rows = [row[1:] for row in sorted(rows)]
 # ----------------------------------------------------------------
 # Manifest
 # ----------------------------------------------------------------
-state = "with uncommitted changes to tracked files" if args.dirty.strip() else "clean working tree"
+state = "with uncommitted changes to tracked files" if args.dirty.strip() else "clean working tree outside runs/"
 width = max(len(row[0]) for row in rows)
 with open(folder / "MANIFEST.txt", "w") as out:
     out.write(f"Hand-off package of {level}\n")

@@ -87,7 +87,8 @@ with open(args.out, "w") as out:
         for side, word in (("max", "setup"), ("min", "hold")):
             for slack, mode, corner, start, end in smallest(sides[side]):
                 out.write(f"{level:10} {word:6} {slack:9.3f} {mode:8} {corner:16} {start} -> {end}\n")
-        if level == "flat":
+        # Shift hold follows unless the smallest three already hold a shift path
+        if level == "flat" and not any(entry[1] == "shift" for entry in smallest(sides["min"])):
             shift = [entry for entry in sides["min"] if entry[1] == "shift"]
             for slack, mode, corner, start, end in smallest(shift):
                 out.write(f"{level:10} {'hold':6} {slack:9.3f} {mode:8} {corner:16} {start} -> {end}\n")
