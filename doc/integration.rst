@@ -412,7 +412,10 @@ below.
   gives the scan timing.
 * The top's ``min_clock_tree_path`` and ``max_clock_tree_path`` values do not
   describe its clock tree (at the slow corner ``clk_core`` reads 2.08 ns and
-  1.37 ns, min above max). The insertion delays of section 4 apply instead.
+  1.37 ns, min above max). The latest sinks are the slices' clock pins, and
+  the view's writer takes their latency at the pin without the 1.54 ns that
+  the slice view adds inside, as the views' own latency report shows. The
+  insertion delays of section 4 apply instead.
 * The load test reads the top's views only. The slice's views serve the
   top's own flow.
 
