@@ -77,7 +77,7 @@ and no change is planned.
 |---|---|---|---|---|
 | slice | setup, func slow | +0.081, +0.124 | `inner_grant[5]` to `outer_grant[5]`, and bit 4 | the 20% of the period that the port budgets leave for the grant's feedthrough across the slice; flat, the grant to slice 0 keeps +4.17 ns |
 | slice | setup, func slow | +0.564 | `nonempty_q` of class 13 to `inner_offer[13]` | the 25% of the period in which a registered output must leave the slice |
-| slice | hold, func fast | +0.025, +0.025, +0.026 | `bank1_bist_write_data[0]` to bank 1's `A_BIST_DIN[29]` to `[31]` | hold repair stops at its 50 ps margin on the flow's extraction, which sign-off's minimum-RC fast corner reads 25 ps lower |
+| slice | hold, func fast | +0.025, +0.025, +0.026 | `bank1_bist_write_data[0]` to bank 1's `A_BIST_DIN[29]` to `[31]` | the macro's input hold at the fast corner; hold repair aims at 50 ps on the flow's own extraction, and sign-off, with minimum RC, reads 25 ps |
 | top | setup, func slow | +0.826, +0.830, +0.835 | `engine_select_q` to the slot engine's `waited_q[4]`, `[5]`, `[2]` | the slot decision's logic in one cycle after the calendar word |
 | top | hold, shift fast | +0.051 | `slice1_scan_in[0]` to slice 1's `scan_in[0]` | the 0 ns minimum input delay in shift against the slice view's hold at its pin |
 | top | hold, fast | +0.057, +0.057 | `rx1_data[1]` to slice 1's `rx_data[1]` (func slow); `fab_ctrl[0]` register to its port (func fast) | the port framer's 0.8 ns minimum input delay, and the fabric's 0.3 ns hold requirement |
