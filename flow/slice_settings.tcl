@@ -108,6 +108,15 @@ set cap_margin          20
 set report_corner       slow
 
 # ----------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------
+# A shared tie drives at most the kit's default fanout limit. Clusters form within 35 um, so that legal
+# placement leaves every pin within 40 um of its tie. The floorplan counts one tie per six pins.
+set tie_fanout          8
+set tie_radius          35.0
+set tie_pins_per_cell   6
+
+# ----------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------
 # The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at most 8 sinks.

@@ -11,6 +11,7 @@ set db    [ord::get_db]
 # ----------------------------------------------------------------
 # Flops count at their scan twins' area, because the scan stage swaps them before placement.
 set cell_area 0.0
+set tie_area  0.0
 set halo_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -25,7 +26,7 @@ foreach inst [$block getInsts] {
     set width  [expr {[$master getWidth] / double($dbu)}]
   }
 
-  # Tie cells count once per tied pin, because repair_tie_fanout below gives each pin its own
+  # Tie cells count once per tie_pins_per_cell tied pins, as the tie stage after global placement shares them
   if {[$master getName] in [list [lindex $tie_high 0] [lindex $tie_low 0]]} {
     set loads 0
     foreach iterm [$inst getITerms] {
@@ -34,7 +35,8 @@ foreach inst [$block getInsts] {
         incr loads [expr {[llength [$net getITerms]] - 1}]
       }
     }
-    set cell_area [expr {$cell_area + $loads * $width * $height}]
+    set tie_area  [expr {$tie_area + ceil($loads / double($tie_pins_per_cell)) * $width * $height}]
+    set cell_area [expr {$cell_area + ceil($loads / double($tie_pins_per_cell)) * $width * $height}]
     continue
   }
   set cell_area [expr {$cell_area + $width * $height}]
@@ -220,6 +222,7 @@ place_pins $north_ports $north_pin_layer north $north_x
 # ----------------------------------------------------------------
 # Tie cells and report
 # ----------------------------------------------------------------
+# One tie cell for each pin during global placement, shared out by the tie stage once the loads are placed
 foreach tie [list $tie_low $tie_high] {
   lassign $tie cell pin
   set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
@@ -229,6 +232,7 @@ foreach tie [list $tie_low $tie_high] {
 # The starting utilization stays in the database for the floorplan check.
 set free_area [expr {$core_width * $core_height - $halo_area}]
 odb::dbDoubleProperty_create $block start_utilization [expr {$cell_area / $free_area}]
+odb::dbDoubleProperty_create $block start_tie_area $tie_area
 puts [format "die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
 puts [format "cell area %.0f um2 (scan flops), free core %.0f um2, utilization %.1f%%" \
   $cell_area $free_area [expr {100.0 * $cell_area / $free_area}]]

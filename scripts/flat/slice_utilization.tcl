@@ -1,8 +1,10 @@
 # ----------------------------------------------------------------
 # slice_utilization.tcl : slice utilization outside macro halos
 # ----------------------------------------------------------------
-# UTIL_STAGE=start|final UTIL_DESIGN=<.odb or .def> openroad -no_init -no_splash -exit slice_utilization.tcl
+# UTIL_STAGE=start|final UTIL_DESIGN=<.odb or .def> [UTIL_TIES_DESIGN=<.odb>] openroad ... slice_utilization.tcl
 # The start is held to the plan's 52%, the final figure is reported. Exit 1 on a miss, 2 when it cannot read.
+# With UTIL_TIES_DESIGN, tie cells count as that database holds them (the shared ties after global placement)
+# and the rest of the cells as UTIL_DESIGN holds them (the scan netlist before placement).
 source [file join [file dirname [info script]] design_reader.tcl]
 set target_percent 52.0
 set window_percent 0.5
@@ -45,9 +47,35 @@ foreach inst [$block getInsts] {
     set y2 [expr {min([um [$box yMax]] + $halo, $core_y2)}]
     set halo_area [expr {$halo_area + max(0.0, $x2 - $x1) * max(0.0, $y2 - $y1)}]
     incr macros
+  } elseif {[info exists ::env(UTIL_TIES_DESIGN)] && [string match sg13g2_tie* [$master getName]]} {
+    continue
   } elseif {[is_standard_cell $master]} {
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
+}
+
+# Shared tie cells
+if {[info exists ::env(UTIL_TIES_DESIGN)]} {
+  set ties_file $::env(UTIL_TIES_DESIGN)
+  if {![file readable $ties_file] || [file extension $ties_file] ne ".odb"} {
+    cannot "tie design $ties_file is missing or not a database"
+  }
+  set ties_db [odb::dbDatabase_create]
+  if {[catch {odb::read_db $ties_db $ties_file} message]} {
+    cannot "$ties_file: $message"
+  }
+  set ties 0
+  foreach inst [[[$ties_db getChip] getBlock] getInsts] {
+    set master [$inst getMaster]
+    if {[string match sg13g2_tie* [$master getName]]} {
+      set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+      incr ties
+    }
+  }
+  if {$ties == 0} {
+    cannot "$ties_file holds no tie cells"
+  }
+  puts "tie cells from $ties_file: $ties"
 }
 if {$macros == 0 || $cell_area == 0} {
   cannot "$design holds $macros macros and [format %.0f $cell_area] um2 of standard cells"
