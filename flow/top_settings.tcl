@@ -52,6 +52,9 @@ set dont_use_cells          {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_
 # ----------------------------------------------------------------
 set place_site              CoreSite
 set row_height              3.78
+# Rows start this far inside the south and north edges, beyond the 0.63 um that a rail's via stack reaches,
+# and stay on the track grid.
+set row_inset               0.84
 set site_width              0.48
 set track_x_pitch           0.48
 set track_y_pitch           0.42
@@ -113,6 +116,8 @@ set place_density           0.60
 set timing_driven           1
 set routability_driven      1
 set tie_separation          5.0
+set tie_fanout              8
+set tie_radius              35.0
 set report_corner           slow
 
 # ----------------------------------------------------------------
@@ -153,6 +158,7 @@ set cap_margin              20
 set cts_setup_margin        0.30
 set groute_setup_margin     0.05
 set hold_margin             0.05
+set shift_hold_margin       0.10
 set hold_setup_margin       0.10
 set hold_buffer_percent     10
 

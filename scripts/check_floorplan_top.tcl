@@ -4,6 +4,10 @@
 # Run in OpenROAD: CHECK_ODB=<placed .odb> CHECK_SETTINGS=<settings .tcl> openroad -exit scripts/check_floorplan_top.tcl
 set settings_file [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "flow/top_settings.tcl"}]
 set odb_file      [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "build/imw_top/4_place.odb"}]
+set check_only    [expr {[info exists ::env(CHECK_ONLY)] ? $::env(CHECK_ONLY) : ""}]
+if {$check_only ni {"" supply}} {
+  error "CHECK_ONLY is $check_only, not supply"
+}
 source $settings_file
 read_db $odb_file
 set block [ord::get_db_block]
@@ -24,8 +28,103 @@ set slice_orients      {R0 R0 MY MY}
 set calendar_orients   {R0 MY}
 set west_ports         {tck trst_n tms tdi tdo tdo_en}
 set target_pin_gap     2.0
+set target_strap_layer TopMetal2
+set target_tie_fanout  8
+set target_tie_radius  40.0
+set target_reset_ties  550
 
 source [file join [file dirname [info script]] check_procs.tcl]
+
+# ----------------------------------------------------------------
+# Supply inside the outline
+# ----------------------------------------------------------------
+# The chip's supply reaches the top only at the west and east ends of its TopMetal2 straps, so those straps
+# end exactly on the two edges, while no supply shape, via or obstruction may reach past the outline.
+set supply_misses $misses
+set supply_nets   {}
+set supply_boxes  0
+set straps        {}
+array set overhang {}
+
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  lappend supply_nets [$net getName]
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      foreach box [sbox_boxes $sbox] {
+        note_overhang {*}$box
+        incr supply_boxes
+      }
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq $target_strap_layer} {
+        dict lappend straps [list [$net getName] [$sbox yMin] [$sbox yMax]] [list [$sbox xMin] [$sbox xMax]]
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        note_overhang "[[$box getTechLayer] getName] pin" [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  note_overhang "[[$box getTechLayer] getName] obstruction" [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  note_overhang "placement blockage" [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+if {$supply_boxes == 0} {
+  miss "supply: no special wires on a supply net"
+}
+foreach kind [lsort [array names overhang]] {
+  lassign $overhang($kind) count worst
+  miss [format "supply: %d %s boxes reach past the outline, by up to %.3f um" $count $kind [um $worst]]
+}
+
+# A strap may come in pieces, which must join from the west edge to the east edge.
+set die [$block getDieArea]
+foreach name $supply_nets {
+  if {[lsearch -exact -index 0 [dict keys $straps] $name] < 0} {
+    miss "supply: $name has no $target_strap_layer strap"
+  }
+}
+dict for {strap pieces} $straps {
+  lassign $strap name y1 y2
+  set pieces [lsort -integer -index 0 $pieces]
+  set west   [lindex $pieces 0 0]
+  set east   [lindex $pieces 0 1]
+  foreach piece [lrange $pieces 1 end] {
+    if {[lindex $piece 0] > $east} {
+      miss [format "supply: %s %s strap at y %.2f um is broken between x %.2f and %.2f um" $name \
+        $target_strap_layer [um $y1] [um $east] [um [lindex $piece 0]]]
+    }
+    set east [expr {max($east, [lindex $piece 1])}]
+  }
+  if {$west != [$die xMin] || $east != [$die xMax]} {
+    miss [format "supply: %s %s strap at y %.2f um runs from x %.2f to %.2f um, not from edge to edge" $name \
+      $target_strap_layer [um $y1] [um $west] [um $east]]
+  }
+}
+if {$misses == $supply_misses} {
+  pass [format "supply: %d boxes of %s inside the outline, %d %s straps ending on the west and east edges" \
+    $supply_boxes [join $supply_nets /] [dict size $straps] $target_strap_layer]
+}
+
+# CHECK_ONLY=supply runs this item alone, on any database from the power grid on.
+if {$check_only eq "supply"} {
+  if {$misses > 0} {
+    puts "SUPPLY CHECK FAILED: $misses misses on $odb_file"
+    exit 1
+  }
+  puts "SUPPLY CHECK PASSED on $odb_file"
+  exit
+}
 
 # ----------------------------------------------------------------
 # Flow settings
@@ -194,4 +293,5 @@ if {$misses == $pin_misses} {
   pass "pins: $pin_count on their edges at least $target_pin_gap um apart, port buses above their slices, test port west, fabric south in the strip"
 }
 
+source [file join [file dirname [info script]] check_ties.tcl]
 source [file join [file dirname [info script]] check_chains.tcl]

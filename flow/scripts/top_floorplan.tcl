@@ -60,9 +60,29 @@ set band_y       [expr {$slice_y + $slice_h}]
 set die_width    [expr {2 * $pocket + 4 * $slice_w + 2 * $channel + $strip}]
 set die_height   [snap [expr {$band_y + $band_height}] $row_height ceil]
 
+if {abs($row_inset / $track_y_pitch - round($row_inset / $track_y_pitch)) > 1e-6} {
+  error "row inset $row_inset um is off the $track_y_pitch um track grid"
+}
+
 initialize_floorplan -site $place_site \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list 0 $row_inset $die_width [expr {$die_height - $row_inset}]]
+
+# initialize_floorplan snaps the core's corner to whole rows from the die origin (IFP-0028), so the rows are
+# made again from the inset. The core spans the die's width, so the TopMetal2 straps still end on the west
+# and east edges.
+set core_site [[lindex [$block getRows] 0] getSite]
+set row_count [expr {int(($die_height - 2 * $row_inset) / $row_height + 1e-6)}]
+set row_sites [expr {round($die_width / $site_width)}]
+set core_top  [expr {$row_inset + $row_count * $row_height}]
+foreach row [$block getRows] {
+  odb::dbRow_destroy $row
+}
+for {set k 0} {$k < $row_count} {incr k} {
+  odb::dbRow_create $block ROW_$k $core_site 0 [dbu [expr {$row_inset + $k * $row_height}]] \
+    [expr {$k % 2 ? "MX" : "R0"}] HORIZONTAL $row_sites [$core_site getWidth]
+}
+$block setCoreArea [odb::new_Rect 0 [dbu $row_inset] [dbu $die_width] [dbu $core_top]]
 
 # ----------------------------------------------------------------
 # Tracks
@@ -114,7 +134,7 @@ if {[llength $calendars] != 2} {
 }
 set calendar_w [expr {[[[lindex $calendars 0] getMaster] getWidth] / double($dbu)}]
 set calendar_h [expr {[[[lindex $calendars 0] getMaster] getHeight] / double($dbu)}]
-set calendar_y [snap [expr {$band_y - $macro_halo - $calendar_h}] $row_height floor]
+set calendar_y [expr {$row_inset + [snap [expr {$band_y - $macro_halo - $calendar_h - $row_inset}] $row_height floor]}]
 set strip_mid  [expr {($strip_x1 + $strip_x2) / 2}]
 set calendar_x [list [snap [expr {$strip_mid - $calendar_gap / 2 - $calendar_w}] $site_width] \
                      [snap [expr {$strip_mid + $calendar_gap / 2}] $site_width]]
@@ -166,10 +186,13 @@ proc keep_row_pieces {row pieces} {
   }
 }
 
-# The band's first row would put its lower Metal1 rail half inside each slice, whose abstract blocks Metal1
-# to its edge. Above the slices and channels the band starts one row higher.
+# The slices' north edge need not fall on a row boundary. A row that crosses it, or whose lower Metal1 rail
+# comes closer to it than one spacing, would put Metal1 in or against a slice, whose abstract blocks Metal1
+# to its edge. Such rows keep only their pieces over the pockets and the strip.
+set rail_reach [expr {$rail_width / 2 + [[[$db getTech] findLayer Metal1] getSpacing] / double($dbu)}]
 foreach row [$block getRows] {
-  if {[[$row getBBox] yMin] == [dbu $band_y]} {
+  set box [$row getBBox]
+  if {[$box yMin] < [dbu [expr {$band_y + $rail_reach}]] && [$box yMax] > [dbu $band_y]} {
     keep_row_pieces $row [list [list 0 [dbu $pocket]] [list [dbu $strip_x1] [dbu $strip_x2]] \
       [list [dbu [expr {$die_width - $pocket}]] [dbu $die_width]]]
   }
@@ -284,7 +307,10 @@ if {[llength $unplaced]} {
 # ----------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------
+set row_levels [lsort -integer -unique [lmap row [$block getRows] {[$row getBBox] yMin}]]
 puts [format "die %.2f x %.2f um, strip %.2f to %.2f um, band from %.2f um" $die_width $die_height $strip_x1 $strip_x2 $band_y]
+puts [format "rows: %d from %.2f um, %d pieces" [llength $row_levels] [expr {[lindex $row_levels 0] / double($dbu)}] \
+  [llength [$block getRows]]]
 puts [format "pins: %d north, %d south, %d west" $north_count [llength $south_ports] [llength $west_ports]]
 
 write_db $out_dir/2_floorplan.odb

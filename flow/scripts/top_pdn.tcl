@@ -27,7 +27,9 @@ foreach inst [$block getInsts] {
     set band_y [expr {max($band_y, [[$inst getBBox] yMax] / double([$block getDbUnitsPerMicron]))}]
   }
 }
-set tm2_strap_offset [expr {fmod($band_y + $tm2_band_inset, $tm2_strap_pitch)}]
+# Strap offsets count from the core's south edge, which lies above the die's.
+set core_y           [expr {[[$block getCoreArea] yMin] / double([$block getDbUnitsPerMicron])}]
+set tm2_strap_offset [expr {fmod($band_y + $tm2_band_inset - $core_y, $tm2_strap_pitch)}]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width -pitch $tm1_strap_pitch -offset $tm1_strap_offset

@@ -22,8 +22,6 @@ foreach tie [list $tie_low $tie_high] {
 set slices [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
   [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $slice_master ? $inst : [continue]}}]]
 set die_x2 [[$block getDieArea] xMax]
-set site   [expr {round($site_width * $dbu)}]
-set row_h  [expr {round($row_height * $dbu)}]
 set inset  [expr {round($pocket_cell_inset * $dbu)}]
 set halo   [expr {round($macro_halo * $dbu)}]
 
@@ -40,6 +38,7 @@ proc tie_driver {iterm} {
   return ""
 }
 
+# Each tie takes the row nearest its pin that has room, at that row's own height, site grid and orientation.
 set pocket_ties 0
 foreach inst [list [lindex $slices 0] [lindex $slices end]] side {west east} {
   set box [$inst getBBox]
@@ -50,9 +49,22 @@ foreach inst [list [lindex $slices 0] [lindex $slices end]] side {west east} {
     set low  [expr {[$box xMax] + $halo}]
     set high [expr {$die_x2 - $inset}]
   }
-  set low [expr {int(ceil($low / double($site))) * $site}]
-  set edge_x [expr {$side eq "west" ? [$box xMin] : [$box xMax]}]
+  set pocket_rows {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] < $high && [$row_box xMax] > $low} {
+      lappend pocket_rows $row
+    }
+  }
+
   array unset next_x
+  foreach row $pocket_rows {
+    set row_x [lindex [$row getOrigin] 0]
+    set step  [$row getSpacing]
+    set next_x($row) [expr {$row_x + int(ceil(max(0, $low - $row_x) / double($step))) * $step}]
+  }
+
+  set edge_x [expr {$side eq "west" ? [$box xMin] : [$box xMax]}]
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -65,21 +77,26 @@ foreach inst [list [lindex $slices 0] [lindex $slices end]] side {west east} {
     if {abs($x - $edge_x) > $halo} {
       continue
     }
-    set row [expr {$y / $row_h}]
+
     set width [[$tie getMaster] getWidth]
-    while {1} {
-      if {![info exists next_x($row)]} {
-        set next_x($row) $low
-      }
-      if {$next_x($row) + $width <= $high} {
+    set nearest [lsort -integer -index 0 [lmap row $pocket_rows {
+      list [expr {abs(([[$row getBBox] yMin] + [[$row getBBox] yMax]) / 2 - $y)}] $row
+    }]]
+    set target ""
+    foreach entry $nearest {
+      set row [lindex $entry 1]
+      if {$next_x($row) + $width <= min($high, [[$row getBBox] xMax])} {
+        set target $row
         break
       }
-      incr row [expr {$row % 2 ? -1 : 1}]
     }
-    $tie setOrient [expr {$row % 2 ? "MX" : "R0"}]
-    $tie setLocation $next_x($row) [expr {$row * $row_h}]
+    if {$target eq ""} {
+      error "no room in the $side pocket for [$tie getName]"
+    }
+    $tie setOrient [$target getOrient]
+    $tie setLocation $next_x($target) [lindex [$target getOrigin] 1]
     $tie setPlacementStatus FIRM
-    set next_x($row) [expr {$next_x($row) + $width}]
+    set next_x($target) [expr {$next_x($target) + $width}]
     incr pocket_ties
   }
 }
