@@ -151,6 +151,7 @@ TOP_SCAN_INPUTS      := $(TOP_SCRIPTS)/top_scan_replace.tcl $(TOP_LOAD) $(TOP_BU
 TOP_PDN_INPUTS       := $(TOP_SCRIPTS)/top_pdn.tcl $(TOP_LOAD) $(TOP_BUILD)/tools.txt
 TOP_GLOBAL_INPUTS    := $(TOP_SCRIPTS)/top_place_global.tcl $(TOP_LOAD) $(TOP_BUILD)/tools.txt
 TOP_CHAIN_INPUTS     := $(TOP_SCRIPTS)/top_scan_stitch.tcl $(TOP_LOAD) $(TOP_BUILD)/tools.txt
+TOP_TIE_INPUTS       := $(TOP_SCRIPTS)/top_ties.tcl $(TOP_SCRIPTS)/tie_clusters.tcl $(TOP_LOAD) $(TOP_BUILD)/tools.txt
 TOP_PLACE_INPUTS     := $(TOP_SCRIPTS)/top_place_detail.tcl $(TOP_LOAD) $(TOP_BUILD)/tools.txt
 TOP_CTS_INPUTS       := $(TOP_SCRIPTS)/top_cts.tcl $(TOP_LOAD) $(TOP_BUILD)/tools.txt
 TOP_REPAIR_INPUTS    := $(TOP_SCRIPTS)/top_repair.tcl $(TOP_CLOCKED) $(TOP_BUILD)/tools.txt
@@ -184,7 +185,10 @@ $(TOP_BUILD)/4_1_global.hash: $(TOP_BUILD)/3_pdn.odb $(TOP_GLOBAL_INPUTS) top-in
 $(TOP_BUILD)/4_2_chains.hash: $(TOP_BUILD)/4_1_global.odb $(TOP_CHAIN_INPUTS) top-inputs
 	$(call top_digest,$< $(TOP_CHAIN_INPUTS))
 
-$(TOP_BUILD)/4_place.hash: $(TOP_BUILD)/4_2_chains.odb $(TOP_PLACE_INPUTS) top-inputs
+$(TOP_BUILD)/4_3_ties.hash: $(TOP_BUILD)/4_2_chains.odb $(TOP_TIE_INPUTS) top-inputs
+	$(call top_digest,$< $(TOP_TIE_INPUTS))
+
+$(TOP_BUILD)/4_place.hash: $(TOP_BUILD)/4_3_ties.odb $(TOP_PLACE_INPUTS) top-inputs
 	$(call top_digest,$< $(TOP_PLACE_INPUTS))
 
 $(TOP_BUILD)/5_cts.hash: $(TOP_BUILD)/4_place.odb $(TOP_CTS_INPUTS) top-inputs
@@ -268,8 +272,11 @@ $(TOP_BUILD)/4_1_global.odb: $(TOP_BUILD)/4_1_global.hash
 $(TOP_BUILD)/4_2_chains.odb: $(TOP_BUILD)/4_2_chains.hash
 	$(call top_stage,$(TOP_RUN) STAGE_INPUT=$(TOP_BUILD)/4_1_global.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_scan_stitch.tcl,$(TOP_BUILD)/4_2_chains.log)
 
+$(TOP_BUILD)/4_3_ties.odb: $(TOP_BUILD)/4_3_ties.hash
+	$(call top_stage,$(TOP_RUN) STAGE_INPUT=$(TOP_BUILD)/4_2_chains.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_ties.tcl,$(TOP_BUILD)/4_3_ties.log)
+
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/4_place.hash
-	$(call top_stage,$(TOP_RUN) STAGE_INPUT=$(TOP_BUILD)/4_2_chains.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_place_detail.tcl,$(TOP_BUILD)/4_place.log)
+	$(call top_stage,$(TOP_RUN) STAGE_INPUT=$(TOP_BUILD)/4_3_ties.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_place_detail.tcl,$(TOP_BUILD)/4_place.log)
 
 # ----------------------------------------------------------------
 # Clock tree, repair and routing
@@ -320,3 +327,38 @@ $(TOP_BUILD)/imw_top.lef: $(TOP_BUILD)/handoff.hash
 
 $(TOP_BUILD)/imw_top_%.lib: $(TOP_BUILD)/handoff.hash
 	$(call top_stage,$(TOP_RUN) VIEW=$* STAGE_INPUT=$(TOP_BUILD)/6_final.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_views.tcl,$(TOP_BUILD)/handoff_$*.log)
+
+# ----------------------------------------------------------------
+# Supply shapes inside the outline
+# ----------------------------------------------------------------
+.PHONY: top-check-supply top-check-supply-bad
+
+TOP_SUPPLY_DB   ?= $(TOP_BUILD)/6_final.odb
+TOP_SUPPLY_BAD  ?= build/imw_top_core_at_die
+TOP_SUPPLY_CASE := tests/cases/top_settings_core_at_die.tcl
+TOP_SUPPLY_RUN   = FLOW_DIR=$(CURDIR)/$(TOP_SUPPLY_BAD)/flow TOP_BUILD=$(CURDIR)/$(TOP_SUPPLY_BAD) \
+                   FLOW_SDC=$(CURDIR)/$(TOP_SDC) SLICE_VIEWS=$(CURDIR)/$(TOP_VIEWS)
+
+top-check-supply: $(TOP_SUPPLY_DB)
+	CHECK_ODB=$< CHECK_ONLY=supply $(TOP_OPENROAD) scripts/check_floorplan_top.tcl
+
+# The stages read their settings from FLOW_DIR, so the case's build gets a flow folder of its own that holds
+# the case's settings and links the flow's scripts.
+$(TOP_SUPPLY_BAD)/3_pdn.odb: $(TOP_SUPPLY_CASE) $(TOP_BUILD)/1_synth.v $(TOP_VIEW_FILES) $(TOP_FLOORPLAN_INPUTS) \
+                             $(TOP_PDN_INPUTS)
+	@mkdir -p $(TOP_SUPPLY_BAD)/flow
+	@ln -sfn $(CURDIR)/$(TOP_SUPPLY_CASE) $(TOP_SUPPLY_BAD)/flow/top_settings.tcl
+	@ln -sfn $(CURDIR)/$(TOP_SCRIPTS) $(TOP_SUPPLY_BAD)/flow/scripts
+	$(TOP_SUPPLY_RUN) STAGE_INPUT=$(TOP_BUILD)/1_synth.v $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_floorplan.tcl \
+	  > $(TOP_SUPPLY_BAD)/2_floorplan.log 2>&1 || { tail -n 30 $(TOP_SUPPLY_BAD)/2_floorplan.log; exit 1; }
+	$(TOP_SUPPLY_RUN) STAGE_INPUT=$(TOP_SUPPLY_BAD)/2_floorplan.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_pdn.tcl \
+	  > $(TOP_SUPPLY_BAD)/3_pdn.log 2>&1 || { tail -n 30 $(TOP_SUPPLY_BAD)/3_pdn.log; exit 1; }
+
+# The check must fail on rows that start on the die's edges, with shapes past the outline and not an error.
+top-check-supply-bad: $(TOP_SUPPLY_BAD)/3_pdn.odb
+	@CHECK_ODB=$< CHECK_ONLY=supply $(TOP_OPENROAD) scripts/check_floorplan_top.tcl > $(TOP_SUPPLY_BAD)/check.log 2>&1; \
+	status=$$?; grep -E '^(MISS|PASS|SUPPLY)' $(TOP_SUPPLY_BAD)/check.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^SUPPLY CHECK FAILED' $(TOP_SUPPLY_BAD)/check.log \
+	  || ! grep -q '^MISS  supply: .* reach past the outline' $(TOP_SUPPLY_BAD)/check.log; then \
+	  echo "check_floorplan_top.tcl found no supply shape past the outline with $(TOP_SUPPLY_CASE)"; exit 1; \
+	fi

@@ -29,5 +29,7 @@ step "top: power source comparison fails on another outline" make top-power-chec
 step "top: synthesis" make top-synth
 step "top: early sign-off on the synthesized netlist" \
   signoff run signoff/imw_top.toml --early build/imw_top/1_synth.v
+step "top: supply check fails on rows at the die's edges" \
+  make top-check-supply-bad TOP_SLICE_SOURCE=placed SLICE_DB=build/imw_slice/4_place.odb
 
 summary

@@ -14,6 +14,7 @@ mkdir -p build/signoff
 signoff run signoff/imw_slice.toml --release --out build/signoff/imw_slice > build/signoff/imw_slice.log 2>&1 &
 slice_signoff=$!
 step "top: RTL to GDS and hand-off views" make top-all
+step "top: flat hold in shift and capture, fast" make top-flat-hold
 slice_verdict() {
   wait $slice_signoff
   local status=$?
@@ -36,6 +37,8 @@ step "scan shift, whole design" make scan-shift-top
 step "four-state reset simulation" make xcheck
 step "floorplan check, slice" make slice-check
 step "floorplan check, top" make top-check
+step "supply inside the top's outline, final layout" make top-check-supply
+step "supply check fails on rows at the die's edges" make top-check-supply-bad
 step "checks across the hierarchy" make flat-checks
 
 # Placed instances by kind and the smallest margins, for the record
