@@ -45,6 +45,7 @@ FLAT_SLICE_LIB_fast ?= build/imw_top/slice/imw_slice_fast.lib
 
 FLAT_SLICE_DB       ?= build/imw_slice/6_final.odb
 FLAT_SLICE_START_DB ?= build/imw_slice/2_scan.odb
+FLAT_SLICE_TIES_DB  ?= build/imw_slice/4_3_ties.odb
 FLAT_TOP_DB         ?= build/imw_top/6_final.odb
 
 FLAT_INPUTS = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
@@ -97,6 +98,22 @@ flat-timing-bad:
 	  $(FLAT_BUILD)/capture_bad.txt; then \
 	  echo "capture timing did not miss slice 0's grant with tests/cases/capture_core_tree_late.tcl"; exit 1; \
 	fi; echo "capture timing missed slice 0's grant with tests/cases/capture_core_tree_late.tcl, as it must"
+
+# ----------------------------------------------------------------
+# Flat hold gate of the top build
+# ----------------------------------------------------------------
+# Shift and capture hold at the fast corner across the hierarchy, on the flows' final netlists and each
+# level's hand-off parasitics of the fast corner, which take sign-off's minimum-RC scale. make signoff runs it
+# right after the top's build, ahead of sign-off, and fails on a miss.
+FLAT_GATE_TOP_SPEF   ?= build/handoff/imw_top/spef/imw_top_fast.spef
+FLAT_GATE_SLICE_SPEF ?= build/handoff/imw_slice/spef/imw_slice_fast.spef
+FLAT_GATE = FLAT_TOP_NETLIST=build/imw_top/6_final.v FLAT_SLICE_NETLIST=build/imw_slice/6_final.v \
+            FLAT_TOP_SPEF_fast=$(FLAT_GATE_TOP_SPEF) FLAT_SLICE_SPEF_fast=$(FLAT_GATE_SLICE_SPEF) \
+            FLAT_SLICE_LIB_fast=$(FLAT_SLICE_LIB_fast) FLAT_JOBS=2 FLAT_THREADS=$(FLAT_THREADS) STA=$(STA)
+
+.PHONY: top-flat-hold
+top-flat-hold: $(FLAT_GATE_TOP_SPEF) $(FLAT_GATE_SLICE_SPEF)
+	@$(FLAT_GATE) bash scripts/flat/sessions.sh $(FLAT_BUILD)/gate flat:shift:fast flat:capture:fast
 
 # ----------------------------------------------------------------
 # Typical corner, each level alone and flat
@@ -175,7 +192,7 @@ hold-share-bad:
 # ----------------------------------------------------------------
 floorplan-figures:
 	@status=0; \
-	(UTIL_STAGE=start UTIL_DESIGN=$(FLAT_SLICE_START_DB) $(FLAT_OPENROAD) scripts/flat/slice_utilization.tcl \
+	(UTIL_STAGE=start UTIL_DESIGN=$(FLAT_SLICE_START_DB) UTIL_TIES_DESIGN=$(FLAT_SLICE_TIES_DB) $(FLAT_OPENROAD) scripts/flat/slice_utilization.tcl \
 	  $(FLAT_QUIET)) || status=$$(( $$? > status ? $$? : status )); \
 	(UTIL_STAGE=final UTIL_DESIGN=$(FLAT_SLICE_DB) $(FLAT_OPENROAD) scripts/flat/slice_utilization.tcl \
 	  $(FLAT_QUIET)) || status=$$(( $$? > status ? $$? : status )); \

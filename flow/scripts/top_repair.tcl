@@ -17,7 +17,10 @@ if {$flow_mode eq "func"} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
   repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -match_cell_footprint
 }
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin \
+# Shift hold takes the wider margin: the slices' scan inputs are judged against their timing views here, and
+# the flat design reads up to 0.1 ns less at those pins.
+set margin [expr {$flow_mode eq "shift" ? $shift_hold_margin : $hold_margin}]
+repair_timing -hold -hold_margin $margin -setup_margin $hold_setup_margin \
   -max_buffer_percent $hold_buffer_percent -match_cell_footprint
 
 # ----------------------------------------------------------------

@@ -40,6 +40,11 @@ close $sdc_out
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
+
+# The rules hold one model. The slow view takes 1.12 times its capacitance and the fast view 0.88 times, as
+# the sign-off extraction does for max and min RC.
+set cap_factor [dict get {slow 1.12 typ 1.0 fast 0.88} $view]
+adjust_rc -res_factor 1.0 -cc_factor $cap_factor -gndc_factor $cap_factor
 write_spef $out_dir/${design_top}_$view.spef
 read_spef $out_dir/${design_top}_$view.spef
 
