@@ -9,6 +9,9 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_l
 set eco_macro_pattern RM_IHPSG13_*
 set eco_macro_slew    0.45
 set eco_macro_buffer  sg13g2_buf_4
-set eco_hold          0
+# A buffer beside an SRAM data pin sharpens the pin's slew and raises the macro's hold time there, so hold is
+# repaired again on the routed wires (run r19: bank 0's A_DIN[18] fell to -0.006 ns at the fast corner).
+set eco_hold          1
+set eco_hold_margin   $hold_margin
 set eco_trim_pins     {}
 source $::env(FLOW_DIR)/scripts/eco_repair.tcl
