@@ -56,7 +56,7 @@ run::
     imw_slice  shift  slow_1p08V_125C      0.126  bank1_bist_write_data[0] -> u_bank1.u_macro
     imw_slice  shift  typ_1p20V_25C        0.071  bank1_bist_write_data[0] -> u_bank1.u_macro
 
-.. image:: imw_slice_6_final.png
+.. image:: imw_slice_r18_final.png
    :width: 900
 
 3. Not Checked

@@ -71,7 +71,7 @@ Every grant and offer crossing met its budget at all four placements, with
 at least 4.17 ns of setup at the slow corner. The hold summaries of both
 levels by mode and corner are in ``hold_r15.txt``.
 
-.. image:: imw_top_6_final.png
+.. image:: imw_top_r18_final.png
    :width: 900
 
 3. Not Checked

@@ -85,10 +85,11 @@ Own checks across the hierarchy::
     clk_core insertion 3.191 ns, spread 0.642 ns, macro leads 0.236 to 0.477 ns
     clk_rx0..3 skew 0.069 ns, clk_fab skew 0.087 ns
 
-``runs/hold_signoff.txt`` and ``runs/instance_kinds.txt`` are the run's own
-records. ``runs/margins.txt`` was written again from the run's reports by
-the next commit's ``margins.py``, which drops a repeated list of shift
-paths. Its figures are unchanged.
+``runs/r18_hold_signoff.txt`` and ``runs/r18_instance_kinds.txt`` are the
+run's own records, kept under these names since release 1.1 writes its own.
+``runs/r18_margins.txt`` was written again from the run's reports by the
+next commit's ``margins.py``, which drops a repeated list of shift paths.
+Its figures are unchanged.
 
 3. Bad inputs on the release layouts
 ====================================
