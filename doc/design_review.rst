@@ -7,8 +7,9 @@ it. Both reviews worked by reading the plan and the requirements, and nothing
 was run for them. Findings R1 to R12 come from the first review and S1 to S6
 from the second. Findings C1 to C6 come from a third review, of the
 signed-off layouts of run r17 and the documents that describe them, which
-read the sign-off reports and the final databases. Every fix below is now in the Design Specification or the
-Interface Specification. Every testbench run named in the last column passes
+read the sign-off reports and the final databases. Every fix in the first
+two tables is now in the Design Specification or the Interface
+Specification. Every testbench run named in the last column passes
 at both levels. The flat timing across the hierarchy and the capture hold
 view are run by the project's own scripts (runs r11 and later).
 
@@ -192,8 +193,11 @@ The findings on the signed-off design are listed below.
        of its own, 3,264 per slice in the final layout (23,689 um2, 4.9% of
        the slice's cell area), because the kit's flops all have a reset pin.
      - minor
-     - None for release 1.0. It is listed as a known weakness. Sharing tie
-       cells is the first area recovery after release 1.0.
+     - None for release 1.0, where it is listed as a known weakness.
+       Release 1.1 shares the tie cells after global placement, at most 8
+       pins within 40 um of each, and sizes the slice for one tie cell per six
+       tied pins (Design Specification, sections 9.2 and 9.9). At placement
+       in the working build a slice holds 510 tie cells in place of 3,639.
      - ``runs/instance_kinds.txt``
    * - C3. Calendar clock lead outside the plan
      - Calendar 0's clock pin leads its tree's register mean by 0.477 ns, above
@@ -228,6 +232,95 @@ The findings on the signed-off design are listed below.
        the same extent. A neighbour placed at the edge could touch them.
      - minor
      - None for release 1.0, because a core margin would grow the outline past
-       its frozen area. The Integration Notes give the extent and ask the chip
-       to keep its own shapes clear of it.
+       its frozen area. The Integration Notes gave the extent and asked the
+       chip to keep its own shapes clear of it. Release 1.1 starts the top's
+       rows 0.84 um inside the south and north edges at the same height (283
+       rows), so every supply shape lies inside the outline (y = 0.21 to
+       1,071.21 um), while the TopMetal2 straps still end on the west and
+       east edges (findings A1 and A2).
      - Integration Notes, section 3
+
+Review of the Release 1.1 Plan
+==============================
+
+Release 1.1 recovers area by sharing tie cells after global placement, which
+narrows the slice and shortens the outline, and it moves the top's south and
+north rows inside the outline. Its plan was reviewed once, before the release
+1.1 work, against the requirements and the plan, by working concrete cases
+through it. The review also read release 1.0's records and flow scripts, and
+nothing was run for it. It found the load of a shared tie net, the slice
+outline at 52%, the north pins' clearance of bank 1, the hold-cell share, IR
+drop and scan stitching with shared placeholder tie cells sound. Its
+findings are listed below. Every fix is in the plan and the flow, and the
+floorplan fixes are also in the Design Specification, section 9.
+
+.. list-table:: Findings on the release 1.1 plan
+   :header-rows: 1
+   :widths: 14 40 8 26 12
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1. Straps ended inside the outline cut the block off its supply
+     - The chip's supply reaches the top only at the west and east ends of its
+       TopMetal2 straps, and the top's LEF obstructs TopMetal2 over the whole
+       outline. Straps that end inside the edges leave a blocked band between
+       the chip's supply and every strap end, while the block's own IR check
+       still passes on sources placed at the strap ends.
+     - serious
+     - The TopMetal2 straps still end on the west and east edges. Only the
+       south and north rails and their via stacks move inside the outline.
+     - supply item of the top's floorplan check on the final layout
+       (``make top-check-supply``) and its bad case
+       (``make top-check-supply-bad``), load test of the top's LEF in
+       ``make handoff``
+   * - A2. An inset of one rail width leaves vias outside and rows off the grid
+     - The rail vias reach 0.63 um, half of TopVia1's TopMetal1 pad, so an
+       inset of one rail width (0.44 um) still leaves 0.19 um outside. It also puts the rows 0.02 um off the
+       0.42 um track grid and leaves the 178 pocket tie cells, placed at row
+       multiples from the die origin, off their rows, so the detailed
+       placement check fails.
+     - serious
+     - Rows start 0.84 um inside the south and north edges (283 rows), and the
+       pocket tie cells take their row positions and orientations from the
+       database.
+     - supply item of the top's floorplan check and its bad case, which
+       starts the rows at the die's edges
+       (``tests/cases/top_settings_core_at_die.tcl``), load test of the top's
+       LEF in ``make handoff``
+   * - A3. Scaled slice views remove the flat shift hold margin
+     - The top repaired ``slice1_scan_in[0]`` to +0.051 ns against the
+       unscaled slice view, while the flat design reads +0.005 ns, because
+       that view overstated slice 1's ``clk_rx`` insertion to its first chain
+       register. With scaled views the top's repair inserts less delay, and
+       flat shift hold at the fast corner is likely to go negative.
+     - serious
+     - The top repairs shift hold with a 0.10 ns margin (0.05 ns in
+       ``func``). Flat hold in ``shift`` and capture at the fast corner runs
+       right after the top's build, ahead of sign-off, and fails
+       ``make signoff`` on a miss.
+     - ``make top-flat-hold`` and the flat checks in ``make signoff``. In
+       run r19 flat shift hold at the fast corner is +0.034 ns (release 1.0:
+       +0.005 ns), and the scan inputs keep +0.067 ns
+   * - A4. The top strip cannot shrink
+     - The strip is the larger of its planned 665.28 um and the width that
+       its logic needs at 55% (about 662 um). The top's tie cells were never
+       counted in it, so sharing them does not narrow it, and an outline that
+       counts on a narrower strip cannot be met.
+     - minor
+     - The strip stays 665.28 um and only the slices narrow. The plan gives
+       the outline as about 5,290 x 1,074 um and 408 to 544 tie cells per
+       slice and 360 to 480 at the top.
+     - floorplan records of run r19 (outline 5,272.32 x 1,073.52 um, 471
+       and 377 tie cells on reset pins)
+   * - A5. The plan's macro clock lead window disagreed with the check
+     - The plan gave 0.2 to 0.4 ns, while the clock check and the Design
+       Specification have used 0.2 to 0.5 ns since finding C3, and release
+       1.0 measured 0.477 ns.
+     - minor
+     - The plan gives 0.2 to 0.5 ns with its reason, as the Design
+       Specification, section 10.1, already does.
+     - ``make clock-trees``, and ``make clock-trees-bad`` with a late
+       calendar tap

@@ -7,14 +7,16 @@ Integration Notes
 
 Jonesboro-IMW is integrated as one hard block, ``imw_top``, which holds four
 placements of the hardened slice ``imw_slice``. It sits between the port
-framers on its north side and the fabric interface on its south side. Every
-figure in this document was read off the signed-off layouts of run r17
-(``make signoff`` from a clean checkout of commit ``1d36941``) by
-``scripts/records/layout_facts.tcl``, unless another source is named. The
-release run of release 1.0, run r18, built the same layouts (the same final
-slice database and top netlist and LEF, and the same layout figures). Where
-the Design Specification gives a planned figure, the as-built figure here
-applies.
+framers on its north side and the fabric interface on its south side. This
+document describes release 1.1, which changes only the flow of release 1.0
+(run r18). Release 1.1 shares the tie cells, which makes the slice narrower
+and the outline shorter, and it starts the top's rows inside the outline.
+The ports, pin sides, clocks, modes and constraints are those of release
+1.0. The figures in sections 1 to 3 and 8 come from the layouts of run r19
+(``make signoff`` in the working build, with the flow of commit
+``bf4fb78``), read by ``scripts/records/layout_facts.tcl``, unless another
+source is named. Where the Design Specification gives a planned figure, the
+as-built figure here applies.
 
 The outlines of both levels are listed below. Coordinates in this document
 are in um from the lower-left corner of the level's outline.
@@ -24,14 +26,15 @@ are in um from the lower-left corner of the level's outline.
    =============  =========================  =========================  ==============
    Level          Die (um)                   Core (um)                  Core origin
    =============  =========================  =========================  ==============
-   ``imw_top``    5,435.52 x 1,073.52        5,435.52 x 1,073.52        (0, 0)
-   ``imw_slice``  1,164.96 x 1,043.28        1,154.40 x 1,028.16        (5.28, 7.56)
+   ``imw_top``    5,272.32 x 1,073.52        5,272.32 x 1,069.74        (0, 0.84)
+   ``imw_slice``  1,124.16 x 1,043.28        1,113.60 x 1,028.16        (5.28, 7.56)
    =============  =========================  =========================  ==============
 
-The top's outline is 5.84 mm2 with a ratio of 5.06 to 1. Its regions from
-west to east are listed below. The slices stand on the south edge
-(y = 0 to 1,043.28), and a north band of standard-cell rows runs above them
-over the full width (y = 1,043.28 to 1,073.52).
+The top's outline is 5.66 mm2 with a ratio of 4.91 to 1. Its core and its
+283 rows run from y = 0.84 to 1,070.58, inside the south and north edges.
+Its regions from west to east are listed below. The slices stand on the
+south edge (y = 0 to 1,043.28), and a north band of standard-cell rows runs
+above them over the full width (y = 1,043.28 to 1,073.52).
 
 .. table:: Top regions and slice placements, west to east
 
@@ -39,19 +42,19 @@ over the full width (y = 1,043.28 to 1,073.52).
    Region        x (um)                      Width (um)  Orient  Inner edge
    ============  ==========================  ==========  ======  ===========
    west pocket   0 to 24.96                  24.96
-   ``u_slice0``  24.96 to 1,189.92           1,164.96    R0      east
-   channel       1,189.92 to 1,220.16        30.24
-   ``u_slice1``  1,220.16 to 2,385.12        1,164.96    R0      east
-   top strip     2,385.12 to 3,050.40        665.28
-   ``u_slice2``  3,050.40 to 4,215.36        1,164.96    MY      west
-   channel       4,215.36 to 4,245.60        30.24
-   ``u_slice3``  4,245.60 to 5,410.56        1,164.96    MY      west
-   east pocket   5,410.56 to 5,435.52        24.96
+   ``u_slice0``  24.96 to 1,149.12           1,124.16    R0      east
+   channel       1,149.12 to 1,179.36        30.24
+   ``u_slice1``  1,179.36 to 2,303.52        1,124.16    R0      east
+   top strip     2,303.52 to 2,968.80        665.28
+   ``u_slice2``  2,968.80 to 4,092.96        1,124.16    MY      west
+   channel       4,092.96 to 4,123.20        30.24
+   ``u_slice3``  4,123.20 to 5,247.36        1,124.16    MY      west
+   east pocket   5,247.36 to 5,272.32        24.96
    ============  ==========================  ==========  ======  ===========
 
 Both calendar macros (``RM_IHPSG13_1P_256x16_c2_bm_bist``, 236.80 x 118.78 um)
-are placed R0 in the north half of the top strip, at (2,471.04, 910.98) and
-(2,727.84, 910.98). The top's LEF obstructs every layer from Metal1 to
+are placed R0 in the north half of the top strip, at (2,389.44, 911.82) and
+(2,646.24, 911.82). The top's LEF obstructs every layer from Metal1 to
 TopMetal2 over its whole outline, so the chip routes nothing across the
 block. The slice's LEF obstructs Metal1 to TopMetal1 from y = 6.93 um to its
 north edge.
@@ -71,19 +74,19 @@ Specification, section 2.
    =====================================================  =====  =========================  ======
    Ports                                                  Edge   Span (um)                  Layer
    =====================================================  =====  =========================  ======
-   port 0 (``rx0_*``, ``rst_rx0_n``, ``clk_rx0``)         north  x = 902.88 to 1,024.80     Metal2
-   ``slice0_scan_in``, ``slice0_scan_out``                north  x = 1,055.04 to 1,134.24   Metal2
-   port 1 (``rx1_*``, ``rst_rx1_n``, ``clk_rx1``)         north  x = 2,098.08 to 2,220.00   Metal2
-   ``slice1_scan_in``, ``slice1_scan_out``                north  x = 2,250.24 to 2,329.44   Metal2
-   ``slice2_scan_out``, ``slice2_scan_in``                north  x = 3,106.08 to 3,185.28   Metal2
-   port 2 (``clk_rx2``, ``rst_rx2_n``, ``rx2_*``)         north  x = 3,215.52 to 3,337.44   Metal2
-   ``slice3_scan_out``, ``slice3_scan_in``                north  x = 4,301.28 to 4,380.48   Metal2
-   port 3 (``clk_rx3``, ``rst_rx3_n``, ``rx3_*``)         north  x = 4,410.72 to 4,532.64   Metal2
-   ``fab_data``, ``fab_ctrl``                             south  x = 2,535.36 to 2,705.76   Metal2
-   ``fab_credit``, ``fab_frame_start``                    south  x = 2,708.16 and 2,710.56  Metal2
-   ``rst_fab_n``, ``clk_fab``                             south  x = 2,712.96 and 2,715.36  Metal2
-   ``clk_core``, ``rst_core_n``                           south  x = 2,717.76 and 2,720.16  Metal2
-   ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``  south  x = 2,722.56 to 2,753.76   Metal2
+   port 0 (``rx0_*``, ``rst_rx0_n``, ``clk_rx0``)         north  x = 862.08 to 984.00       Metal2
+   ``slice0_scan_in``, ``slice0_scan_out``                north  x = 1,014.24 to 1,093.44   Metal2
+   port 1 (``rx1_*``, ``rst_rx1_n``, ``clk_rx1``)         north  x = 2,016.48 to 2,138.40   Metal2
+   ``slice1_scan_in``, ``slice1_scan_out``                north  x = 2,168.64 to 2,247.84   Metal2
+   ``slice2_scan_out``, ``slice2_scan_in``                north  x = 3,024.48 to 3,103.68   Metal2
+   port 2 (``clk_rx2``, ``rst_rx2_n``, ``rx2_*``)         north  x = 3,133.92 to 3,255.84   Metal2
+   ``slice3_scan_out``, ``slice3_scan_in``                north  x = 4,178.88 to 4,258.08   Metal2
+   port 3 (``clk_rx3``, ``rst_rx3_n``, ``rx3_*``)         north  x = 4,288.32 to 4,410.24   Metal2
+   ``fab_data``, ``fab_ctrl``                             south  x = 2,453.76 to 2,624.16   Metal2
+   ``fab_credit``, ``fab_frame_start``                    south  x = 2,626.56 and 2,628.96  Metal2
+   ``rst_fab_n``, ``clk_fab``                             south  x = 2,631.36 and 2,633.76  Metal2
+   ``clk_core``, ``rst_core_n``                           south  x = 2,636.16 and 2,638.56  Metal2
+   ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``  south  x = 2,640.96 to 2,672.16   Metal2
    test access port (``tck`` to ``tdo_en``)               west   y = 1,045.38 to 1,066.80   Metal3
    =====================================================  =====  =========================  ======
 
@@ -104,7 +107,7 @@ section 9.
    =====================================================  =====  ======================  ======
    Ports                                                  Edge   Span (um)               Layer
    =====================================================  =====  ======================  ======
-   port, clocks, resets, scan, BIST and ``slice_id``      north  x = 877.92 to 1,152.00  Metal2
+   port, clocks, resets, scan, BIST and ``slice_id``      north  x = 837.12 to 1,111.20  Metal2
    ``inner_beat_data``, ``inner_beat_ctrl``               east   y = 231.84 to 432.18    Metal3
    ``inner_offer``, ``inner_far_offer``, ``inner_grant``  east   y = 613.20 to 809.34    Metal3
    ``outer_beat_data``, ``outer_beat_ctrl``               west   y = 231.84 to 432.18    Metal3
@@ -133,7 +136,7 @@ outline. The grids of both levels are listed below.
    top    Metal5     horizontal  2.00        20.0 um         over the two calendars only
    top    Metal2     vertical    1.00        one pair        in each end pocket
    top    Metal1     horizontal  0.44        row pitch       rails of the top's own rows
-   slice  TopMetal1  vertical    2.20        75.6 um         ``VSS`` x = 18.88 to 1,152.88 (16 straps),
+   slice  TopMetal1  vertical    2.20        75.6 um         ``VSS`` x = 18.88 to 1,077.28 (15 straps),
                                                              ``VDD`` x = 56.68 to 1,115.08 (15 straps)
    slice  Metal5     horizontal  2.00        40.0 um         over the three SRAM macros only
    slice  Metal1     horizontal  0.44        row pitch       rails of the slice's rows
@@ -143,35 +146,38 @@ The slice's supply pins are its TopMetal1 straps, which run the height of
 its core. The slice has no Metal5 straps over its standard cells, and Metal5
 carries supply only across the SRAMs' Metal4 supply pins. Every top
 TopMetal2 strap that crosses a slice is joined by a via to each slice
-TopMetal1 strap of its net beneath it, which gives 390 ``VDD`` and 405
+TopMetal1 strap of its net beneath it, which gives 390 ``VDD`` and 379
 ``VSS`` vias per slice.
 
-The chip must feed every TopMetal2 strap at both its west end (x = 0) and
-its east end (x = 5,435.52). TopMetal2 is the kit's top metal, so the straps
-cannot be reached from above. Sign-off computed static IR drop with ideal
+The TopMetal2 straps run from the west edge to the east edge of the
+outline, and the chip must feed every strap at both its west end (x = 0) and
+its east end (x = 5,272.32). TopMetal2 is the kit's top metal, and the top's
+LEF obstructs it over the whole outline, so the straps cannot be reached
+from above or from inside. Sign-off computed static IR drop with ideal
 sources 1 um inside both ends of each strap (54 points per net) and found
 the drops below. The power behind them is the sign-off figure of the
-sustained workload run at the typical corner, 55.9 mW for the whole block,
-of which each slice takes 10.27 mW. Glitch power is left out.
+sustained workload run at the typical corner, 55.6 mW for the whole block,
+of which each slice takes 10.2 mW. Glitch power is left out.
 
-.. table:: Static IR drop at sign-off, run r17
+.. table:: Static IR drop at sign-off, run r19
 
    =====  ======  ======  ======
    Level  VDD     VSS     Limit
    =====  ======  ======  ======
-   top    0.405%  0.399%  1.0%
-   slice  0.125%  0.068%  2.0%
+   top    0.389%  0.415%  1.0%
+   slice  0.071%  0.051%  2.0%
    =====  ======  ======  ======
 
+The top's rows start 0.84 um inside its south and north edges, so the rails
+of the outermost rows and their via stacks lie inside the outline. The
+lowest supply shape of the top is at y = 0.21 um and the highest at
+y = 1,071.21 um, and no supply shape, via, pin, obstruction or blockage of
+either level reaches past its outline. In release 1.0 the rows filled the
+die, and ``VSS`` shapes reached 0.63 um beyond the south and north edges.
 The top's LEF also lists the Metal1 rail ends at the west and east edges
 (0.16 x 0.44 um) and a 0.20 um ``VSS`` Metal2 strip along the west edge as
 supply pins. They are the ends of rails and of the pocket straps, and the
-chip should not connect to them. The ``VSS`` rails on the south and north
-edges of the top are centred on the edge, so ``VSS`` shapes on Metal1,
-Metal2, Metal5 and TopMetal1 reach 0.63 um beyond the outline (y = -0.63 to
-1,074.15 um). The top's LEF obstruction and its GDS cover the same extent,
-and the chip must keep its own shapes clear of it. The slice has no shape
-beyond its outline.
+chip should not connect to them.
 
 4. Clocks and Resets
 ====================
@@ -282,15 +288,16 @@ pins (``clk_core``, ``clk_rx0`` to ``clk_rx3``, ``clk_fab`` and ``tck``), with
 The block's trees are balanced for one scan clock that reaches the seven
 pins at the same time. The flat timing in shift and capture applied the scan
 clock to all seven pins at the same instant, with the constraints' hold
-uncertainty of 50 ps, and kept 5 ps (shift) and 15 ps (capture) of hold
-slack at the fast corner. Nothing beyond that uncertainty covers skew
-between the pins, so the chip must deliver the scan clock to the seven pins
-with less than 50 ps of skew. In shift
-the scan inputs are timed from the clock at the block's registers, with 0 ns
-hold and 10 ns setup (Design Specification, section 3.3). The worst of them,
-``slice1_scan_in[0]`` into slice 1's first register, keeps 5 ps at the fast
-corner, so the chip should launch the scan inputs with margin, for example
-from the falling edge of the scan clock.
+uncertainty of 50 ps, and kept 34 ps (shift) and 34 ps (capture) of hold
+slack at the fast corner in run r19 (5 ps and 15 ps in release 1.0). Nothing
+beyond that uncertainty covers skew between the pins, so the chip must
+deliver the scan clock to the seven pins with less than 50 ps of skew. In
+shift the scan inputs are timed from the clock at the block's registers,
+with 0 ns hold and 10 ns setup (Design Specification, section 3.3). The
+worst of them, a ``slice1_scan_in`` input into
+``u_slice1/u_rx_fifo.g_entry[2].entry_q[1]``, keeps 67 ps at the fast corner
+(``slice1_scan_in[0]`` with 5 ps in release 1.0), so the chip should launch the scan inputs with
+margin, for example from the falling edge of the scan clock.
 
 The block has 34 chains, seven per slice and six at the top, with 20,204
 scan registers in all (4,050 per slice and 4,004 at the top). They are listed
@@ -313,16 +320,17 @@ through a lockup latch (``sg13g2_dllrq_1``) gated by the launching tree.
    =================================  ======  =========  =====================================  ======================================
 
 In the slice the seven lockup latches sit beside the last port-clock register
-of their chains, between x = 520 and 926 um and y = 650 and 888 um of the
+of their chains, between x = 573.60 and 881.28 um and y = 608.58 and 850.50 um of the
 slice's frame. At the top, ``scan_lockup_0_1`` is in the north band at
-(2,203.68, 1,062.18) and ``scan_lockup_0_2`` in the strip at (2,412.00,
-903.42). The falling-edge ``tck`` registers lead chain 0, so no latch is
-needed between them and the rising-edge ones, and the chain shifts its 668
-registers in 667 cycles. Every other chain takes one cycle per register. A
+(2,083.20, 1,066.80) and ``scan_lockup_0_2`` in the strip at
+(2,341.44, 896.70). The
+falling-edge ``tck`` registers lead chain 0, so no latch is needed between
+them and the rising-edge ones, and the chain shifts its 668 registers in 667
+cycles. Every other chain takes one cycle per register. A
 full load of the longest chain takes 668 cycles (26.7 us at 25 MHz).
 
-The project's scan shift simulation shifted a pattern through all 34 chains
-of the run r17 netlists, and every chain passed.
+The project's scan shift simulation shifts a pattern through all 34 chains
+in ``make signoff``. On the run r19 netlists all 34 chains passed.
 
 9. March Test through the Test Access Port
 ==========================================
@@ -392,44 +400,51 @@ The fast Liberty takes the SRAMs' fast models, which the kit gives at
 procedures (``/opt/signoff/sdc.tcl``), which set the port budgets against
 the loaded layout's clock tree, so it is read after the netlist and its SPEF.
 The Liberty files are the flow's timing views, with the semicolon that
-OpenSTA leaves off the cell's area line added in the copy. The top's views
-take the sign-off capacitance scale of their corner. The slice's views take
-the extracted capacitance unscaled at every corner, because the top was built
-and signed off with them. The flat checks time the slices on the scaled SPEF.
+OpenSTA leaves off the cell's area line added in the copy. The views of both
+levels take the sign-off capacitance scale of their corner (1.12 slow, 1.0
+typical and 0.88 fast), and the top is built and signed off on the slice's
+scaled views. In release 1.0 the slice's views took the extracted
+capacitance unscaled at every corner. The flat checks time the slices on the
+scaled SPEF.
 
 An integrator's load test reads the kit's technology and cell LEF, then
 ``imw_top.lef`` and ``imw_top_slow.lib``, in a fresh OpenROAD session. It
-reads ``imw_top`` as a block of 5,435.52 x 1,073.52 um with 238 signal pins
+reads ``imw_top`` as a block of 5,272.32 x 1,073.52 um with 238 signal pins
 (232 on Metal2 and 6 on Metal3), the ``VDD`` and ``VSS`` supply pins and one
 obstruction on each layer from Metal1 to TopMetal2. The Liberty cell has the
 same 238 signal pins by name and direction, seven clock pins and 297 timing
-arc sets. The session gives no warning. What the views do not carry is listed
-below.
+arc sets. In run r19 the session gave no warning. What the views do not
+carry is listed below.
 
 * The Liberty has no ``pg_pin``, so ``VDD`` and ``VSS`` are plain input pins.
 * The views are written in ``func``, so ``scan_en``, ``test_mode`` and the
   scan inputs have no timing arc, and no view of ``shift`` exists. Section 8
   gives the scan timing.
 * The top's ``min_clock_tree_path`` and ``max_clock_tree_path`` values do not
-  describe its clock tree (at the slow corner ``clk_core`` reads 2.08 ns and
-  1.37 ns, min above max). The latest sinks are the slices' clock pins, and
-  the view's writer takes their latency at the pin without the 1.54 ns that
-  the slice view adds inside, as the views' own latency report shows. The
-  insertion delays of section 4 apply instead.
+  describe its clock tree (in run r17's views ``clk_core`` reads 2.08 ns and
+  1.37 ns at the slow corner, min above max). The latest sinks are the
+  slices' clock pins, and the view's writer takes their latency at the pin
+  without the latency that the slice view adds inside (1.54 ns in run r17),
+  as the views' own latency report shows. The insertion delays of section 4
+  apply instead.
 * The load test reads the top's views only. The slice's views serve the
   top's own flow.
 
 11. Open Items
 ==============
 
-Release 1.0 is signed off by one ``make signoff`` from a clean checkout at
-the release bars (README), and the pending list is empty. The items below
-remain for integration.
+Release 1.0 was signed off by one ``make signoff`` from a clean checkout at
+the release bars (run r18, README). Release 1.1 passed ``make signoff`` at
+the release bars in the working build (run r19). Its run from a clean
+checkout (run r20) had not ended when these notes were written, and the
+README gives its state. Release 1.1 closes the release 1.0 item
+on supply shapes beyond the top's south and north edges, because every
+supply shape now lies inside the outline (section 3). The items below remain
+for integration.
 
-* The flat shift hold keeps 5 ps at ``slice1_scan_in[0]`` at the fast corner,
-  so the chip's scan input timing decides whether it holds (section 8).
-* The ``VSS`` shapes of the top reach 0.63 um beyond its south and north
-  edges (section 3).
+* The scan inputs keep 67 ps of flat shift hold at the fast corner in run
+  r19, against 50 ps of hold uncertainty, so the chip's scan input timing
+  decides whether they hold (section 8).
 * Neither level's sign-off checked metal density, so the chip's fill and
   density check must cover the block.
 * The timing views carry no supply pins and no ``shift`` view, and the top's

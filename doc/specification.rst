@@ -510,6 +510,14 @@ margin makes the slice 1,125 x 990 um, and its starting utilization is
 cell, the top's 13,600 cells take about 277,000 um2, which is 47% of the top
 strip outside the calendar halos. All these figures are estimates.
 
+The flow's floorplan stage sizes the slice from the synthesized area at the
+same 52% start. It counts one tie cell per six tied pins, because the tie
+stage shares the ties out after global placement (section 9.9). Release 1.0
+counted one tie cell per tied pin. With the shared count the slice's 3,639
+tied pins take 607 tie cells (4,405 um2) in place of 3,639 (26,410 um2), and
+the slice comes out at 1,124.16 x 1,043.28 um, 40.80 um narrower than release
+1.0's 1,164.96 um.
+
 9.3 Placement
 -------------
 
@@ -589,32 +597,55 @@ add. On the workload run's activity, run r17 gives 10.3 mW and 0.125% of drop
 for a slice, and 55.9 mW for the whole block with 0.405% of drop in the
 top's own grid.
 
+The top's rows start 0.84 um inside its south and north edges. This is more
+than the 0.63 um that a rail's via stack reaches, and it keeps the rows on the
+0.42 um track grid. Every supply shape and via of the top then lies inside the
+outline (y = 0.21 to 1,071.21 um), while the TopMetal2 straps still run from
+the west edge to the east edge, where the chip's supply reaches them.
+
 9.7 Floorplan as built
 ----------------------
 
 The flow sizes each core from the synthesized area, so the outline moved
 from the estimate above. The slice has 272 core rows, which makes it taller
-and narrower than the estimate and keeps the outline near 5:1. The figures
-below come from the flow's floorplan stages of runs r12 and r13.
+and narrower than the estimate and keeps the outline near 5:1. Release 1.1
+shares the tie cells (section 9.9), which narrows the slice and shortens the
+outline. The floorplan of both releases is listed below.
 
 .. table:: Floorplan as built
 
-   ===========================  ================================  ===================================
-   Item                         Figure                            Source
-   ===========================  ================================  ===================================
-   slice die                    1,164.96 x 1,043.28 um            slice floorplan, run r12
-   slice core                   1,154.40 x 1,028.16 um            5.28 um and 7.56 um margins
-   slice utilization at start   52.0% outside the macro halos     404,439 of 777,811 um2, scan area
-   top die                      5,435.52 x 1,073.52 um (5.06:1)   top floorplan, run r13
-   end pockets                  24.96 um                          top floorplan
-   channels                     30.24 um                          top floorplan
-   top strip                    665.28 um                         sized from area at 55%
-   north band                   30.24 um (8 rows, 7 over slices)  top floorplan
-   ===========================  ================================  ===================================
+   ================================  ======================================  ======================================
+   Item                              Release 1.1                             Release 1.0
+   ================================  ======================================  ======================================
+   slice die                         1,124.16 x 1,043.28 um                  1,164.96 x 1,043.28 um
+   slice core                        1,113.60 x 1,028.16 um at (5.28, 7.56)  1,154.40 x 1,028.16 um at (5.28, 7.56)
+   slice rows                        272                                     272
+   slice start, floorplan count      51.97% (382,434 of 735,862 um2)         52.0% (404,439 of 777,811 um2)
+   slice start, after the tie stage  51.88%                                  no tie stage
+   top die                           5,272.32 x 1,073.52 um (4.91:1)         5,435.52 x 1,073.52 um (5.06:1)
+   top rows                          283, from y = 0.84 to 1,070.58 um       284, from y = 0 to 1,073.52 um
+   end pockets                       24.96 um                                24.96 um
+   channels                          30.24 um                                30.24 um
+   top strip                         665.28 um                               665.28 um
+   north band                        30.24 um (8 rows, 7 over slices)        30.24 um (8 rows, 7 over slices)
+   ================================  ======================================  ======================================
 
-The band's lowest row is left out over the slices and channels, because its
-Metal1 rail would lie half inside each slice's obstruction, and rows under
-the calendars stop at their halos for the same reason.
+The slice's starting utilization is taken outside the macro halos, with
+every flop at its scan twin's area. The tie stage reads the floorplan's
+figure again with the ties as clustered, and both figures leave out the
+buffers that timing-driven global placement keeps. The top strip stays at its planned width, because its logic
+alone needs about 662 um at 55% and the top's tie cells were never counted
+in it. The release 1.1 figures come from the floorplan and placement stages
+of run r19, the working build of release 1.1, whose slice the clean
+rebuild of run r20 repeated exactly. The release 1.0 figures come from
+the floorplan stages of runs r12 and r13.
+
+The top's row 275 (y = 1,040.34 to 1,044.12 um) crosses the slices' north
+edge at 1,043.28 um and is kept only over the pockets and the strip, because
+its Metal1 rail would lie inside each slice's obstruction. Row 276 runs the
+full width from 1,044.12 um. Rows under the calendars stop at their halos
+for the same reason. In release 1.0 the rows started at the die's edge, and
+the band's lowest row was left out over the slices and the channels.
 
 9.8 Instances as built
 ----------------------
@@ -648,11 +679,103 @@ placed.
 The block column counts four slices and the top. The synthesized row counts
 the cells of the synthesized netlist that are still placed, 17,823 of the
 slice netlist's 17,826. The logic count of 17,776 leaves out its 48 buffers
-and two tie cells. Tie cells are the largest addition: every register
-without a reset gets its own tie cell on its reset pin at the floorplan
-stage (3,585 inserted in the slice, 3,264 left on reset pins at the end),
-about 4.9% of the slice's cell area. The clock trees hold the most area
+and two tie cells. In release 1.0 the tie cells are the largest addition.
+Every register without a reset gets its own tie cell on its reset pin at the
+floorplan stage (3,585 inserted in the slice, 3,264 left on reset pins at the
+end), about 4.9% of the slice's cell area. The clock trees hold the most area
 among the additions, because their leaf buffers are large.
+
+Release 1.1 shares the tie cells after global placement (section 9.9) and
+leaves the synthesized netlists as they are. The placed
+instances of run r19, counted in the same way, are listed below beside those
+of run r17.
+
+.. table:: Placed instances by kind, runs r17 and r19
+
+   ===============================================  =========  =======  =========  =======
+   Kind                                             Slice r17  Top r17  Slice r19  Top r19
+   ===============================================  =========  =======  =========  =======
+   synthesized logic, flops and clock gates         17,823     12,346   17,823     12,346
+   tie cells on the reset pins of reset-less flops  3,264      2,882    471        377
+   other tie cells (macro pins, constant inputs)    375        258      39         201
+   timing and electrical repair buffers             2,955      2,262    2,919      2,358
+   port buffers                                     235        225      235        225
+   clock tree buffers and dummy loads               1,420      1,924    1,432      1,926
+   delay chains on clock roots                      25         118      25         109
+   hold buffers and delay cells                     390        744      461        1,676
+   scan lockup latches                              7          2        7          2
+   antenna diodes                                   202        597      195        605
+   placed in all                                    26,696     21,358   23,607     19,825
+   ===============================================  =========  =======  =========  =======
+
+Over four slices and the top, run r19 places 114,253 standard cells, 13,889
+fewer than run r17. The top's hold cells more than double (744 to 1,676),
+because the top now repairs shift hold with a 0.10 ns margin at every shift
+endpoint, and not only at the slices' scan inputs that need it (section
+9.9 gives the ties, the README the hold-cell share).
+
+9.9 Tie cells
+-------------
+
+The kit has no flop without a reset pin, so every register without a reset
+has its ``RESET_B`` tied high, and a few macro pins and constant inputs are
+tied as well. One tie cell drives a cluster of tied pins that lie close
+together. A cluster holds at most 8 pins, the kit's default maximum fanout,
+which sign-off's electrical check applies to every driver, and every pin lies
+within 40 um of its tie cell, which stands beside the cluster.
+
+The floorplan stage still gives each tied pin a tie cell of its own for
+global placement, and a tie stage shares them out once the loads are placed.
+The tie stage runs after global placement and scan stitching
+(``flow/scripts/ties.tcl`` in the slice, ``flow/scripts/top_ties.tcl`` at
+the top, both on ``flow/scripts/tie_clusters.tcl``). It gathers the loads of
+the level's own tie cells at their placed locations, groups them into
+clusters of at most 8 pins within 35 um of a seed, and places one tie cell at
+the centre of each cluster, so that legal placement leaves every pin within
+40 um of it. The floorplan check of each level holds every tie cell to 8 pins
+and 40 um, with at most 600 tie cells on reset pins in a slice and 550 at the
+top.
+
+A net that reaches a port or a slice pin, and a fixed tie cell, keeps its own
+tie cell. The 178 tie cells in the top's end pockets, on the outer inputs of
+slices 0 and 3, therefore stay one per pin, as do the ties on the slices'
+``slice_id`` pins. No tie net crosses a level boundary, and a slice's tie
+cells serve only their slice. Tie nets are set ``dont_touch``, so they are not
+buffered or resized. They are constant, so they are not timed, and they are
+routed as ordinary signal nets with the usual antenna repair.
+
+In the slice the floorplan stage inserts 3,585 tie-high and 54 tie-low cells.
+Scan stitching removes the 7 tie-low placeholders on the scan inputs and adds
+7 tie-high cells on the lockup latches' reset pins, so the tie stage starts
+from 3,639 tie cells, one per pin. The counts at placement in the working
+build are listed below.
+
+.. table:: Tie cells at placement, working build
+
+   ===========================================  ======  ======
+   Item                                         Slice   Top
+   ===========================================  ======  ======
+   tied pins                                    3,639   3,140
+   tied pins on tie-high cells                  3,592   2,958
+   tied pins on tie-low cells                   47      182
+   tie cells before the tie stage, one per pin  3,639   3,140
+   shared tie cells after it                    510     390
+   tie cells kept one per pin                   none    186
+   tie cells after the tie stage                510     576
+   tie cells on reset pins                      471     375
+   tie cells removed                            3,129   2,564
+   tie cell area removed (um2)                  22,709  18,608
+   ===========================================  ======  ======
+
+At the top the 2,954 pins that may be shared all lie on tie-high cells and
+take 390 tie cells. The 186 tie cells kept one per pin are the pocket ties
+and the 8 on the ``slice_id`` pins (4 tie-high and 4 tie-low). A tie cell is
+1.92 x 3.78 um (7.26 um2), so the tie stage removes 22,709 um2 from each
+slice, 4.7% of release 1.0's slice cell area (run r17), and 18,608 um2 from
+the top, about 109,400 um2 over the block. The 510 tie cells formed in the
+slice lie below the floorplan's count of 607 (section 9.2), so the starting
+utilization read again after the tie stage is lower than the floorplan's
+(section 9.7). The final counts of run r19 are given in section 9.8.
 
 10. Clock Trees
 ===============

@@ -34,6 +34,10 @@ macros. A dash means the run did not reach that stage.
    r17    top        make signoff, final commit     +0.826    0         +0.051     0         0      435,483     r17_release.rst
    r18    slice      release 1.0, release bars      +0.081    0         +0.025     0         0      482,786     r18_release.rst
    r18    top        release 1.0, release bars      +0.826    0         +0.051     0         0      435,483     r18_release.rst
+   r19    slice      release 1.1, make signoff      +0.072    0         +0.065     0         0      461,213     r19_working_build.rst
+   r19    top        release 1.1, make signoff      +0.841    0         +0.050     0         0      432,105     r19_working_build.rst
+   r20    slice      clean rebuild, to GDS          --        --        --         --        --     461,213     r20_release.rst
+   r20    top        clean rebuild, stopped         --        --        --         --        --     --          r20_release.rst
    =====  =========  =============================  ========  ========  =========  ========  =====  ==========  =============================================
 
 The r01 cell area is the synthesized area at depth 22. Slack of r05 and r06

@@ -6,10 +6,156 @@ slices (`imw_slice`) each take 64-byte cells from one 1 Gb/s port, store them
 once in two 512x64 SRAM banks and queue one pointer per destination class. The
 top level (`imw_top`) steps through a 256-slot frame calendar, grants one
 slice per slot round-robin and sends the copy on a 64-bit fabric bus. The
-design holds 14 SRAM macros, 83,444 synthesized cells and 128,142 placed
-standard cells over both levels.
+design holds 14 SRAM macros, 83,444 synthesized cells and 114,253 placed
+standard cells over both levels, in an outline of 5,272.32 x 1,073.52 um.
 
-![Routed slice of run r18 by unit: macros grey, class queues cyan, rx FIFO green, clock tree red, hold cells orange](runs/imw_slice_6_final.png)
+![Routed slice of run r19 by unit: macros grey, class queues cyan, rx FIFO green, clock tree red, hold cells orange](runs/imw_slice_6_final.png)
+
+This is release 1.1, an area recovery on release 1.0 that changes only the
+flow. Its figures come from run r19, one `make signoff` in the working build
+at commit `08249c5`, whose flow, constraints, RTL and sign-off configuration
+are those of commit `bf4fb78`. The run rebuilt what its inputs had changed
+and reused the stages already built from the same content. It ran the
+sign-off command at the release bars (`signoff run --release`), gave
+`SIGNOFF PASS imw_slice` (30 checks) and `SIGNOFF PASS imw_top` (31 checks),
+and every check of the project's own passed on the same layouts, the
+hand-off package included (17 of 17 steps). The same `make signoff` in a
+fresh clone of `bf4fb78` with an empty build folder and an empty home (run
+r20) is the release run. It had rebuilt the slice, whose final DEF equals
+run r19's byte for byte, and was routing the top when this session ended, so
+release 1.1 is not yet signed off from a clean rebuild. The commits after
+`bf4fb78` change documents and run records only.
+
+## What changed from release 1.0
+
+* Tie cells are shared. A stage after global placement and scan stitching
+  gives each cluster of at most 8 tied pins within 35 um one tie cell at its
+  centre, and legal placement leaves every pin within 40 um (Design
+  Specification, section 9.9). Tie cells on reset pins fell from 3,264 to 471
+  per slice and from 2,882 to 377 at the top.
+* The slice is sized for one tie cell per six tied pins at the same 52%
+  start, and came out 40.80 um narrower (1,124.16 x 1,043.28 um). The top
+  strip and channels keep their widths.
+* The top's rows start 0.84 um inside its south and north edges, so no
+  supply shape reaches past the outline, while the TopMetal2 straps still
+  run edge to edge. The top's floorplan check holds this on the final
+  layout and fails on the release 1.0 rows.
+* The slice's timing views take the sign-off capacitance scale of their
+  corner. The top repairs shift hold with a 0.10 ns margin, and flat hold in
+  shift and capture at the fast corner gates the top's build.
+* The slice repairs hold again after buffering its SRAM inputs on the routed
+  wires, because the buffers raised the macros' hold time (run r19's record).
+
+The RTL, testbench, reference model, clocks, modes, constraints, port names,
+pin sides, macro placement and limits are those of release 1.0. The RTL is
+frozen at commit `677047b`.
+
+## Targets and results
+
+The figures come from run r19. Sign-off figures are the `signoff` command's;
+"own check" marks a figure from the project's own scripts in the same run.
+Release 1.0's figures (run r18) follow further down.
+
+| Target | Limit | Measured | Source | State |
+|---|---|---|---|---|
+| Tie cells on reset pins | at most 600 per slice, 550 at the top | 471 per slice, 377 at the top (3,264 and 2,882 in r18) | own check | met |
+| Largest tie-net fanout | at most 8, electrical check passes | 8, electrical check passes at both levels | own check, sign-off | met |
+| Slice die area | at most 1,185,000 um2 at 52% start | 1,172,814 um2 (1,124.16 x 1,043.28 um), start 51.88% | sign-off, own check | met |
+| Top die area | at most 5,700,000 um2 | 5,659,941 um2 (5,272.32 x 1,073.52 um) | sign-off | met |
+| Supply shapes past the top's outline | none, on any layer | none; lowest at y = 0.21 um, highest at 1,071.21 um | own check | met |
+| Flat shift hold, fast | at least +0.020 ns | +0.034 ns (scan inputs +0.067 ns) | own check | met |
+| Fabric throughput | 8 `clk_fab` cycles per copy | 8 | bench `test=workload` | met |
+| Port throughput | 32 port cycles per cell | 32 | bench `test=workload` | met |
+| Testbench | every run passes | every run at both levels, on RTL and netlists | sign-off | met |
+| Coverage | 90% lines and branches | 98.7% lines, 97.6% branches (top); 98.5%, 97.8% (slice) | sign-off | met |
+| Mutants, own bench | sign-off's release bar | top 93.3% of all, 95.0% of control; slice 96.7%, 100% | sign-off | met |
+| Size, synthesized | about 83,000 instances | 83,444 (slice 17,776, top 12,340) | sign-off | met |
+| Size, placed | about 83,000 instances | 114,253 (slice 23,607, top 19,825), 38% above | own record | reported |
+| Outline, locked goal | slice 1,216,000 um2, top 5,836,000 um2 | 1,172,814 um2, 5,659,941 um2 | sign-off | met |
+| Sign-off at the release bars | SIGNOFF PASS | PASS (30 checks), PASS (31 checks) | sign-off | met |
+| Setup, slow corner | 0 ns | slice +0.072 ns, top +0.841 ns | sign-off | met |
+| Hold, 3 corners, 2 modes | 0 ns | slice +0.065 ns, top +0.050 ns (both fast) | sign-off | met |
+| Hold across the hierarchy, 3 modes | 0 ns | +0.034 ns (flat, func, shift and capture, fast) | own check | met |
+| Hold at 1.2 V, 25 C, every level and mode | 0 ns | +0.085 ns (flat), +0.116 ns (slice), +0.118 ns (top) | own check | met |
+| Grant and offer budgets, 4 placements | met flat | at least +4.32 ns setup, +0.18 ns hold | own check | met |
+| Hold buffers | under 10% of cell area | slice 1.63%, top 6.33% | own check | met |
+| clk_core insertion | 5.1 ns | 3.292 ns (flat) | own check | met |
+| clk_core skew, five trees | 0.7 ns | 0.664 ns (flat) | own check | met |
+| Macro clock lead | 0.2 to 0.5 ns | 0.222 to 0.477 ns (18 pins) | own check | met |
+| Port and fabric domain skew | 0.5 ns | 0.065 ns, 0.084 ns (flat) | own check | met |
+| Static IR drop | 2.0% slice, 1.0% top | 0.071%, 0.415% (strap ends as sources) | sign-off | met |
+| Scan chains | at most 700 flops | slice 7 x 580 or fewer, top 6 x 668 or fewer; 34 chains shift | own check | met |
+| Channel between slices | under 40 um | 30.24 um | own check | met |
+| Outline | about 5:1 | 4.91:1 | own check | met |
+| DRC and LVS | clean | 0 markers and LVS clean at both levels | sign-off | met |
+| Hand-off package | every view of each level | complete: slice 24 files, top 43 files | own check | met |
+| One clean make signoff passes | every level and check | run r20 not finished (slice rebuilt identically) | run r20 | open |
+
+`signoff/pending` is empty, because every check of both levels passes. The
+one open item is the clean rebuild, which is an exit criterion and not a
+check. Against release 1.0, standard-cell area fell by 21,573 um2 per slice
+(482,786 to 461,213 um2) and by 3,378 um2 at the top (435,483 to 432,105
+um2), where the ties' gain of 18,593 um2 was spent mostly on shift hold
+cells. Run r19's record and `runs/instance_kinds.txt` give the figures by
+kind.
+
+## Smallest margins
+
+The three smallest setup and hold margins of each level in run r19 are
+listed below, as `runs/margins.txt` gives them. Every one meets its limit.
+
+| Level | Check | Slack (ns) | Path | What limits it |
+|---|---|---|---|---|
+| slice | setup, func slow | +0.072, +0.203, +0.284 | `inner_grant[2]` to `outer_grant[2]`, bits 3 and 6 | the 20% of the period that the port budgets leave for the grant's feedthrough across the slice; flat, the grant to slice 0 keeps +4.32 ns |
+| slice | hold, func fast | +0.065, +0.076, +0.077 | `u_bank0.write_data[28]` to bank 0's `A_DIN[28]`, and the bank address | the macro's input hold at the fast corner, repaired to 50 ps on the flow's extraction |
+| top | setup, func slow | +0.841, +0.889, +0.890 | `engine_select_q` to the slot engine's `waited_q` | the slot decision's logic in one cycle after the calendar word |
+| top | hold, shift fast | +0.050 | `fab_credit` to `u_fabric_tx.credit_q` | the 0 ns minimum input delay in shift |
+| top | hold, func fast | +0.071, +0.073 | shadow calendar write data and address to calendar 0 | the macro's input hold |
+| flat | setup, func slow | +0.592, +0.621, +0.641 | `engine_select_q` to `waited_q`, and a configuration counter | as for the top, read 0.25 ns lower in the flat session |
+| flat | hold, shift and capture fast | +0.034 | `u_slice1/u_bank0.write_data[28]` to its `A_DIN[28]` | the slice's +0.065 ns, about 30 ps less with the top's tree delivering the slice's clock |
+
+## Open points and known weaknesses
+
+These are open items, met targets with thin margins, reported figures, and
+things that no check covers.
+
+* Release 1.1 has not passed `make signoff` from a clean checkout. Run r20
+  rebuilt the slice identically and was stopped with the session, during
+  the top's routing (`runs/r20_release.rst`).
+* The top's hold cells rose from 2.79% to 6.33% of its cell area (744 to
+  1,676), because the 0.10 ns shift margin applies to every shift endpoint
+  of the top and not only to the slices' scan inputs that need it. It is
+  within the 10% budget but spends most of the top's tie gain.
+* The top still gives each of its 186 tie cells on slice pins and ports one
+  pin (178 in the end pockets), so that no tie net crosses into a slice.
+* The placed instance count, 114,253, is 38% above the size requirement's
+  figure, which the synthesized count meets (Design Specification, section
+  9.8).
+* The timing views have no supply pins and no `shift` view, and the top's
+  clock-tree-path values in its Liberty are not usable (min above max);
+  the Integration Notes, section 4, give the insertion delays from run r17.
+  They were not read again on run r19's layouts.
+* Neither level's sign-off checked metal density; the chip's fill and
+  density check must cover the block.
+* The limit of three pending events per counter, and the loss of a fourth,
+  is tested on one counter (slice 1's framing errors, `test=config_starve`),
+  while slot events are 8 core cycles apart. The 16-bit counters' saturation
+  at 65,535 is tested on the counter module alone (`make counter-unit`). No
+  top-level run reaches it, because that takes about a millisecond of
+  simulation, beyond the bench's time budget.
+* Four mutants survive because they change no port in any cycle (Design
+  Specification, section 13.2).
+* `test=spacing` fails when run with Verilator's random initial values
+  (`+verilator+rand+reset+2 +verilator+seed+4`): configuration counters read
+  random values after reset. A trace showed a reset synchronizer whose output
+  starts low and so never makes the falling edge that the simulator's
+  asynchronous reset waits for, while the counters' clock gates stay closed.
+  Silicon resets them, because the reset is level-sensitive. The sign-off
+  command's three random starts and its all-ones start pass.
+* Slice and top flow scripts still repeat each other in places (reports,
+  synthesis, global route, routing, views).
+
+## Release 1.0
 
 This is release 1.0, built from commit `9ded884`. The release run r18
 was one `make signoff` in a clean clone of that commit, beside the locked
@@ -25,7 +171,9 @@ scripts (the margin summary and the hand-off manifest's working-tree test),
 and none changes the design, its constraints or the flow. The RTL is frozen
 at commit `677047b`.
 
-## Targets and results
+![Routed slice of run r18](runs/imw_slice_r18_final.png)
+
+### Targets and results of run r18
 
 The figures come from release run r18. Sign-off figures are the `signoff`
 command's; "own check" marks a figure from the project's own scripts in the
@@ -61,16 +209,16 @@ same run.
 | Hand-off package | every view of each level | complete: slice 24 files, top 43 files | own check | met |
 | One clean make signoff passes | every level and check | passed in 2 h 19 | run r18 | met |
 
-`signoff/pending` is empty. The size requirement's figure of about 83,000
+The size requirement's figure of about 83,000
 instances matches the synthesized netlists. Placement adds 44,698 cells:
 tie cells, clock trees, repair and hold buffers, port buffers and antenna
 diodes, broken down by kind in the Design Specification, section 9.8, and in
-`runs/instance_kinds.txt`. No cell was added or removed to meet the figure.
+`runs/r18_instance_kinds.txt`. No cell was added or removed to meet the figure.
 
-## Smallest margins
+### Smallest margins of run r18
 
 The three smallest setup and hold margins of each level in run r18 are
-listed below, as `runs/margins.txt` gives them. Every one meets its limit,
+listed below, as `runs/r18_margins.txt` gives them. Every one meets its limit,
 and no change is planned.
 
 | Level | Check | Slack (ns) | Path | What limits it |
@@ -85,52 +233,6 @@ and no change is planned.
 | flat | hold, shift fast | +0.005 | `slice1_scan_in[0]` to slice 1's first chain register `rx_ready` | the 0 ns minimum scan input delay, counted from the `clk_core` register mean, against slice 1's `clk_rx` tree, which reaches that register later |
 | flat | hold, shift and capture fast | +0.015, +0.015 | `bank1_bist_write_data[0]` to bank 1's `A_BIST_DIN[29]`, slices 0 and 1 | the slice's +0.025 ns, 10 ps less with the top's clock tree delivering the slice's clock |
 
-## Open points and known weaknesses
-
-These are met targets with thin margins, reported figures, and things that
-no check covers or that release 1.0 leaves as they are.
-
-* The flat shift hold at the fast corner keeps 5 ps (`slice1_scan_in[0]`
-  into `u_slice1/rx_ready`), so the chip's scan input timing decides whether
-  it holds (Integration Notes, section 8).
-* Tie cells: every register without a reset has a tie cell of its own on its
-  reset pin, 3,264 per slice in the final layout (23,689 um2, 4.9% of the
-  slice's cell area) and 2,882 at the top. Sharing tie cells is the first
-  area recovery after release 1.0.
-* The placed instance count, 128,142, is 54% above the size requirement's
-  figure, which the synthesized count meets (Design Specification, section
-  9.8).
-* The top's core fills its die, so `VSS` shapes on its south and north edges
-  reach 0.63 um beyond the outline (Integration Notes, section 3).
-* The slice's timing views take the extracted capacitance unscaled at every
-  corner, as the top was built and signed off with them. The flat checks
-  time the slices on the sign-off scale and pass.
-* The timing views have no supply pins and no `shift` view, and the top's
-  clock-tree-path values in its Liberty are not usable (min above max);
-  the Integration Notes, section 4, give the insertion delays.
-* Neither level's sign-off checked metal density; the chip's fill and
-  density check must cover the block.
-* The limit of three pending events per counter, and the loss of a fourth,
-  is tested on one counter (slice 1's framing errors, `test=config_starve`),
-  while slot events are 8 core cycles apart. The 16-bit counters' saturation
-  at 65,535 is tested on the counter module alone (`make counter-unit`). No
-  top-level run reaches it, because that takes about a millisecond of
-  simulation, beyond the bench's time budget.
-* The twelve bench runs took 34.6 s (slice) and 35.5 s (top) together in run r18, close to the
-  sign-off command's guide of 40 s.
-* Four mutants survive because they change no port in any cycle (Design
-  Specification, section 13.2).
-* `test=spacing` fails when run with Verilator's random initial values
-  (`+verilator+rand+reset+2 +verilator+seed+4`): configuration counters read
-  random values after reset. A trace showed a reset synchronizer whose output
-  starts low and so never makes the falling edge that the simulator's
-  asynchronous reset waits for, while the counters' clock gates stay closed.
-  Silicon resets them, because the reset is level-sensitive. The sign-off
-  command's three random starts and its all-ones start pass.
-* Slice and top flow scripts still repeat each other in places (reports,
-  synthesis, global route, routing, views). They are left as they are
-  because any change rebuilds the signed-off layouts.
-
 ## Hand-off
 
 `make signoff` ends with `make -j3 handoff`, which writes one folder per
@@ -142,7 +244,7 @@ them, with a manifest that the same target checks for completeness. The
 Integration Notes give the as-built outline, pins, supply, clocks, scan
 chains and march test, and the configuration register map is in the
 Interface Specification, section 7.3. `runs/hold_signoff.txt` summarizes
-hold by level, mode and corner.
+hold by level, mode and corner (run r19).
 
 ## Layout
 
@@ -178,7 +280,9 @@ four-state reset simulation, the top's synthesis, and the early sign-off of
 both levels. `make signoff` rebuilds both levels from RTL to GDS, runs
 sign-off on each at the release bars and every own check, writes
 `runs/hold_signoff.txt`, `runs/instance_kinds.txt` and `runs/margins.txt`,
-and ends with the hand-off package (2 h 19 in run r18 on this machine).
+and ends with the hand-off package (2 h 19 in run r18 on this machine). It also
+runs the flat hold gate after the top's build and the check that every
+supply shape lies inside the top's outline, with its bad case.
 `make flat-checks` runs the checks across the hierarchy on the latest
 layouts, and `make flat-checks-bad`, `make handoff-check-bad` and `make
 handoff-load-bad` show those checks failing on their bad inputs.
