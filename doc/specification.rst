@@ -747,10 +747,10 @@ routed as ordinary signal nets with the usual antenna repair.
 In the slice the floorplan stage inserts 3,585 tie-high and 54 tie-low cells.
 Scan stitching removes the 7 tie-low placeholders on the scan inputs and adds
 7 tie-high cells on the lockup latches' reset pins, so the tie stage starts
-from 3,639 tie cells, one per pin. The counts at placement in the working
-build are listed below.
+from 3,639 tie cells, one per pin. The counts of run r19's tie stages are
+listed below.
 
-.. table:: Tie cells at placement, working build
+.. table:: Tie cells at the tie stage, run r19
 
    ===========================================  ======  ======
    Item                                         Slice   Top
@@ -759,19 +759,19 @@ build are listed below.
    tied pins on tie-high cells                  3,592   2,958
    tied pins on tie-low cells                   47      182
    tie cells before the tie stage, one per pin  3,639   3,140
-   shared tie cells after it                    510     390
+   shared tie cells after it                    510     392
    tie cells kept one per pin                   none    186
-   tie cells after the tie stage                510     576
-   tie cells on reset pins                      471     375
-   tie cells removed                            3,129   2,564
-   tie cell area removed (um2)                  22,709  18,608
+   tie cells after the tie stage                510     578
+   tie cells on reset pins                      471     377
+   tie cells removed                            3,129   2,562
+   tie cell area removed (um2)                  22,709  18,594
    ===========================================  ======  ======
 
 At the top the 2,954 pins that may be shared all lie on tie-high cells and
-take 390 tie cells. The 186 tie cells kept one per pin are the pocket ties
+take 392 tie cells. The 186 tie cells kept one per pin are the pocket ties
 and the 8 on the ``slice_id`` pins (4 tie-high and 4 tie-low). A tie cell is
 1.92 x 3.78 um (7.26 um2), so the tie stage removes 22,709 um2 from each
-slice, 4.7% of release 1.0's slice cell area (run r17), and 18,608 um2 from
+slice, 4.7% of release 1.0's slice cell area (run r17), and 18,594 um2 from
 the top, about 109,400 um2 over the block. The 510 tie cells formed in the
 slice lie below the floorplan's count of 607 (section 9.2), so the starting
 utilization read again after the tie stage is lower than the floorplan's
