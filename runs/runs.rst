@@ -36,8 +36,8 @@ macros. A dash means the run did not reach that stage.
    r18    top        release 1.0, release bars      +0.826    0         +0.051     0         0      435,483     r18_release.rst
    r19    slice      release 1.1, make signoff      +0.072    0         +0.065     0         0      461,213     r19_working_build.rst
    r19    top        release 1.1, make signoff      +0.841    0         +0.050     0         0      432,105     r19_working_build.rst
-   r20    slice      clean rebuild, to GDS          --        --        --         --        --     461,213     r20_release.rst
-   r20    top        clean rebuild, stopped         --        --        --         --        --     --          r20_release.rst
+   r20    slice      release 1.1, release bars      +0.072    0         +0.065     0         0      461,213     r20_release.rst
+   r20    top        release 1.1, release bars      +0.880    0         +0.058     0         0      432,110     r20_release.rst
    =====  =========  =============================  ========  ========  =========  ========  =====  ==========  =============================================
 
 The r01 cell area is the synthesized area at depth 22. Slack of r05 and r06
