@@ -6,7 +6,7 @@ slices (`imw_slice`) each take 64-byte cells from one 1 Gb/s port, store them
 once in two 512x64 SRAM banks and queue one pointer per destination class. The
 top level (`imw_top`) steps through a 256-slot frame calendar, grants one
 slice per slot round-robin and sends the copy on a 64-bit fabric bus. The
-design holds 14 SRAM macros, 83,444 synthesized cells and 114,253 placed
+design holds 14 SRAM macros, 83,444 synthesized cells and 114,252 placed
 standard cells over both levels, in an outline of 5,272.32 x 1,073.52 um.
 
 ![Routed slice of run r19 by unit: macros grey, class queues cyan, rx FIFO green, clock tree red, hold cells orange](runs/imw_slice_6_final.png)
@@ -49,7 +49,7 @@ frozen at commit `677047b`.
 
 ## Targets and results
 
-The figures come from run r20, or run r19 where marked. Sign-off figures are the `signoff` command's;
+The figures come from run r20, checked against run r19. Sign-off figures are the `signoff` command's;
 "own check" marks a figure from the project's own scripts in the same run.
 Release 1.0's figures (run r18) follow further down.
 
@@ -67,7 +67,7 @@ Release 1.0's figures (run r18) follow further down.
 | Coverage | 90% lines and branches | 98.7% lines, 97.6% branches (top); 98.5%, 97.8% (slice) | sign-off | met |
 | Mutants, own bench | sign-off's release bar | top 93.3% of all, 95.0% of control; slice 96.7%, 100% | sign-off | met |
 | Size, synthesized | about 83,000 instances | 83,444 (slice 17,776, top 12,340) | sign-off | met |
-| Size, placed | about 83,000 instances | 114,253 (slice 23,607, top 19,825), 38% above | own record | reported |
+| Size, placed | about 83,000 instances | 114,252 (slice 23,607, top 19,824), 38% above | own record | reported |
 | Outline, locked goal | slice 1,216,000 um2, top 5,836,000 um2 | 1,172,814 um2, 5,659,941 um2 | sign-off | met |
 | Sign-off at the release bars | SIGNOFF PASS | PASS (30 checks), PASS (31 checks) | sign-off | met |
 | Setup, slow corner | 0 ns | slice +0.072 ns, top +0.880 ns | sign-off | met |
@@ -75,8 +75,8 @@ Release 1.0's figures (run r18) follow further down.
 | Hold across the hierarchy, 3 modes | 0 ns | +0.034 ns (flat, func, shift and capture, fast) | own check | met |
 | Hold at 1.2 V, 25 C, every level and mode | 0 ns | +0.085 ns (flat), +0.116 ns (slice), +0.118 ns (top) | own check | met |
 | Grant and offer budgets, 4 placements | met flat | at least +4.32 ns setup, +0.18 ns hold | own check | met |
-| Hold buffers | under 10% of cell area | slice 1.63%, top 6.33% | own check | met |
-| clk_core insertion | 5.1 ns | 3.292 ns (flat) | own check | met |
+| Hold buffers | under 10% of cell area | slice 1.63%, top 6.34% | own check | met |
+| clk_core insertion | 5.1 ns | 3.280 ns (flat) | own check | met |
 | clk_core skew, five trees | 0.7 ns | 0.664 ns (flat) | own check | met |
 | Macro clock lead | 0.2 to 0.5 ns | 0.222 to 0.477 ns (18 pins) | own check | met |
 | Port and fabric domain skew | 0.5 ns | 0.065 ns, 0.084 ns (flat) | own check | met |
