@@ -131,7 +131,9 @@ endef
 # build, so that a slice rebuilt later does not change them under a finished top stage.
 TOP_VIEW_FILES     := $(TOP_VIEWS)/imw_slice.lef $(foreach corner,slow typical fast,$(TOP_VIEWS)/imw_slice_$(corner).lib)
 ifeq ($(TOP_SLICE_SOURCE),routed)
-TOP_SLICE_FILES    := $(SLICE_DIR)/imw_slice.lef $(foreach corner,slow typ fast,$(SLICE_DIR)/imw_slice_$(corner).lib)
+TOP_VIEW_FILES     += $(TOP_VIEWS)/imw_slice_scan_offsets.txt
+TOP_SLICE_FILES    := $(SLICE_DIR)/imw_slice.lef $(foreach corner,slow typ fast,$(SLICE_DIR)/imw_slice_$(corner).lib) \
+                      $(SLICE_DIR)/imw_slice_scan_offsets.txt
 TOP_VIEW_INPUTS    := $(TOP_SLICE_FILES)
 else ifeq ($(TOP_SLICE_SOURCE),placed)
 TOP_PLACED_SLICE   := $(SLICE_BUILD)$(wildcard $(SLICE_DB))
@@ -152,8 +154,8 @@ TOP_PDN_INPUTS       := $(TOP_SCRIPTS)/top_pdn.tcl $(TOP_LOAD) $(TOP_BUILD)/tool
 TOP_GLOBAL_INPUTS    := $(TOP_SCRIPTS)/top_place_global.tcl $(TOP_LOAD) $(TOP_BUILD)/tools.txt
 TOP_CHAIN_INPUTS     := $(TOP_SCRIPTS)/top_scan_stitch.tcl $(TOP_LOAD) $(TOP_BUILD)/tools.txt
 TOP_TIE_INPUTS       := $(TOP_SCRIPTS)/top_ties.tcl $(TOP_SCRIPTS)/tie_clusters.tcl $(TOP_LOAD) $(TOP_BUILD)/tools.txt
-TOP_PLACE_INPUTS     := $(TOP_SCRIPTS)/top_place_detail.tcl $(TOP_LOAD) $(TOP_BUILD)/tools.txt
-TOP_CTS_INPUTS       := $(TOP_SCRIPTS)/top_cts.tcl $(TOP_LOAD) $(TOP_BUILD)/tools.txt
+TOP_PLACE_INPUTS     := $(TOP_SCRIPTS)/top_place_detail.tcl $(TOP_SCRIPTS)/mirror.tcl $(TOP_LOAD) $(TOP_BUILD)/tools.txt
+TOP_CTS_INPUTS       := $(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/gated_trees.tcl $(TOP_LOAD) $(TOP_BUILD)/tools.txt
 TOP_REPAIR_INPUTS    := $(TOP_SCRIPTS)/top_repair.tcl $(TOP_CLOCKED) $(TOP_BUILD)/tools.txt
 TOP_GROUTE_INPUTS    := $(TOP_SCRIPTS)/top_groute.tcl $(TOP_CLOCKED) $(TOP_BUILD)/tools.txt
 TOP_ROUTE_INPUTS     := $(TOP_SCRIPTS)/top_route.tcl $(TOP_CLOCKED) $(TOP_BUILD)/tools.txt
@@ -243,6 +245,7 @@ $(TOP_VIEW_FILES) &: $(TOP_BUILD)/views.hash
 	cp $(SLICE_DIR)/imw_slice_slow.lib $(TOP_VIEWS)/imw_slice_slow.lib
 	cp $(SLICE_DIR)/imw_slice_typ.lib $(TOP_VIEWS)/imw_slice_typical.lib
 	cp $(SLICE_DIR)/imw_slice_fast.lib $(TOP_VIEWS)/imw_slice_fast.lib
+	cp $(SLICE_DIR)/imw_slice_scan_offsets.txt $(TOP_VIEWS)/imw_slice_scan_offsets.txt
 else ifneq ($(TOP_PLACED_SLICE),)
 $(TOP_VIEW_FILES) &: $(TOP_BUILD)/views.hash
 	$(call top_stage,$(TOP_RUN) SLICE_DB=$(SLICE_DB) SLICE_SDC=$(CURDIR)/$(SLICE_SDC) VIEW_CORNER=lef \

@@ -115,6 +115,7 @@ set max_route_layer         TopMetal1
 set place_density           0.60
 set timing_driven           1
 set routability_driven      1
+set mirror_max_pins         100
 set tie_separation          5.0
 set tie_fanout              8
 set tie_radius              35.0
@@ -123,21 +124,46 @@ set report_corner           slow
 # ----------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------
-# The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at most 8 sinks.
+# The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at most 8 sinks. A leaf of 8 scan flop
+# clock pins (24 fF) and its cluster's wire stays under the 150 ps clock slew at the typical corner with a
+# sg13g2_buf_2 up to 69 fF, so the cluster span keeps its wire near 220 um. Tree stages repeat at about the
+# delay-optimal spacing of a sg13g2_buf_8 on clock wire.
 set cts_buffers             {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_buffer_pattern      sg13g2_buf_*
-set cts_root_buffer         sg13g2_buf_16
+set cts_root_buffer         sg13g2_buf_8
+set cts_tree_buffer         sg13g2_buf_4
+set cts_leaf_buffer         sg13g2_buf_2
 set cts_cluster_size        8
-set cts_cluster_diameter    60
-set cts_buffer_distance     100
+set cts_cluster_diameter    100
+set cts_buffer_distance     200
+set cts_gate_master         sg13g2_slgcp_1
+set cts_gate_distance       25.0
+
+# Subtrees behind the clock gates take the smallest cell whose load in fF stays under the one at which it
+# reaches 120 ps at the typical corner. The wire is twice the group's half perimeter at the clock wire's
+# 0.145 fF/um, and the pins are register clock pins or sg13g2_buf_2 inputs.
+set cts_stage_cells         {
+  sg13g2_buf_2              55
+  sg13g2_buf_4              107
+  sg13g2_buf_8              217
+}
+set cts_wire_factor         2.0
+set cts_wire_cap            0.145
+set cts_sink_pin_load       3.0
+set cts_buffer_pin_load     2.6
+
 set core_clock              clk_core
-set trunk_buffer            sg13g2_buf_16
+set trunk_buffer            sg13g2_buf_8
+set trunk_hub_buffer        sg13g2_buf_16
 set trunk_spacing           300.0
 set trunk_band_offset       15.0
 set trunk_strip_stop        40.0
-set delay_buffer            sg13g2_buf_4
-set delay_buffer_limit      40
+set delay_buffer            sg13g2_buf_1
+set delay_end_buffer        sg13g2_buf_4
+set delay_buffer_limit      60
+set delay_stage_guess       0.10
 set slice_clock_pins        {clk_core}
+set slice_rx_clock          clk_rx
 set slice_sram_lead         0.30
 set slice_balance_tolerance 0.02
 set slice_trim_buffers      {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
@@ -158,7 +184,6 @@ set cap_margin              20
 set cts_setup_margin        0.30
 set groute_setup_margin     0.05
 set hold_margin             0.05
-set shift_hold_margin       0.10
 set hold_setup_margin       0.10
 set hold_buffer_percent     10
 

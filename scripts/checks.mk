@@ -128,3 +128,34 @@ counter-unit-bad: $(COUNTER_BUILD)/counter_wrap/Vcounter_tb
 	  || ! grep -q '^PHASE clear over event PASS' $(COUNTER_BUILD)/counter_wrap.log; then \
 	  echo "counter unit testbench did not fail on saturation alone with $(COUNTER_BAD)"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------
+# A working build against a clean one
+# ----------------------------------------------------------------
+# Both folders must hold byte-identical final DEF and netlist at both levels.
+.PHONY: same-build same-build-bad
+
+SAME_FILES   := imw_slice/6_final.def imw_slice/6_final.v imw_top/6_final.def imw_top/6_final.v
+SAME_BUILD   ?= build
+SAME_OTHER   ?=
+
+same-build:
+	@[ -n "$(SAME_OTHER)" ] || { echo "same-build: set SAME_OTHER to the other build folder"; exit 1; }
+	@status=0; for file in $(SAME_FILES); do \
+	  if [ ! -s $(SAME_BUILD)/$$file ] || [ ! -s $(SAME_OTHER)/$$file ]; then \
+	    echo "MISSING   $$file"; status=1; \
+	  elif cmp -s $(SAME_BUILD)/$$file $(SAME_OTHER)/$$file; then \
+	    echo "IDENTICAL $$file  $$(sha256sum < $(SAME_BUILD)/$$file | cut -c1-16)"; \
+	  else \
+	    echo "DIFFERENT $$file  $$(cmp $(SAME_BUILD)/$$file $(SAME_OTHER)/$$file | head -n 1)"; status=1; \
+	  fi; \
+	done; exit $$status
+
+# The comparison must fail on a build whose final DEF was changed.
+same-build-bad:
+	@rm -rf build/same_bad && mkdir -p build/same_bad/imw_slice build/same_bad/imw_top
+	@for file in $(SAME_FILES); do cp $(SAME_BUILD)/$$file build/same_bad/$$file; done
+	@sed -i '0,/^DESIGN /s/^DESIGN .*/& \n/' build/same_bad/imw_top/6_final.def
+	@if $(MAKE) --no-print-directory same-build SAME_OTHER=build/same_bad; then \
+	  echo "same-build found no difference in a changed DEF"; exit 1; \
+	fi; echo "same-build found the changed DEF, as it must"

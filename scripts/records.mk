@@ -4,9 +4,9 @@
 RECORD_LABEL   ?= make signoff at $(shell git rev-parse --short HEAD)
 RECORD_LEVELS  := imw_slice imw_top
 
-.PHONY: records record-instances record-margins
+.PHONY: records record-instances record-margins record-power record-power-bad
 
-records: record-instances record-margins
+records: record-instances record-margins record-power record-power-bad
 
 # Placed instances by kind, each level
 record-instances:
@@ -24,3 +24,23 @@ record-instances:
 record-margins:
 	@$(PYTHON) scripts/records/margins.py --signoff build/signoff --flat build/flat/timing \
 	  --out runs/margins.txt --label "$(RECORD_LABEL)"
+
+# Sign-off power by kind, each level; the kinds must add up to the sign-off total
+RECORD_SIGNOFF ?= build/signoff
+
+record-power:
+	@set -o pipefail; { echo "Sign-off power by kind, $(RECORD_LABEL)"; \
+	  echo "Written by scripts/records/power_kinds.py from each level's sign-off power/instances.tsv and report.json."; \
+	  for level in $(RECORD_LEVELS); do \
+	    echo; $(PYTHON) scripts/records/power_kinds.py --level $$level \
+	      --instances $(RECORD_SIGNOFF)/$$level/power/instances.tsv --report $(RECORD_SIGNOFF)/$$level/report.json \
+	      --slice-report $(RECORD_SIGNOFF)/imw_slice/report.json || exit 1; \
+	  done; } > runs/power_kinds.txt.new && mv runs/power_kinds.txt.new runs/power_kinds.txt \
+	  && cat runs/power_kinds.txt
+
+# The slice's instances against the top's total must not add up.
+record-power-bad:
+	@if $(PYTHON) scripts/records/power_kinds.py --level imw_top --instances $(RECORD_SIGNOFF)/imw_slice/power/instances.tsv \
+	  --report $(RECORD_SIGNOFF)/imw_top/report.json > /dev/null 2>&1; then \
+	  echo "power_kinds.py added the slice's instances up to the top's total"; exit 1; \
+	fi; echo "power_kinds.py refused the slice's instances against the top's total, as it must"

@@ -39,6 +39,7 @@ step "floorplan check, slice" make slice-check
 step "floorplan check, top" make top-check
 step "supply inside the top's outline, final layout" make top-check-supply
 step "supply check fails on rows at the die's edges" make top-check-supply-bad
+step "build comparison fails on a changed DEF" make same-build-bad
 step "checks across the hierarchy" make flat-checks
 
 # Placed instances by kind and the smallest margins, for the record

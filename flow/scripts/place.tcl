@@ -19,7 +19,8 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_foot
 # Legal placement
 # ----------------------------------------------------------------
 detailed_placement
-optimize_mirroring
+source $::env(FLOW_DIR)/scripts/mirror.tcl
+mirror_cells $mirror_max_pins
 check_placement -verbose
 global_connect
 check_power_grid -net VDD

@@ -44,6 +44,18 @@ proc register_arrivals {clock} {
   return [lsort -real $arrivals]
 }
 
+# Wire estimates: placement until the trees are routed globally
+set parasitics -placement
+proc estimate {} {
+  estimate_parasitics $::parasitics
+}
+
+# Chains are sized on legal places: legalizing spreads a stacked chain, and its longer wires move its delay.
+proc legalize {} {
+  detailed_placement
+  estimate
+}
+
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -84,20 +96,88 @@ foreach iterm [concat $slice_pins $calendar_pins] {
 puts "clock pins off the tree: [llength $slice_pins] of slices, [llength $calendar_pins] of calendars"
 
 # ----------------------------------------------------------------
+# Clock gates beside their registers
+# ----------------------------------------------------------------
+# The placer leaves a gate where its enable logic pulls it, up to 600 um from the registers it clocks. A gate
+# farther than cts_gate_distance from the centre of its loads moves there, so that its subtree stays short.
+set gate_report {}
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $cts_gate_master} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set box [$inst getBBox]
+  set distance [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - $centre_x) + abs(([$box yMin] + [$box yMax]) / 2 - $centre_y)}]]
+  set moved 0
+  if {$distance > $cts_gate_distance} {
+    $inst setLocation [expr {round($centre_x - [$box getDX] / 2)}] [expr {round($centre_y - [$box getDY] / 2)}]
+    $inst setPlacementStatus PLACED
+    incr gates_moved
+  }
+  lappend gate_report [list $inst [llength $xs] $distance]
+}
+detailed_placement
+foreach entry $gate_report {
+  lassign $entry inst loads distance
+  set net [[$inst findITerm GCLK] getNet]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set box [$inst getBBox]
+  set now [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - [tcl::mathop::+ {*}$xs] / [llength $xs]) \
+    + abs(([$box yMin] + [$box yMax]) / 2 - [tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+  lset gate_report [lsearch -exact -index 0 $gate_report $inst] [list $inst $loads $distance $now]
+}
+puts "clock gates: [llength $gate_report], $gates_moved moved beside their registers"
+
+# ----------------------------------------------------------------
+# Gated subtrees
+# ----------------------------------------------------------------
+source $::env(FLOW_DIR)/scripts/gated_trees.tcl
+build_gated_trees $cts_gate_master
+
+# ----------------------------------------------------------------
 # Register trees
 # ----------------------------------------------------------------
 repair_clock_inverters
 clock_tree_synthesis \
   -buf_list                     $cts_buffers \
   -root_buf                     $cts_root_buffer \
+  -tree_buf                     $cts_tree_buffer \
+  -sink_clustering_buffer       $cts_leaf_buffer \
   -sink_clustering_enable \
   -sink_clustering_size         $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers     $cts_buffer_distance \
+  -dont_use_dummy_load \
   -repair_clock_nets
 
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate
 set register_mean [mean [register_arrivals $core_clock]]
 puts [format "%s register tree: mean arrival %.3f ns" $core_clock $register_mean]
 
@@ -120,14 +200,15 @@ proc new_buffer {name master x y} {
 }
 
 # Buffers evenly along a straight path from (x1 y1) to (x2 y2), the last at the far end. The chain takes
-# source_net and drives the loads; it returns its buffers.
-proc build_chain {name source_net x1 y1 x2 y2 count master loads} {
+# source_net and drives the loads; it returns its buffers. The last stage may take a larger cell for a heavy load.
+proc build_chain {name source_net x1 y1 x2 y2 count master loads {last_master ""}} {
   set net $source_net
   set buffers {}
   for {set k 1} {$k <= $count} {incr k} {
     set x [expr {$x1 + ($x2 - $x1) * $k / double($count)}]
     set y [expr {$y1 + ($y2 - $y1) * $k / double($count)}]
-    set buffer [new_buffer "${name}_$k" $master $x $y]
+    set cell [expr {$k == $count && $last_master ne "" ? $last_master : $master}]
+    set buffer [new_buffer "${name}_$k" $cell $x $y]
     [$buffer findITerm A] connect $net
     set net [new_clock_net "${name}_${k}_clk"]
     [$buffer findITerm X] connect $net
@@ -149,6 +230,138 @@ proc destroy_chain {buffers} {
 }
 
 # ----------------------------------------------------------------
+# Gated groups
+# ----------------------------------------------------------------
+# The tree builder balances the gates against the ungated registers on its own estimate, which leaves the gated
+# groups up to 0.44 ns apart. Every group, the ungated registers and each gate's, is then brought to the latest
+# group's mean by a chain of small buffers ahead of its clock pin (the gate's, or the ungated tree's root).
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm X]
+    if {[string match $::cts_buffer_pattern [[$inst getMaster] getName]] && $output ne "NULL"} {
+      if {[$output getNet] ne "NULL"} {
+        lappend sinks {*}[tree_sinks [$output getNet]]
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc sinks_mean {sinks} {
+  return [mean [lmap iterm $sinks {pin_arrival $iterm}]]
+}
+
+proc is_gate {iterm} {
+  return [expr {[[[$iterm getInst] getMaster] getName] eq $::cts_gate_master}]
+}
+
+# Groups by the pin that their chain goes ahead of: each gate, and the highest buffers with only registers below
+proc find_groups {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_gate $iterm]} {
+      dict set ::groups $iterm [tree_sinks [[$inst findITerm GCLK] getNet]]
+      continue
+    }
+    set output [$inst findITerm X]
+    if {![string match $::cts_buffer_pattern [[$inst getMaster] getName]] || $output eq "NULL"
+        || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set sinks [tree_sinks [$output getNet]]
+    set gated [llength [lmap sink $sinks {expr {[is_gate $sink] || [[[$sink getInst] getMaster] isBlock] ? 1 : [continue]}}]]
+    if {$gated} {
+      find_groups [$output getNet]
+    } else {
+      dict set ::groups $iterm $sinks
+    }
+  }
+}
+set groups {}
+find_groups $core_net
+estimate
+set group_means {}
+set group_stages {}
+set group_chains {}
+set group_sources {}
+set group_loads {}
+dict for {pin sinks} $groups {
+  dict set group_means $pin [sinks_mean $sinks]
+  dict set group_stages $pin 0
+  dict set group_chains $pin {}
+  # A gate's chain goes behind it, on its gated clock, so that it toggles only while the gate is open.
+  if {[is_gate $pin]} {
+    set gated_net [[[$pin getInst] findITerm GCLK] getNet]
+    dict set group_sources $pin $gated_net
+    dict set group_loads $pin [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  } else {
+    dict set group_sources $pin [$pin getNet]
+    dict set group_loads $pin [list $pin]
+  }
+}
+set group_start $group_means
+set group_target [tcl::mathfunc::max {*}[dict values $group_means]]
+
+proc build_group_chain {pin stages} {
+  destroy_chain [dict get $::group_chains $pin]
+  set source [dict get $::group_sources $pin]
+  set inst [$pin getInst]
+  set chain {}
+  if {$stages > 0} {
+    lassign [$inst getLocation] x y
+    set chain [build_chain "clock_delay_[string map {. _ \\ {} [ _ ] _} [$inst getName]]" $source [um $x] [um $y] \
+      [um $x] [expr {[um $y] + $::row_height}] $stages $::delay_buffer [dict get $::group_loads $pin]]
+  } else {
+    foreach load [dict get $::group_loads $pin] {
+      if {[$load getNet] eq "NULL"} {
+        $load connect $source
+      }
+    }
+  }
+  dict set ::group_chains $pin $chain
+  dict set ::group_stages $pin $stages
+}
+
+# A first guess of the stage delay, then each group's own from what its chain added
+for {set round 0} {$round < 4} {incr round} {
+  set changed 0
+  dict for {pin mean} $group_means {
+    set stages [dict get $group_stages $pin]
+    set stage_delay $delay_stage_guess
+    if {$stages > 0} {
+      set stage_delay [expr {max(0.02, ($mean - [dict get $group_start $pin]) / $stages)}]
+    }
+    set wanted [expr {max(0, $stages + int(round(($group_target - $mean) / $stage_delay)))}]
+    if {$wanted != $stages} {
+      build_group_chain $pin $wanted
+      set changed 1
+    }
+  }
+  if {!$changed} {
+    break
+  }
+  legalize
+  dict for {pin sinks} $groups {
+    dict set group_means $pin [sinks_mean $sinks]
+  }
+}
+set group_offsets [lmap mean [dict values $group_means] {expr {$mean - $group_target}}]
+puts [format "clock groups: %d, %d chain stages, group means %+.3f to %+.3f ns on %.3f ns" \
+  [dict size $groups] [tcl::mathop::+ {*}[dict values $group_stages]] [tcl::mathfunc::min {*}$group_offsets] \
+  [tcl::mathfunc::max {*}$group_offsets] $group_target]
+set register_mean [mean [register_arrivals $core_clock]]
+
+# ----------------------------------------------------------------
 # Trunk up the strip
 # ----------------------------------------------------------------
 # From the clk_core pin at the south centre straight up the strip to a hub in the north band. The calendars'
@@ -167,7 +380,7 @@ set strip_count [expr {max(2, int(ceil(($strip_top - $pin_y) / $trunk_spacing)) 
 set strip_step  [expr {($strip_top - $pin_y) / ($strip_count - 1)}]
 set strip_trunk [build_chain clock_trunk_strip $core_net $pin_x [expr {$pin_y - $strip_step}] $pin_x $strip_top \
   $strip_count $trunk_buffer {}]
-set hub [new_buffer clock_trunk_hub $trunk_buffer $pin_x $trunk_y]
+set hub [new_buffer clock_trunk_hub $trunk_hub_buffer $pin_x $trunk_y]
 [$hub findITerm A] connect [[[lindex $strip_trunk end] findITerm X] getNet]
 set hub_net [new_clock_net clock_trunk_hub_clk]
 [$hub findITerm X] connect $hub_net
@@ -208,7 +421,7 @@ foreach iterm $slice_pins {
 # Stages first: each branch more than a stage early gets as many more as its lag calls for. Then the last
 # buffer of each early branch takes the size that brings its pin closest to the latest one.
 proc branch_arrivals {} {
-  estimate_parasitics -placement
+  estimate
   return [lmap iterm $::slice_pins {pin_arrival $iterm}]
 }
 
@@ -243,7 +456,7 @@ foreach iterm $slice_pins arrival $arrivals {
     }
     set last [lindex $branch_chain($inst) end]
     $last swapMaster [$db findMaster $size]
-    estimate_parasitics -placement
+    estimate
     set error [expr {abs($latest - [pin_arrival $iterm])}]
     if {$error < $best_error} {
       set best_error $error
@@ -253,7 +466,7 @@ foreach iterm $slice_pins arrival $arrivals {
   set branch_master($inst) $best_master
   [lindex $branch_chain($inst) end] swapMaster [$db findMaster $best_master]
 }
-estimate_parasitics -placement
+estimate
 set slice_arrivals [lmap iterm $slice_pins {pin_arrival $iterm}]
 set slice_arrival [tcl::mathfunc::max {*}$slice_arrivals]
 foreach iterm $slice_pins arrival $slice_arrivals {
@@ -283,7 +496,8 @@ proc slice_insertion {file pin} {
   }
   return $values
 }
-lassign [slice_insertion $::env(SLICE_VIEWS)/${slice_master}_slow.lib $core_clock] slice_earliest slice_latest
+set slice_view $::env(SLICE_VIEWS)/${slice_master}_slow.lib
+lassign [slice_insertion $slice_view $core_clock] slice_earliest slice_latest
 set slice_latency [expr {$slice_earliest + $slice_sram_lead}]
 set register_target [expr {$slice_arrival + $slice_latency}]
 puts [format "slice insertion %.3f to %.3f ns from its view, register target %.3f ns" \
@@ -317,34 +531,41 @@ if {$register_mean < $register_target} {
 proc build_delay {stages} {
   destroy_chain $::delay_chain
   set ::delay_chain [build_chain clock_delay $::delay_source [um $::delay_x] [um $::delay_y] [um $::delay_x] \
-    [expr {[um $::delay_y] + $::row_height}] $stages $::delay_buffer $::delay_loads]
+    [expr {[um $::delay_y] + $::row_height}] $stages $::delay_buffer $::delay_loads $::delay_end_buffer]
   set ::delay_stages $stages
-  estimate_parasitics -placement
+  legalize
   return [uplevel #0 $::delay_measure]
 }
 
-estimate_parasitics -placement
+estimate
 set start [uplevel #0 $delay_measure]
 if {$start < $delay_target - $register_tolerance} {
   set reached [build_delay 1]
   set stage_delay [expr {max(0.02, $reached - $start)}]
   set reached [build_delay [expr {max(1, int(($delay_target - $start) / $stage_delay))}]]
+  set previous $start
   while {$reached < $delay_target - $register_tolerance} {
     if {$delay_stages >= $delay_buffer_limit} {
       error "the clock delay chain reached $delay_buffer_limit stages"
     }
+    set previous $reached
     set reached [build_delay [expr {$delay_stages + 1}]]
   }
+  if {$delay_stages > 1 && $delay_target - $previous < $reached - $delay_target} {
+    set reached [build_delay [expr {$delay_stages - 1}]]
+  }
 }
-estimate_parasitics -placement
+estimate
 set register_mean [mean [register_arrivals $core_clock]]
 puts [format "delay chain: %d x %s, register mean %.3f ns" $delay_stages $delay_buffer $register_mean]
+
 
 # ----------------------------------------------------------------
 # Calendar taps
 # ----------------------------------------------------------------
 # Each calendar gets one buffer beside its clock pin, fed from the tree net whose arrival at the pin comes
-# closest to the register mean less the lead.
+# closest to the register mean less the lead. Taps are chosen here on placement estimates and again once the
+# trees are routed globally.
 proc tree_nets {net} {
   set found [list $net]
   foreach iterm [$net getITerms] {
@@ -365,10 +586,94 @@ proc tree_nets {net} {
   return $found
 }
 
-set taps [lsort -unique [tree_nets $core_net]]
+# Routed estimates need the changed nets routed again
+proc change_tap {script} {
+  if {$::parasitics eq "-global_routing"} {
+    global_route -start_incremental
+    uplevel 1 $script
+    global_route -end_incremental
+  } else {
+    uplevel 1 $script
+  }
+  estimate
+}
+
+proc choose_tap {iterm buffer} {
+  set input [$buffer findITerm A]
+  set target $::calendar_target
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  lassign [$buffer getLocation] tap_x tap_y
+  change_tap {
+    $input disconnect
+    $buffer swapMaster [$::db findMaster $::calendar_tap_buffer]
+  }
+
+  set candidates {}
+  # In tree order, not sorted: a handle's name holds its address, which changes from one run to the next.
+  set nets {}
+  foreach net [tree_nets $::core_net] {
+    if {$net ni $nets} {
+      lappend nets $net
+    }
+  }
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set start [pin_arrival $driver]
+    if {$start < $target - $::calendar_tap_window || $start > $target} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [um [expr {abs($driver_x - $pin_x) + abs($driver_y - $tap_y)}]]
+    lappend candidates [list [expr {abs($start + 0.15 + 0.0005 * $distance - $target)}] $net]
+  }
+  if {![llength $candidates]} {
+    error "no tree net within $::calendar_tap_window ns ahead of the calendar target"
+  }
+  set best ""
+  set best_error 1e9
+  foreach entry [lrange [lsort -real -index 0 $candidates] 0 [expr {$::calendar_tap_trials - 1}]] {
+    set net [lindex $entry 1]
+    change_tap {
+      $input disconnect
+      $input connect $net
+    }
+    set error [expr {abs([pin_arrival $iterm] - $target)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best $net
+    }
+  }
+  change_tap {
+    $input disconnect
+    $input connect $best
+  }
+
+  # A smaller tap buffer adds delay where the best tap is still early
+  foreach size $::calendar_tap_smaller {
+    set arrival [pin_arrival $iterm]
+    if {$arrival > $target - $::calendar_tap_tolerance} {
+      break
+    }
+    set kept [$buffer getMaster]
+    change_tap {
+      $buffer swapMaster [$::db findMaster $size]
+    }
+    if {abs([pin_arrival $iterm] - $target) > abs($arrival - $target)} {
+      change_tap {
+        $buffer swapMaster $kept
+      }
+      break
+    }
+  }
+  return $best
+}
+
 set calendar_target [expr {$register_mean - $calendar_clock_lead}]
 set tap_master [$db findMaster $calendar_tap_buffer]
-set calendar_report {}
+set calendar_taps {}
 dict for {inst pins} $calendars {
   set iterm [lindex $pins 0]
   lassign [$iterm getAvgXY] found pin_cx pin_cy
@@ -383,96 +688,66 @@ dict for {inst pins} $calendars {
   foreach pin $pins {
     $pin connect $tap_net
   }
-  set input [$buffer findITerm A]
-
-  set candidates {}
-  foreach net $taps {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set start [pin_arrival $driver]
-    if {$start < $calendar_target - $calendar_tap_window || $start > $calendar_target} {
-      continue
-    }
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    set distance [um [expr {abs($driver_x - $pin_cx) + abs($driver_y - $tap_y)}]]
-    lappend candidates [list [expr {abs($start + 0.15 + 0.0005 * $distance - $calendar_target)}] $net]
-  }
-  if {![llength $candidates]} {
-    error "no tree net within $calendar_tap_window ns ahead of the calendar target"
-  }
-  set best ""
-  set best_error 1e9
-  foreach entry [lrange [lsort -real -index 0 $candidates] 0 [expr {$calendar_tap_trials - 1}]] {
-    set net [lindex $entry 1]
-    $input connect $net
-    estimate_parasitics -placement
-    set error [expr {abs([pin_arrival $iterm] - $calendar_target)}]
-    if {$error < $best_error} {
-      set best_error $error
-      set best $net
-    }
-    $input disconnect
-  }
-  $input connect $best
-
-  # A smaller tap buffer adds delay where the best tap is still early
-  foreach size $calendar_tap_smaller {
-    estimate_parasitics -placement
-    set arrival [pin_arrival $iterm]
-    if {$arrival > $calendar_target - $calendar_tap_tolerance} {
-      break
-    }
-    set kept [$buffer getMaster]
-    $buffer swapMaster [$db findMaster $size]
-    estimate_parasitics -placement
-    if {abs([pin_arrival $iterm] - $calendar_target) > abs($arrival - $calendar_target)} {
-      $buffer swapMaster $kept
-      break
-    }
-  }
-  lappend calendar_report [list $iterm $best $buffer]
+  choose_tap $iterm $buffer
+  lappend calendar_taps [list $iterm $buffer]
 }
 
 # ----------------------------------------------------------------
 # Port, fabric and test clocks
 # ----------------------------------------------------------------
 # In shift every clock port carries the one scan clock, so each tree must reach its registers when clk_core
-# does. A chain of delay buffers at each root makes up the clk_core trunk's delay: each clk_rx pin of a slice
-# is matched to that slice's clk_core pin, and the clk_fab and tck registers to the top's clk_core registers.
-# In mission mode these clocks are asynchronous and their port budgets follow the trees.
-proc balance_chain {name source_net loads x y measure target} {
-  estimate_parasitics -placement
+# does. A chain of buffers at each root makes up the clk_core trunk's delay. Each clk_rx pin of a slice is
+# matched so that the slice's clk_rx registers line up with its clk_core registers, from the view's insertion
+# on both pins, and the clk_fab and tck registers are matched to the top's clk_core registers. In mission mode
+# these clocks are asynchronous and their port budgets follow the trees.
+proc balance_chain {name source_net loads path measure target {last_master ""}} {
+  estimate
   set start [uplevel #0 $measure]
+  set reached $start
   set chain {}
   set stages 0
-  if {$start < $target - $::register_tolerance} {
-    set chain [build_chain $name $source_net $x $y $x [expr {$y + $::row_height}] 1 $::delay_buffer $loads]
-    estimate_parasitics -placement
-    set stage_delay [expr {max(0.02, [uplevel #0 $measure] - $start)}]
-    set stages [expr {max(1, int(($target - $start) / $stage_delay))}]
-    while 1 {
-      if {$stages > $::delay_buffer_limit} {
-        error "the $name chain passed $::delay_buffer_limit stages"
-      }
-      destroy_chain $chain
-      set chain [build_chain $name $source_net $x $y $x [expr {$y + $::row_height}] $stages $::delay_buffer $loads]
-      estimate_parasitics -placement
-      if {[uplevel #0 $measure] >= $target - $::register_tolerance} {
-        break
-      }
-      incr stages
+  for {set round 0} {$round < 6} {incr round} {
+    set stage_delay $::delay_stage_guess
+    if {$stages > 0} {
+      set stage_delay [expr {max(0.02, ($reached - $start) / $stages)}]
     }
+    set wanted [expr {max(0, $stages + int(round(($target - $reached) / $stage_delay)))}]
+    if {$wanted == $stages} {
+      break
+    }
+    if {$wanted > $::delay_buffer_limit} {
+      error "the $name chain passed $::delay_buffer_limit stages"
+    }
+    destroy_chain $chain
+    set chain {}
+    if {$wanted > 0} {
+      set chain [build_chain $name $source_net {*}$path $wanted $::delay_buffer $loads $last_master]
+    } else {
+      foreach iterm $loads {
+        $iterm connect $source_net
+      }
+    }
+    set stages $wanted
+    legalize
+    set reached [uplevel #0 $measure]
   }
-  puts [format "%-24s %2d x %s, %.3f ns against %.3f ns" $name $stages $::delay_buffer [uplevel #0 $measure] $target]
+  puts [format "%-24s %2d x %s, %.3f ns against %.3f ns" $name $stages $::delay_buffer $reached $target]
   return $chain
 }
 
-# Each clk_rx port feeds only its slice's clk_rx pin, straight below it in the band.
+# The slice's clk_rx tree has no macros, so its registers sit about midway between its earliest and latest
+# sink.
+lassign [slice_insertion $slice_view $slice_rx_clock] rx_earliest rx_latest
+set rx_latency [expr {($rx_earliest + $rx_latest) / 2.0}]
+puts [format "slice %s insertion %.3f to %.3f ns from its view, registers about %.3f ns" \
+  $slice_rx_clock $rx_earliest $rx_latest $rx_latency]
+
+# Each clk_rx port feeds only its slice's clk_rx pin below it. The chain runs from the port to the band just
+# above the pin, and the chains of clk_fab and tck from their ports to the roots of their trees, so that no
+# long wire hangs on a port or on a small stage.
 set port_chains {}
 foreach bterm [$block getBTerms] {
-  if {![string match clk_rx* [$bterm getName]]} {
+  if {![string match ${slice_rx_clock}* [$bterm getName]]} {
     continue
   }
   set net [$bterm getNet]
@@ -483,19 +758,24 @@ foreach bterm [$block getBTerms] {
   set rx_pin   [lindex $loads 0]
   set core_pin [[$rx_pin getInst] findITerm $core_clock]
   lassign [$bterm getFirstPinLocation] found x y
-  lappend port_chains [list [$bterm getName] $rx_pin $core_pin]
-  balance_chain "clock_port_[$bterm getName]" $net $loads [um $x] [expr {[um $y] - 3 * $row_height}] \
-    [list pin_arrival $rx_pin] [pin_arrival $core_pin]
+  lassign [$rx_pin getAvgXY] found pin_x pin_y
+  set path [list [um $x] [expr {[um $y] - 3 * $row_height}] [um $pin_x] $row_y]
+  set chain [balance_chain "clock_port_[$bterm getName]" $net $loads $path \
+    [list pin_arrival $rx_pin] [expr {[pin_arrival $core_pin] + $slice_latency - $rx_latency}] $delay_end_buffer]
+  lappend port_chains [list [$bterm getName] $rx_pin $core_pin [llength $chain]]
 }
 
 # clk_fab and tck: the chain goes between the port and the root of the tree that the tree builder made.
+set root_chains {}
 foreach clock {clk_fab tck} {
   set bterm [$block findBTerm $clock]
   set net [$bterm getNet]
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  lassign [$bterm getFirstPinLocation] found port_x port_y
   lassign [[[lindex $loads 0] getInst] getLocation] x y
-  balance_chain "clock_port_$clock" $net $loads [um $x] [um $y] \
-    "mean \[register_arrivals $clock\]" $register_mean
+  set chain [balance_chain "clock_port_$clock" $net $loads [list [um $port_x] [um $port_y] [um $x] [um $y]] \
+    "mean \[register_arrivals $clock\]" $register_mean $delay_end_buffer]
+  lappend root_chains [list $clock [llength $chain]]
 }
 
 # ----------------------------------------------------------------
@@ -504,39 +784,106 @@ foreach clock {clk_fab tck} {
 detailed_placement
 check_placement -verbose
 global_connect
-estimate_parasitics -placement
+
+# ----------------------------------------------------------------
+# Calendar taps on routed wire
+# ----------------------------------------------------------------
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route
+set parasitics -global_routing
+estimate
+set register_mean [mean [register_arrivals $core_clock]]
+set calendar_target [expr {$register_mean - $calendar_clock_lead}]
+set calendar_report {}
+foreach entry $calendar_taps {
+  lassign $entry iterm buffer
+  lappend calendar_report [list $iterm [choose_tap $iterm $buffer] $buffer]
+}
+detailed_placement
+check_placement -verbose
+global_route
+estimate
+
+# Lead over the registers that drive each calendar's inputs
+set register_names {}
+foreach cell [all_registers -cells] {
+  set master [get_property [get_property $cell liberty_cell] name]
+  if {$master ne $slice_master && $master ni $sram_masters} {
+    dict set register_names [get_full_name $cell] 1
+  }
+}
+
+proc input_leads {iterm} {
+  set inst [$iterm getInst]
+  set inputs {}
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
+    if {![string match *CLK [get_full_name $pin]]} {
+      lappend inputs $pin
+    }
+  }
+  set clock_arrival [pin_arrival $iterm]
+  set leads {}
+  foreach cell [get_fanin -to $inputs -flat -only_cells -startpoints_only] {
+    if {![dict exists $::register_names [get_full_name $cell]]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell -filter "is_clock==1"] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne ""} {
+        lappend leads [expr {$arrival - $clock_arrival}]
+      }
+    }
+  }
+  return [lsort -real $leads]
+}
 
 # ----------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------
-set report [open $out_dir/5_cts_clock.txt w]
+set report_file $out_dir/5_cts_clock.txt
+set report [open $report_file w]
+puts $report "Arrivals are late, at the slow corner, on global route estimates."
 foreach clock [all_clocks] {
   set arrivals [register_arrivals [get_name $clock]]
   if {[llength $arrivals] == 0} {
     continue
   }
-  puts $report [format "%-9s registers %5d  earliest %.3f  latest %.3f  mean %.3f  spread %.3f ns (late, slow)" \
+  puts $report [format "%-9s registers %5d  earliest %.3f  latest %.3f  mean %.3f  spread %.3f ns" \
     [get_name $clock] [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] [mean $arrivals] \
     [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
 }
-foreach iterm $slice_pins {
-  set arrival [pin_arrival $iterm]
-  puts $report [format "slice    %-9s pin %.3f ns, registers about %.3f ns with the view's %.3f ns" \
-    [[$iterm getInst] getName] $arrival [expr {$arrival + $slice_latency}] $slice_latency]
-}
 foreach entry $port_chains {
-  lassign $entry name rx_pin core_pin
-  puts $report [format "port     %-9s slice clk_rx pin %.3f ns, clk_core pin %.3f ns" $name \
-    [pin_arrival $rx_pin] [pin_arrival $core_pin]]
+  lassign $entry name rx_pin core_pin stages
+  set core_arrival [pin_arrival $core_pin]
+  set rx_arrival [pin_arrival $rx_pin]
+  puts $report [format "slice    %-9s clk_core pin %.3f ns, registers about %.3f ns (view %.3f)" \
+    [[$core_pin getInst] getName] $core_arrival [expr {$core_arrival + $slice_latency}] $slice_latency]
+  puts $report [format "slice    %-9s clk_rx   pin %.3f ns, registers about %.3f ns (view %.3f), %+.3f ns on clk_core, %s chain %d stages" \
+    [[$rx_pin getInst] getName] $rx_arrival [expr {$rx_arrival + $rx_latency}] $rx_latency \
+    [expr {$rx_arrival + $rx_latency - $core_arrival - $slice_latency}] $name $stages]
 }
+foreach entry $root_chains {
+  lassign $entry clock stages
+  puts $report [format "chain    %-9s %2d stages to the register tree" $clock $stages]
+}
+puts $report [format "chain    %-9s %2d stages to the register tree" $core_clock $delay_stages]
 foreach entry $calendar_report {
   lassign $entry iterm net buffer
   set arrival [pin_arrival $iterm]
-  puts $report [format "calendar %-36s tap %-28s %-13s arrival %.3f ns, %.3f ns ahead of the register mean" \
-    [[$iterm getInst] getName] [$net getName] [[$buffer getMaster] getName] $arrival [expr {$register_mean - $arrival}]]
+  set leads [input_leads $iterm]
+  puts $report [format "calendar %-36s tap %-28s %-13s arrival %.3f ns, lead %.3f ns on the register mean,\
+    %.3f to %.3f ns (mean %.3f) on its %d input registers" \
+    [[$iterm getInst] getName] [$net getName] [[$buffer getMaster] getName] $arrival [expr {$register_mean - $arrival}] \
+    [lindex $leads 0] [lindex $leads end] [mean $leads] [llength $leads]]
+}
+foreach entry [lsort -real -decreasing -index 2 $gate_report] {
+  lassign $entry inst loads before after
+  puts $report [format "gate     %-56s %3d loads, %6.1f um from their centre, %6.1f um after moving" \
+    [$inst getName] $loads $before $after]
 }
 close $report
-set report_file $out_dir/5_cts_clock.txt
 foreach corner {slow fast} {
   report_clock_latency -include_internal_latency -scenes $corner -digits 3 >> $report_file
 }

@@ -36,7 +36,8 @@ repair_design
 # Legal placement
 # ----------------------------------------------------------------
 detailed_placement
-optimize_mirroring
+source $::env(FLOW_DIR)/scripts/mirror.tcl
+mirror_cells $mirror_max_pins
 check_placement -verbose
 global_connect
 check_power_grid -net VDD

@@ -75,6 +75,14 @@ if cat "$out_dir"/*.rows 2>/dev/null | grep -q '^crossing'; then
   done
 fi
 
+if cat "$out_dir"/*.rows 2>/dev/null | grep -q '^scan_inputs'; then
+  printf '\n%-7s %-6s %-9s %10s %9s  %s\n' mode corner slice "hold WNS" endpoints result
+  for name in "${names[@]}"; do
+    awk -F'\t' '$1 == "scan_inputs" { printf "%-7s %-6s %-9s %10s %9s  %s\n", $3, $4, $5, $6, $7, $8 }' \
+      "$out_dir/$name.rows" 2>/dev/null
+  done
+fi
+
 case $result in
   0) echo "TIMING SESSIONS PASSED: ${#names[@]} sessions, logs in $out_dir" ;;
   1) echo "TIMING SESSIONS FAILED: negative slack, logs in $out_dir" ;;

@@ -112,6 +112,24 @@ set status [catch {
       }
     }
   }
+
+  # ----------------------------------------------------------------
+  # Slice scan inputs in shift
+  # ----------------------------------------------------------------
+  # The top repairs these against the slice's timing view, which reads more hold slack there than the
+  # flat design, so their flat hold is listed on its own.
+  if {$level eq "flat" && $mode eq "shift"} {
+    foreach slice $slices {
+      set ends [find_timing_paths -path_delay min -through [get_pins $slice/scan_in*] \
+        -group_path_count 1000 -endpoint_path_count 1]
+      if {[llength $ends] == 0} {
+        cannot "no shift path through $slice/scan_in"
+      }
+      set worst [tcl::mathfunc::min {*}[lmap end $ends {get_property $end slack}]]
+      lappend rows [list scan_inputs $level $mode $corner $slice [format %.3f $worst] [llength $ends] \
+        [verdict [list $worst]]]
+    }
+  }
 } message options]
 
 # ----------------------------------------------------------------
