@@ -176,5 +176,8 @@ set antenna_pin         A
 set antenna_margin      30
 set antenna_rounds      3
 set eco_slew_margin     10
-set eco_cap_margin      10
+
+# Sign-off's slow corner takes 1.12 times the capacitance of the flow's nominal extraction, so the routed
+# repair keeps 15% in hand (a residue output reached 64.44 fF against its 64 fF limit after 10%).
+set eco_cap_margin      15
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

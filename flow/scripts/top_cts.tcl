@@ -30,16 +30,14 @@ proc register_arrivals {clock} {
     if {$cell eq $::slice_master || $cell in $::sram_masters} {
       continue
     }
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq ""} {
+    # The earlier of the rise and fall arrivals is the one that the clock's rising edge makes, inverted or
+    # not. Counting from half the period instead misread every register later than that as a falling one.
+    set rise [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    if {$rise eq "" || $fall eq ""} {
       continue
     }
-    # A register on the falling edge counts from that edge
-    set half [expr {[get_property [get_clocks $clock] period] / 2}]
-    if {$arrival > $half} {
-      set arrival [expr {$arrival - $half}]
-    }
-    lappend arrivals $arrival
+    lappend arrivals [expr {min($rise, $fall)}]
   }
   return [lsort -real $arrivals]
 }
