@@ -138,6 +138,12 @@ set cts_gate_distance   20.0
 # than a shared leaf wire of a millimetre.
 set cts_gate_cluster_size 2
 
+# The builder's balance of the gates left their groups up to 0.38 ns apart on clk_core and 0.45 ns on clk_rx
+# (run r21, flat, slow corner), so each root's groups are lined up by chains of the smallest buffer.
+set cts_balance_clocks  {clk_core clk_rx}
+set cts_chain_cell      sg13g2_buf_1
+set cts_chain_stage     0.10
+
 # Stages behind the clock gates take the smallest cell whose load in fF stays under the one at which it
 # reaches 120 ps at the typical corner. The wire is twice the group's half perimeter at the clock wire's
 # 0.145 fF/um, and the pins are register clock pins or sg13g2_buf_2 inputs.

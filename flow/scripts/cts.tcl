@@ -101,6 +101,14 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # ----------------------------------------------------------------
+# Group balance
+# ----------------------------------------------------------------
+set_propagated_clock [all_clocks]
+foreach clock $cts_balance_clocks {
+  balance_groups [[$block findBTerm $clock] getNet] $cts_gate_cell $cts_chain_cell $cts_chain_stage 4
+}
+
+# ----------------------------------------------------------------
 # SRAM taps
 # ----------------------------------------------------------------
 # Taps are the nets of the clk_core tree ahead of any clock gate, driven from within two buffer spacings and with

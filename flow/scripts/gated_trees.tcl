@@ -126,3 +126,164 @@ proc build_gated_trees {gate_master} {
     cts::set_skip_clock_nets $net
   }
 }
+
+# ----------------------------------------------------------------
+# Group balance
+# ----------------------------------------------------------------
+# The builder balances each clock gate on its own estimate of the subtree behind it, which can leave the
+# groups of one root 0.4 ns apart. Each group, a gate's registers or the registers below a buffer with no
+# gate under it, is brought to the latest group's mean by a chain of chain_cell ahead of the group: on the
+# gate's clock for a gate, so that the chain toggles only while the gate is open, and at the buffer's input
+# otherwise. Arrivals are late ones at the slow corner on placement estimates.
+proc group_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm X]
+    if {[string match $::cts_buffer_pattern [[$inst getMaster] getName]] && $output ne "NULL" \
+        && [$output getNet] ne "NULL"} {
+      lappend sinks {*}[group_sinks [$output getNet]]
+    } elseif {![[$inst getMaster] isBlock]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc group_mean {sinks} {
+  set arrivals [lmap iterm $sinks {
+    get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+  }]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+}
+
+# Groups by the pin their chain goes ahead of: each gate's clock pin, and each buffer input with only
+# registers below
+proc find_groups {net gate_master} {
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $gate_master} {
+      set gated_net [[$inst findITerm GCLK] getNet]
+      dict set groups $iterm [list $gated_net [group_sinks $gated_net]]
+      continue
+    }
+    set output [$inst findITerm X]
+    if {![string match $::cts_buffer_pattern [[$inst getMaster] getName]] || $output eq "NULL" \
+        || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set below [group_sinks [$output getNet]]
+    set gated 0
+    foreach sink $below {
+      if {[[[$sink getInst] getMaster] getName] eq $gate_master} {
+        set gated 1
+        break
+      }
+    }
+    if {$gated} {
+      set groups [dict merge $groups [find_groups [$output getNet] $gate_master]]
+    } else {
+      dict set groups $iterm [list "" $below]
+    }
+  }
+  return $groups
+}
+
+proc balance_groups {root_net gate_master chain_cell stage_guess rounds} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $chain_cell]
+  set root [$root_net getName]
+  set groups [find_groups $root_net $gate_master]
+  estimate_parasitics -placement
+  set start {}
+  set stages {}
+  set chains {}
+  dict for {pin entry} $groups {
+    dict set start $pin [group_mean [lindex $entry 1]]
+    dict set stages $pin 0
+    dict set chains $pin {}
+  }
+  set means $start
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  set index 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set changed 0
+    dict for {pin entry} $groups {
+      lassign $entry gated_net sinks
+      set count [dict get $stages $pin]
+      set stage_delay $stage_guess
+      if {$count > 0} {
+        set stage_delay [expr {max(0.02, ([dict get $means $pin] - [dict get $start $pin]) / $count)}]
+      }
+      set wanted [expr {max(0, $count + int(round(($target - [dict get $means $pin]) / $stage_delay)))}]
+      if {$wanted == $count} {
+        continue
+      }
+      set changed 1
+
+      # Loads of the chain: the gate's fanout, or the buffer pin
+      if {$gated_net ne ""} {
+        set source $gated_net
+      } else {
+        set source [$pin getNet]
+      }
+      set old [dict get $chains $pin]
+      if {[llength $old]} {
+        set loads [lmap iterm [[[[lindex $old end] findITerm X] getNet] getITerms] {
+          expr {[$iterm isInputSignal] ? $iterm : [continue]}
+        }]
+        set source [[[lindex $old 0] findITerm A] getNet]
+        foreach buffer $old {
+          set net [[$buffer findITerm X] getNet]
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $net
+        }
+      } elseif {$gated_net ne ""} {
+        set loads [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      } else {
+        set loads [list $pin]
+      }
+      lassign [[$pin getInst] getLocation] x y
+      set net $source
+      set chain {}
+      for {set k 1} {$k <= $wanted} {incr k} {
+        set buffer [odb::dbInst_create $block $master "clock_chain_${root}_${index}_$k"]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block "clock_chain_${root}_${index}_${k}_clk"]
+        $net setSigType CLOCK
+        [$buffer findITerm X] connect $net
+        lappend chain $buffer
+      }
+      foreach iterm $loads {
+        if {[$iterm getNet] ne "NULL"} {
+          $iterm disconnect
+        }
+        $iterm connect $net
+      }
+      incr index
+      dict set chains $pin $chain
+      dict set stages $pin $wanted
+    }
+    if {!$changed} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    dict for {pin entry} $groups {
+      dict set means $pin [group_mean [lindex $entry 1]]
+    }
+  }
+  set offsets [lmap mean [dict values $means] {expr {$mean - $target}}]
+  puts [format "%s: %d groups, %d chain stages, group means %+.3f to %+.3f ns on %.3f ns" [$root_net getName] \
+    [dict size $groups] [tcl::mathop::+ {*}[dict values $stages]] [tcl::mathfunc::min {*}$offsets] \
+    [tcl::mathfunc::max {*}$offsets] $target]
+}

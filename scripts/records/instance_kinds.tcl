@@ -51,7 +51,7 @@ proc kind {inst} {
   if {[string match scan_lockup* $name]} {
     return lockup
   }
-  if {[regexp {^(delaybuf_|clock_port_|clock_delay)} $name]} {
+  if {[regexp {^(delaybuf_|clock_port_|clock_delay|clock_chain_)} $name]} {
     return clock_delay
   }
   if {[regexp {^(clkbuf_|clkload|clock_|calendar_tap|sram_tap|eco_clock_trim)} $name]
