@@ -324,3 +324,86 @@ floorplan fixes are also in the Design Specification, section 9.
        Specification, section 10.1, already does.
      - ``make clock-trees``, and ``make clock-trees-bad`` with a late
        calendar tap
+
+Review of the Release 1.2 Plan
+==============================
+
+Release 1.2 recovers clock power at both levels and the shift hold cells that
+release 1.1 added at the top, and it makes a working build give the same
+layout as a clean one. Its plan was reviewed once, before the release 1.2
+work, against the requirements and the plan, with the kit's Liberty tables and
+the tree builder's options, working the budgets first and then the limits and
+mode changes. Nothing was run for the review. It found the tree's shares of
+power and area, the ``sg13g2_buf_8`` slews, the 0.664 ns spread sum, the top's
+hold-cell shares and the clock-gate setup reasoning sound. Its findings are
+listed below, and every fix is in the plan and the flow.
+
+.. list-table:: Findings on the release 1.2 plan
+   :header-rows: 1
+   :widths: 14 40 8 26 12
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1. Leaves of 24 to 30 registers break the fanout limit
+     - The first plan sized leaves at 24 to 30 clock pins for a
+       ``sg13g2_buf_8`` within 50 um. The sign-off electrical check holds every
+       driver to the kit's maximum fanout of 8, so every such leaf fails it,
+       and the 16 class queues alone need 320 leaves of 8.
+     - serious
+     - Leaves keep at most 8 loads. Power is saved in the cell sizes
+       (``sg13g2_buf_2`` leaves), in full clusters, in the spacing and without
+       dummy loads (Design Specification, section 10.2). The estimate is
+       restated as about 700 tree buffers per slice and 1,000 at the top.
+     - electrical check of sign-off at both levels, tree-cell counts in the
+       release run's instance record
+   * - B2. The root delay chains do not duplicate the SRAM taps
+     - The first plan took the builder's ``sg13g2_buf_16`` chains for a second
+       balancing of macros against registers. In run r20 they balance the
+       ungated registers against the gated ones, since the builder treats the
+       clock gates as its macro sinks, so removing them would skew every gated
+       register against the ungated ones.
+     - serious
+     - The chains stay. In the slice they are taken from the root buffer, now
+       ``sg13g2_buf_4`` like the stages. At the top ``sg13g2_buf_1`` chains
+       behind the gates line the gated groups up.
+     - ``make clock-trees`` (spread and macro lead), gating checks of sign-off
+       at both levels
+   * - B3. The shift-mode chains must follow the new slice trees
+     - A slice tree that loses one loaded ``sg13g2_buf_8`` level arrives about
+       0.12 ns earlier at the fast corner and 0.23 ns at the slow one, so
+       ``clk_rx``, ``clk_fab`` and ``tck`` chains kept at their old delay leave
+       those trees late against ``clk_core`` in ``shift`` at all four
+       placements, which the slice's own sign-off cannot see.
+     - serious
+     - Every build derives the chains again from the slice's slow view, the
+       ``clk_rx`` chains from the view's insertion on both slice clock pins,
+       from buffers like the ``clk_core`` path's.
+     - flat checks of ``make signoff`` in ``shift`` and capture at the slow,
+       typical and fast corners
+   * - B4. The macro lead is taken from the register mean
+     - A bank address register 0.19 ns before its tree's mean sees a lead of
+       only 0.11 ns at a 0.30 ns aim, so its input hold needs about 0.09 ns
+       more delay at the slow corner, and a leaner tree widens this.
+     - minor
+     - The tap reports give each macro's lead over the registers that drive
+       its inputs, and hold repair covers what remains.
+     - sign-off hold at both levels, hold-cell share
+   * - B5. A margin equal to the error leaves no slack
+     - A 0.10 ns shift margin at the slice scan inputs against a view-to-flat
+       disagreement of up to 0.1 ns leaves the worst scan input at 0 ps flat,
+       and the disagreement was measured on release 1.1's views.
+     - minor
+     - The slice build measures the disagreement on its new views at every
+       corner, and the top repairs the scan inputs with the largest plus
+       0.05 ns and every other endpoint with 0.05 ns.
+     - scan-input rows of the flat ``shift`` sessions in ``make signoff``
+   * - B6. The power split did not add up
+     - The first split left out the 32 clock gates (0.06 mW) and gave 13 nets
+       for a class queue's tree.
+     - minor
+     - The split names every kind and must add up to the sign-off figure,
+       and the class queue's release 1.1 tree is stated as 41 buffers.
+     - ``make record-power`` and its bad case ``make record-power-bad``

@@ -801,11 +801,15 @@ reach its registers when ``clk_core`` does, or the slice boundaries and the
 paths between trees lose their hold margin. The ``clk_core`` trunk takes about
 2 ns to reach the slices, while each ``clk_rx`` port sits straight above its
 slice's pin and ``clk_fab`` and ``tck`` drive short top trees. A chain of
-delay buffers at each of these roots makes up the difference: each slice's
-``clk_rx`` pin is matched to that slice's ``clk_core`` pin, and the ``clk_fab``
-and ``tck`` registers to the mean of the top's ``clk_core`` registers. In
-mission mode these clocks are asynchronous and their port budgets count from
-their registers' mean arrival, so the chains cost no port timing.
+``sg13g2_buf_1`` cells ending in a ``sg13g2_buf_4`` at each of these roots
+makes up the difference. Each slice's ``clk_rx`` pin is aimed so that the
+slice's ``clk_rx`` registers, midway between the earliest and latest
+``clk_rx`` sink of its timing view, line up with its ``clk_core`` registers.
+The ``clk_fab`` and ``tck`` registers are matched to the mean of the top's
+``clk_core`` registers. Every build derives the chains again from the slice's
+slow view, so a change of the slice's tree moves them with it. In mission mode
+these clocks are asynchronous and their port budgets count from their
+registers' mean arrival, so the chains cost no port timing.
 
 The top's ``clk_core`` registers are delayed until their mean arrival equals
 a slice pin's arrival plus the slice's register mean. The slice's timing view
@@ -820,7 +824,8 @@ extracted wires and trims an early one with a buffer beside the pin.
 
 Clock gates (``sg13g2_slgcp_1`` behind ``imw_clock_gate``) gate each class
 queue, each FIFO entry group and each large register group at both levels,
-such as the answer buffer and the configuration cell registers.
+such as the answer buffer and the configuration cell registers. Section 10.2
+gives the cells, spans and spacing of the trees.
 
 10.1 Macro clock lead
 ---------------------
@@ -861,6 +866,91 @@ clock check fails on every macro clock pin whose lead lies outside the window.
    0           0.477  0.344        0.091        3.046        3.522        1.496
    1           0.334  0.251        0.049        2.726        3.627        1.561
    ==========  =====  ===========  ===========  ===========  ===========  =========
+
+10.2 Tree design
+----------------
+
+Both levels build their trees by the same rules. A leaf serves at most 8 clock
+pins, because the sign-off electrical check holds every driver to the kit's
+default maximum fanout of 8. Power is saved in the cells, in full clusters and
+in the buffer spacing. The tree builder inserts no dummy loads.
+
+Each stage takes the smallest buffer that meets the 150 ps clock-slew bar at
+the typical corner with its pins and wire. The flow aims at 120 ps, which
+leaves the 20% slew margin of its repair. The load at which each buffer
+reaches that slew is listed below, from the kit's typical Liberty with a
+0.1 ns input slew. A register clock pin is 2.9 fF and the clock wire
+0.145 fF/um (2.49 ohm/um).
+
+.. table:: Buffer load at the slew aim, typical corner
+
+   ==================  ===================  ===================
+   Cell                Load at 120 ps (fF)  Load at 150 ps (fF)
+   ==================  ===================  ===================
+   ``sg13g2_buf_1``    --                   35
+   ``sg13g2_buf_2``    55                   69
+   ``sg13g2_buf_4``    107                  136
+   ``sg13g2_buf_8``    217                  --
+   ==================  ===================  ===================
+
+A leaf of 8 pins holds 23.5 fF of pins. ``sg13g2_buf_1`` leaves only 11 fF
+for wire, about 80 um, which no cluster keeps to, so leaves are
+``sg13g2_buf_2``. That leaves 31 fF, or about 214 um of wire, at the 120 ps
+aim. The wire of a cluster is about twice its span, so the span can reach
+about 100 um. The slice takes 80 um from its placed register density. Any 8
+neighbouring ``clk_core`` registers of the slice span 45 um at the median,
+58 um at the 75th percentile and 73 um at the 90th, so 94% of them can fill a
+cluster of 8 within 80 um (78% within release 1.1's 60 um). Their leaf wire is
+then 97 to 140 um (14 to 20 fF), and a leaf of 38 to 44 fF switches in 90 to
+100 ps. The top's registers are sparser. Its ungated ``clk_core`` registers
+have their seventh neighbour at 24 um (median), its counters at 33 to 50 um
+and its configuration entries at about 72 um, so its span is 100 um. Tree
+stages are ``sg13g2_buf_4``. The top's root is ``sg13g2_buf_8``, and so is
+its trunk, with one ``sg13g2_buf_16`` at the hub that feeds the four
+branches.
+
+Stages are 200 um apart at both levels. The wire's own delay, half of r times
+c times the length squared, is 7 ps over 200 um and 10 ps over 236 um. A
+``sg13g2_buf_4`` that drives 200 um (29 fF) and the next stage switches in
+about 97 ps with a 49 ps output slew, so the wire is under a tenth of a stage.
+The delay-optimal spacing of a ``sg13g2_buf_8`` on clock wire is about 180 um.
+
+The tree builder clusters only nets of 200 sinks or more. Below that it halves
+the sink region down to leaves of 4 or 5 registers under one buffer, so a
+class queue of 154 registers took 41 buffers in release 1.1. The flow
+therefore builds the subtree behind every clock gate itself. The registers are
+split into leaves of up to 8 by halving the longer side of their region, and
+up to 8 leaves hang under each upper buffer. Each stage takes the smallest of
+``sg13g2_buf_2``, ``sg13g2_buf_4`` and ``sg13g2_buf_8`` whose load at 120 ps
+covers its pins plus twice its region's half perimeter of wire. A class queue
+now has 20 leaves and 3 upper buffers. The builder skips these nets but times
+them when it balances the gates against the ungated registers.
+
+A clock gate further from the centre of its registers than 20 um (slice) or
+25 um (top) is moved there before the tree is built, because the placer
+leaves a gate where its enable logic pulls it, up to 600 um away. The gates'
+enable nets grow longer, and the repair stage buffers them.
+
+The gates and the ungated registers on one root reach their registers at
+different times. The builder balances them with delay buffers taken from the
+root buffer, which in the slice is now ``sg13g2_buf_4`` like the tree's
+stages, so the match holds at every corner (8 cells in place of release 1.1's
+25 ``sg13g2_buf_16``). The builder judges each gate on its own estimate of the
+subtree behind it, which left the slice's gated groups up to 0.40 ns apart on
+``clk_core`` and 0.51 ns on ``clk_rx`` once extracted (run r21), and the top's
+up to 0.4 ns apart at the tree stage. At both levels each group is therefore
+brought to the latest group's mean on its root by a chain of
+``sg13g2_buf_1``, behind its gate where it has one, so that the chain toggles
+only while the gate is open.
+
+The macro taps of section 10.1 are chosen in two passes. The first takes the
+tree net whose arrival at the macro's clock pin comes closest to the register
+mean less 0.30 ns on placement estimates. After a global route of the trees
+the choice is made again on routed estimates, and a macro whose second choice
+lands further from the aim keeps its first. The tap report also gives each
+macro's lead over the registers that drive its inputs, because hold at a macro
+input depends on that lead and not on the mean. Hold repair covers what a
+short lead leaves.
 
 11. Timing Budgets
 ==================
@@ -927,6 +1017,17 @@ one cell, and chains change trees only through a lockup latch. Hold buffers
 and delay cells stay under 10% of standard-cell area at each level. That is
 35,460 um2 in the slice, where about 20,000 um2 is expected, and about
 27,700 um2 at the top (estimates).
+
+Both levels repair hold with a 0.05 ns margin. The top sees each slice
+through its timing view, which leaves out the derate of the slice's own clock
+tree, so at the slice's scan inputs the view reads more hold slack than the
+flat design. The slice build measures that excess at every corner, timing each
+scan input once on the view and once on the routed netlist with the view's
+parasitics under the same shift constraints. On release 1.1's slice it was
+0.029 to 0.032 ns at the fast corner and 0.066 to 0.074 ns at the slow one.
+The top repairs the scan inputs again with the largest excess plus 0.05 ns,
+with every other endpoint held out of that pass, and flat hold in ``shift``
+and capture at the fast corner gates the top's build.
 
 12. Known Hazards
 =================

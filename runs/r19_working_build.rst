@@ -121,7 +121,7 @@ about 65 minutes.
    ================================================  ===========  ==========================================
 
 The figures against release 1.0 are listed below by kind. Areas are
-standard cells only, from ``runs/instance_kinds.txt`` and its release 1.0
+standard cells only, from ``runs/r20_instance_kinds.txt`` (run r20, whose slice equals run r19's) and its release 1.0
 copy ``runs/r18_instance_kinds.txt``.
 
 .. table:: Release 1.0 (run r18) against release 1.1 (run r19)

@@ -38,6 +38,10 @@ macros. A dash means the run did not reach that stage.
    r19    top        release 1.1, make signoff      +0.841    0         +0.050     0         0      432,105     r19_working_build.rst
    r20    slice      release 1.1, release bars      +0.072    0         +0.065     0         0      461,213     r20_release.rst
    r20    top        release 1.1, release bars      +0.880    0         +0.058     0         0      432,110     r20_release.rst
+   r21    slice      release 1.2 flow, clean clone  +0.254    0         +0.051     0         0      423,354     r21_clock_power.rst
+   r21    top        release 1.2 flow, clean clone  +0.518    0         +0.052     0         0      395,369     r21_clock_power.rst
+   r22    both       working build, same commit     = r21     = r21     = r21      = r21     = r21  = r21       r21_clock_power.rst
+   r23    slice      routed, electrical check       --        --        --         --        --     --          r21_clock_power.rst
    =====  =========  =============================  ========  ========  =========  ========  =====  ==========  =============================================
 
 The r01 cell area is the synthesized area at depth 22. Slack of r05 and r06

@@ -11,19 +11,99 @@ standard cells over both levels, in an outline of 5,272.32 x 1,073.52 um.
 
 ![Routed slice of run r19 by unit: macros grey, class queues cyan, rx FIFO green, clock tree red, hold cells orange](runs/imw_slice_6_final.png)
 
-This is release 1.1, an area recovery on release 1.0 that changes only the
-flow, built from commit `bf4fb78`. The release run r20 was one `make
-signoff` in a fresh clone of that commit, beside the locked limits, with an
-empty build folder and an empty home. It rebuilt both levels from RTL to GDS
-and ran the sign-off command at the release bars (`signoff run --release`),
-which gave `SIGNOFF PASS imw_slice` (30 checks) and `SIGNOFF PASS imw_top`
-(31 checks). Every check of the project's own passed on the same layouts, and the hand-off package of each level was written and found complete (17 of 17 steps, 2 h 45). The same `make signoff` in the working build (run r19),
-on the same slice and a top that differs slightly (run r20's record), passed
-every step, the project's own checks and the hand-off package included. The
-figures below are run r20's where that run gave them and run r19's where
-marked. The commits after `bf4fb78` change documents and run records only.
+This is release 1.1, built from commit `bf4fb78` and signed off in release
+run r20: one `make signoff` in a fresh clone of that commit, beside the
+locked limits, with an empty build folder and an empty home, gave `SIGNOFF
+PASS imw_slice` (30 checks) and `SIGNOFF PASS imw_top` (31 checks) at the
+release bars, and every own check passed (17 of 17 steps, 2 h 45). Its
+figures follow further down.
 
-## What changed from release 1.0
+Release 1.2, which recovers clock power, is in progress and not signed off.
+Its flow is in the later commits (`222456d`, `b6dfde2`, `767b473`). It was built
+in runs r21 to r23, which reached the slice's sign-off, the top's sign-off
+and the flat hold gate, and its state is given first.
+
+## Release 1.2 in progress
+
+Release 1.2 leaves the RTL, testbench, model, clocks, modes, constraints,
+pins, floorplan, outline and limits as they are and changes the flow:
+
+* Leaner clock trees at both levels (Design Specification, section 10.2).
+  Leaves of at most 8 registers take `sg13g2_buf_2` and stages
+  `sg13g2_buf_4`, clusters span 80 um (slice) or 100 um (top), stages are
+  200 um apart, and no dummy loads are used. The flow builds the subtree
+  behind every clock gate itself, as full leaves of 8, and moves each gate
+  beside its registers. The slice's balancing chains are `sg13g2_buf_4`; the
+  top lines its gated groups up with `sg13g2_buf_1` chains behind the gates.
+* The top's `clk_rx` chains aim at the slices' `clk_rx` registers from the
+  view's insertion on both slice clock pins, and the SRAM and calendar taps
+  are chosen again on global-route estimates, with each macro's lead over
+  the registers that drive its inputs in the tap report. The slice lines
+  the groups behind its clock gates up with `sg13g2_buf_1` chains after the
+  tree builder (commit `767b473`, taken through routing only on a copy of
+  the flow, not yet in a full build).
+* The slice measures how much hold slack its timing view adds at its scan
+  inputs, against its routed netlist, at every corner, and the top repairs
+  those inputs with that excess plus 0.05 ns and every other shift endpoint
+  with 0.05 ns (section 11.4).
+* Cells are mirrored in database order instead of by `optimize_mirroring`,
+  whose order follows net addresses and made run r19's top place two flops
+  in another orientation than the clean runs. A working build and a clean
+  build of one commit now give byte-identical final DEF and netlists (runs
+  r21 and r22).
+* Records: sign-off power by kind that must add up to the sign-off figure
+  (`make record-power`), the flat shift hold at the slice scan inputs as a
+  row of its own, and a byte comparison of two builds (`make same-build`).
+
+The release's targets against runs r21 (clean clone of `222456d`) and r22
+(working build of the same commit, equal to r21), at the typical corner with
+the workload's activity for power. None of these runs is a release run.
+
+| Target | Release 1.1 (r20) | Release 1.2 target | Runs r21 and r22 | State |
+|---|---|---|---|---|
+| Clock power, slice | 4.38 mW | at most 3.30 mW | 1.86 mW | met in r21 |
+| Clock power, top's own cells | 5.56 mW | at most 4.40 mW | 2.93 mW | met in r21 |
+| Total power, slice / top | 10.24 / 55.61 mW | at most 9.30 / 51.00 mW | 7.66 / 42.72 mW | met in r21 |
+| Tree buffers and dummy loads, slice | 1,432 cells, 44,959 um2 | at most 850, 25,000 um2 | 693 cells, 7,653 um2 | met in r21 |
+| Tree buffers and dummy loads, top | 1,926 cells, 46,768 um2 | at most 1,150, 28,000 um2 | 716 cells, 13,494 um2 | met in r21 |
+| Hold cells, top / slice | 6.34% / 1.63% | at most 3.0% / 3.0% | 5.71% / 1.90% | open at the top |
+| Flat shift hold at the slice scan inputs, fast | +0.049 ns (read again) | at least +0.050 ns | -0.007 ns | open |
+| Working build against clean build | top differed | byte-identical | identical at both levels | met for `222456d` |
+| Every other release 1.1 target | met | still met | see below | open |
+
+What stands open, with its cause (run r21's record, `runs/r21_clock_power.rst`):
+
+* Flat hold in `shift` and capture at the fast corner is -0.054 ns on the
+  slices' own `clk_core` to `clk_rx` crossings. The slice's shift sign-off
+  times them with both clock pins at one arrival, while the top now
+  delivers `clk_rx` later by the difference of the slice's two insertions.
+  The slice should line its two trees up itself, so that the top can match
+  the two pins again.
+* The clock-tree check (flows' own extraction, run r22) misses 11 items:
+  spread 0.886 ns against 0.7 ns, both calendars' leads (0.55 ns) and bank
+  0's (0.15 to 0.19 ns) outside 0.2 to 0.5 ns, and `clk_rx` domain skew
+  0.539 ns against 0.5 ns. The top's tree stage misread registers later
+  than half the period as falling-edge ones (fixed in `b6dfde2`); the
+  builder's balance of the clock gates leaves the gated groups up to
+  0.45 ns apart once extracted; and the egress FIFO's entries spread the
+  top's registers over 0.458 ns.
+* The top's hold cells stay at 5.71%, mostly on the slices' `rx` inputs:
+  the `clk_rx` pins are reached after about 2.3 ns while the port data keeps
+  its 0.8 ns minimum delay.
+* The scan inputs keep their wider margin only in the top's shift repair
+  stage; the global-route and routed repairs use 0.05 ns.
+* The slice's electrical check fails on one SRAM output,
+  `u_residue.u_macro/A_DOUT[14]` at 64.44 fF against 64 fF at the slow
+  corner. A 15% margin in the routed repair (`b6dfde2`) did not change it
+  (run r23), because the flow's repair saw no violation on that net.
+* `runs/signoff.csv` still holds release 1.1's figures, so the `record`
+  check fails at both levels until it is recorded from the new layouts.
+* The Integration Notes' clock insertion delays (section 4) and
+  clock-tree-path note (section 10) still give run r17's figures.
+
+## Release 1.1
+
+### What changed from release 1.0
 
 * Tie cells are shared. A stage after global placement and scan stitching
   gives each cluster of at most 8 tied pins within 35 um one tie cell at its
@@ -47,9 +127,9 @@ The RTL, testbench, reference model, clocks, modes, constraints, port names,
 pin sides, macro placement and limits are those of release 1.0. The RTL is
 frozen at commit `677047b`.
 
-## Targets and results
+### Targets and results of run r20
 
-The figures come from run r20, checked against run r19. Sign-off figures are the `signoff` command's;
+The figures come from run r20. Sign-off figures are the `signoff` command's;
 "own check" marks a figure from the project's own scripts in the same run.
 Release 1.0's figures (run r18) follow further down.
 
@@ -60,7 +140,7 @@ Release 1.0's figures (run r18) follow further down.
 | Slice die area | at most 1,185,000 um2 at 52% start | 1,172,814 um2 (1,124.16 x 1,043.28 um), start 51.88% | sign-off, own check | met |
 | Top die area | at most 5,700,000 um2 | 5,659,941 um2 (5,272.32 x 1,073.52 um) | sign-off | met |
 | Supply shapes past the top's outline | none, on any layer | none; lowest at y = 0.21 um, highest at 1,071.21 um | own check | met |
-| Flat shift hold, fast | at least +0.020 ns | +0.034 ns (scan inputs +0.067 ns) | own check | met |
+| Flat shift hold, fast | at least +0.020 ns | +0.034 ns (scan inputs +0.049 ns, see below) | own check | met |
 | Fabric throughput | 8 `clk_fab` cycles per copy | 8 | bench `test=workload` | met |
 | Port throughput | 32 port cycles per cell | 32 | bench `test=workload` | met |
 | Testbench | every run passes | every run at both levels, on RTL and netlists | sign-off | met |
@@ -73,13 +153,13 @@ Release 1.0's figures (run r18) follow further down.
 | Setup, slow corner | 0 ns | slice +0.072 ns, top +0.880 ns | sign-off | met |
 | Hold, 3 corners, 2 modes | 0 ns | slice +0.065 ns, top +0.058 ns (both fast) | sign-off | met |
 | Hold across the hierarchy, 3 modes | 0 ns | +0.034 ns (flat, func, shift and capture, fast) | own check | met |
-| Hold at 1.2 V, 25 C, every level and mode | 0 ns | +0.085 ns (flat), +0.116 ns (slice), +0.118 ns (top) | own check | met |
+| Hold at 1.2 V, 25 C, every level and mode | 0 ns | +0.103 ns (flat), +0.116 ns (slice), +0.125 ns (top) | own check | met |
 | Grant and offer budgets, 4 placements | met flat | at least +4.32 ns setup, +0.18 ns hold | own check | met |
 | Hold buffers | under 10% of cell area | slice 1.63%, top 6.34% | own check | met |
 | clk_core insertion | 5.1 ns | 3.280 ns (flat) | own check | met |
 | clk_core skew, five trees | 0.7 ns | 0.664 ns (flat) | own check | met |
-| Macro clock lead | 0.2 to 0.5 ns | 0.222 to 0.477 ns (18 pins) | own check | met |
-| Port and fabric domain skew | 0.5 ns | 0.065 ns, 0.084 ns (flat) | own check | met |
+| Macro clock lead | 0.2 to 0.5 ns | 0.217 to 0.472 ns (18 pins) | own check | met |
+| Port and fabric domain skew | 0.5 ns | 0.065 ns, 0.089 ns (flat) | own check | met |
 | Static IR drop | 2.0% slice, 1.0% top | 0.071%, 0.415% (strap ends as sources) | sign-off | met |
 | Scan chains | at most 700 flops | slice 7 x 580 or fewer, top 6 x 668 or fewer; 34 chains shift | own check | met |
 | Channel between slices | under 40 um | 30.24 um | own check | met |
@@ -93,32 +173,35 @@ one open item is the clean rebuild, which is an exit criterion and not a
 check. Against release 1.0, standard-cell area fell by 21,573 um2 per slice
 (482,786 to 461,213 um2) and by 3,378 um2 at the top (435,483 to 432,105
 um2), where the ties' gain of 18,593 um2 was spent mostly on shift hold
-cells. Run r19's record and `runs/instance_kinds.txt` give the figures by
-kind.
+cells. Run r19's record and `runs/r20_instance_kinds.txt` give the figures by
+kind. Release 1.1 gave the scan inputs' flat shift hold as +0.067 ns; the
+scan-input rows that the flat timing sessions gained in release 1.2 read
++0.049 ns (slice 1) on run r20's sign-off layouts.
 
-## Smallest margins
+### Smallest margins of run r20
 
-The three smallest setup and hold margins of each level in run r19 are
-listed below, as `runs/margins.txt` gives them. Every one meets its limit.
+The three smallest setup and hold margins of each level in run r20 are
+listed below, as `runs/r20_margins.txt` gives them. Every one meets its limit.
 
 | Level | Check | Slack (ns) | Path | What limits it |
 |---|---|---|---|---|
-| slice | setup, func slow | +0.072, +0.203, +0.284 | `inner_grant[2]` to `outer_grant[2]`, bits 3 and 6 | the 20% of the period that the port budgets leave for the grant's feedthrough across the slice; flat, the grant to slice 0 keeps +4.32 ns |
-| slice | hold, func fast | +0.065, +0.076, +0.077 | `u_bank0.write_data[28]` to bank 0's `A_DIN[28]`, and the bank address | the macro's input hold at the fast corner, repaired to 50 ps on the flow's extraction |
-| top | setup, func slow | +0.841, +0.889, +0.890 | `engine_select_q` to the slot engine's `waited_q` | the slot decision's logic in one cycle after the calendar word |
-| top | hold, shift fast | +0.050 | `fab_credit` to `u_fabric_tx.credit_q` | the 0 ns minimum input delay in shift |
-| top | hold, func fast | +0.071, +0.073 | shadow calendar write data and address to calendar 0 | the macro's input hold |
-| flat | setup, func slow | +0.592, +0.621, +0.641 | `engine_select_q` to `waited_q`, and a configuration counter | as for the top, read 0.25 ns lower in the flat session |
-| flat | hold, shift and capture fast | +0.034 | `u_slice1/u_bank0.write_data[28]` to its `A_DIN[28]` | the slice's +0.065 ns, about 30 ps less with the top's tree delivering the slice's clock |
+| slice | setup, func slow | +0.072, +0.203, +0.284 | `inner_grant[2]` to `outer_grant[2]`, bits 3 and 6 | the 20% of the period that the port budgets leave for the grant's feedthrough across the slice |
+| slice | hold, func fast | +0.065, +0.076, +0.077 | `u_bank0.write_data[28]` to bank 0's `A_DIN[28]`, and the bank address | the macro's input hold at the fast corner |
+| top | setup, func slow | +0.880, +0.891, +0.943 | `discard_total[7]` to `discards[14]`, and `engine_select_q` to `waited_q` | the configuration counters and the slot decision, each in one cycle |
+| top | hold, func fast | +0.058, +0.068 | shadow calendar address and write data to calendars 1 and 0 | the macro's input hold |
+| top | hold, shift fast | +0.070 | `fab_credit` to `u_fabric_tx.credit_q` | the 0 ns minimum input delay in shift |
+| flat | setup, func slow | +0.541, +0.611, +0.636 | `discard_total[7]` to `discards[14]`, `[15]`, `[5]` | as for the top, read 0.34 ns lower in the flat session |
+| flat | hold, shift and capture fast | +0.034, +0.035 | `u_slice1/u_bank0.write_data[28]` to its `A_DIN[28]`, slices 0 to 2 | the slice's +0.065 ns, about 30 ps less with the top's tree delivering the slice's clock |
 
-## Open points and known weaknesses
+### Open points of release 1.1
 
 These are open items, met targets with thin margins, reported figures, and
 things that no check covers.
 
-* The top's clock tree stage is not exactly repeatable: runs r19 and r20
-  differ from it on, by hundredths of a um in a few gated nets. The cause
-  was not traced.
+* The top was not exactly repeatable: runs r19 and r20 differ from its
+  clock tree stage on, by hundredths of a um in a few gated nets. Release
+  1.2 traced it to `optimize_mirroring` in the detailed placement stage
+  (run r21's record).
 * The top's hold cells rose from 2.79% to 6.33% of its cell area (744 to
   1,676), because the 0.10 ns shift margin applies to every shift endpoint
   of the top and not only to the slices' scan inputs that need it. It is
@@ -240,8 +323,8 @@ capture, and the hold reports by mode and corner, the flat checks' among
 them, with a manifest that the same target checks for completeness. The
 Integration Notes give the as-built outline, pins, supply, clocks, scan
 chains and march test, and the configuration register map is in the
-Interface Specification, section 7.3. `runs/hold_signoff.txt` summarizes
-hold by level, mode and corner (run r19).
+Interface Specification, section 7.3. `runs/r20_hold_signoff.txt` summarizes
+hold by level, mode and corner for run r20.
 
 ## Layout
 
@@ -276,7 +359,7 @@ to legal placement with its floorplan, constraint and scan checks, the
 four-state reset simulation, the top's synthesis, and the early sign-off of
 both levels. `make signoff` rebuilds both levels from RTL to GDS, runs
 sign-off on each at the release bars and every own check, writes
-`runs/hold_signoff.txt`, `runs/instance_kinds.txt` and `runs/margins.txt`,
+`runs/hold_signoff.txt`, `runs/instance_kinds.txt`, `runs/margins.txt` and `runs/power_kinds.txt`,
 and ends with the hand-off package (2 h 19 in run r18 on this machine). It also
 runs the flat hold gate after the top's build and the check that every
 supply shape lies inside the top's outline, with its bad case.
