@@ -138,8 +138,9 @@ set cts_gate_distance   20.0
 # than a shared leaf wire of a millimetre.
 set cts_gate_cluster_size 2
 
-# The builder's balance of the gates left their groups up to 0.38 ns apart on clk_core and 0.45 ns on clk_rx
-# (run r21, flat, slow corner), so each root's groups are lined up by chains of the smallest buffer.
+# The builder's balance of the gates left their groups up to 0.40 ns apart on clk_core and 0.51 ns on clk_rx
+# (run r21, extracted, slow corner), so the groups of both roots are lined up on the latest clk_core group by
+# chains of the smallest buffer.
 set cts_balance_clocks  {clk_core clk_rx}
 set cts_chain_cell      sg13g2_buf_1
 set cts_chain_stage     0.10

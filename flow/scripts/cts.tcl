@@ -103,9 +103,14 @@ clock_tree_synthesis \
 # ----------------------------------------------------------------
 # Group balance
 # ----------------------------------------------------------------
+# The first clock sets the target and the others are brought to it. In shift both clock pins carry the one
+# scan clock at one arrival, which the slice's shift sign-off assumes and the top delivers, so the trees
+# must reach their registers together for the crossings between them to keep their hold margin.
 set_propagated_clock [all_clocks]
+set balance_target ""
 foreach clock $cts_balance_clocks {
-  balance_groups [[$block findBTerm $clock] getNet] $cts_gate_cell $cts_chain_cell $cts_chain_stage 4
+  set balance_target [balance_groups [[$block findBTerm $clock] getNet] $cts_gate_cell $cts_chain_cell \
+    $cts_chain_stage 4 $balance_target]
 }
 
 # ----------------------------------------------------------------

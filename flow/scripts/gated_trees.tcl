@@ -132,9 +132,9 @@ proc build_gated_trees {gate_master} {
 # ----------------------------------------------------------------
 # The builder balances each clock gate on its own estimate of the subtree behind it, which can leave the
 # groups of one root 0.4 ns apart. Each group, a gate's registers or the registers below a buffer with no
-# gate under it, is brought to the latest group's mean by a chain of chain_cell ahead of the group: on the
-# gate's clock for a gate, so that the chain toggles only while the gate is open, and at the buffer's input
-# otherwise. Arrivals are late ones at the slow corner on placement estimates.
+# gate under it, is brought to the target, by default the latest group's mean, by a chain of chain_cell
+# ahead of the group: on the gate's clock for a gate, so that the chain toggles only while the gate is open,
+# and at the buffer's input otherwise. Arrivals are late ones at the slow corner on placement estimates.
 proc group_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -196,7 +196,7 @@ proc find_groups {net gate_master} {
   return $groups
 }
 
-proc balance_groups {root_net gate_master chain_cell stage_guess rounds} {
+proc balance_groups {root_net gate_master chain_cell stage_guess rounds {target ""}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $chain_cell]
   set root [$root_net getName]
@@ -211,7 +211,9 @@ proc balance_groups {root_net gate_master chain_cell stage_guess rounds} {
     dict set chains $pin {}
   }
   set means $start
-  set target [tcl::mathfunc::max {*}[dict values $means]]
+  if {$target eq ""} {
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+  }
   set index 0
   for {set round 0} {$round < $rounds} {incr round} {
     set changed 0
@@ -286,4 +288,5 @@ proc balance_groups {root_net gate_master chain_cell stage_guess rounds} {
   puts [format "%s: %d groups, %d chain stages, group means %+.3f to %+.3f ns on %.3f ns" [$root_net getName] \
     [dict size $groups] [tcl::mathop::+ {*}[dict values $stages]] [tcl::mathfunc::min {*}$offsets] \
     [tcl::mathfunc::max {*}$offsets] $target]
+  return $target
 }

@@ -695,9 +695,10 @@ dict for {inst pins} $calendars {
 # ----------------------------------------------------------------
 # In shift every clock port carries the one scan clock, so each tree must reach its registers when clk_core
 # does. A chain of buffers at each root makes up the clk_core trunk's delay. Each clk_rx pin of a slice is
-# matched so that the slice's clk_rx registers line up with its clk_core registers, from the view's insertion
-# on both pins, and the clk_fab and tck registers are matched to the top's clk_core registers. In mission mode
-# these clocks are asynchronous and their port budgets follow the trees.
+# matched to that slice's clk_core pin, because the slice lines its two trees up itself and its shift
+# sign-off times both pins at one arrival; the view's insertion on both pins is reported as a cross-check.
+# The clk_fab and tck registers are matched to the top's clk_core registers. In mission mode these clocks
+# are asynchronous and their port budgets follow the trees.
 proc balance_chain {name source_net loads path measure target {last_master ""}} {
   estimate
   set start [uplevel #0 $measure]
@@ -734,7 +735,7 @@ proc balance_chain {name source_net loads path measure target {last_master ""}} 
 }
 
 # The slice's clk_rx tree has no macros, so its registers sit about midway between its earliest and latest
-# sink.
+# sink; the report gives their offset from the clk_core registers that this implies.
 lassign [slice_insertion $slice_view $slice_rx_clock] rx_earliest rx_latest
 set rx_latency [expr {($rx_earliest + $rx_latest) / 2.0}]
 puts [format "slice %s insertion %.3f to %.3f ns from its view, registers about %.3f ns" \
@@ -759,7 +760,7 @@ foreach bterm [$block getBTerms] {
   lassign [$rx_pin getAvgXY] found pin_x pin_y
   set path [list [um $x] [expr {[um $y] - 3 * $row_height}] [um $pin_x] $row_y]
   set chain [balance_chain "clock_port_[$bterm getName]" $net $loads $path \
-    [list pin_arrival $rx_pin] [expr {[pin_arrival $core_pin] + $slice_latency - $rx_latency}] $delay_end_buffer]
+    [list pin_arrival $rx_pin] [pin_arrival $core_pin] $delay_end_buffer]
   lappend port_chains [list [$bterm getName] $rx_pin $core_pin [llength $chain]]
 }
 
