@@ -378,9 +378,12 @@ listed below, and every fix is in the plan and the flow.
        those trees late against ``clk_core`` in ``shift`` at all four
        placements, which the slice's own sign-off cannot see.
      - serious
-     - Every build derives the chains again from the slice's slow view, the
-       ``clk_rx`` chains from the view's insertion on both slice clock pins,
-       from buffers like the ``clk_core`` path's.
+     - Every build derives the chains again from the slice's slow view and
+       the pin arrivals, from buffers like the ``clk_core`` path's. The slice
+       lines its ``clk_rx`` tree up with its ``clk_core`` tree itself, and the
+       top matches its two clock pins, because the slice's shift sign-off
+       times both pins at one arrival (run r21 missed flat hold by 0.054 ns
+       while the top aimed the pins apart).
      - flat checks of ``make signoff`` in ``shift`` and capture at the slow,
        typical and fast corners
    * - B4. The macro lead is taken from the register mean

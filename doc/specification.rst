@@ -802,12 +802,13 @@ paths between trees lose their hold margin. The ``clk_core`` trunk takes about
 2 ns to reach the slices, while each ``clk_rx`` port sits straight above its
 slice's pin and ``clk_fab`` and ``tck`` drive short top trees. A chain of
 ``sg13g2_buf_1`` cells ending in a ``sg13g2_buf_4`` at each of these roots
-makes up the difference. Each slice's ``clk_rx`` pin is aimed so that the
-slice's ``clk_rx`` registers, midway between the earliest and latest
-``clk_rx`` sink of its timing view, line up with its ``clk_core`` registers.
-The ``clk_fab`` and ``tck`` registers are matched to the mean of the top's
-``clk_core`` registers. Every build derives the chains again from the slice's
-slow view, so a change of the slice's tree moves them with it. In mission mode
+makes up the difference. The slice lines its ``clk_rx`` tree up with its
+``clk_core`` tree itself (section 10.2), because its own shift sign-off times
+both clock pins at one arrival, so each slice's ``clk_rx`` pin is matched to
+that slice's ``clk_core`` pin. The ``clk_fab`` and ``tck`` registers are
+matched to the mean of the top's ``clk_core`` registers. Every build derives
+the chains again from the slice's slow view and the pin arrivals, so a change
+of the slice's tree moves them with it. In mission mode
 these clocks are asynchronous and their port budgets count from their
 registers' mean arrival, so the chains cost no port timing.
 
@@ -939,9 +940,10 @@ stages, so the match holds at every corner (8 cells in place of release 1.1's
 subtree behind it, which left the slice's gated groups up to 0.40 ns apart on
 ``clk_core`` and 0.51 ns on ``clk_rx`` once extracted (run r21), and the top's
 up to 0.4 ns apart at the tree stage. At both levels each group is therefore
-brought to the latest group's mean on its root by a chain of
-``sg13g2_buf_1``, behind its gate where it has one, so that the chain toggles
-only while the gate is open.
+brought to the latest group's mean by a chain of ``sg13g2_buf_1``, behind its
+gate where it has one, so that the chain toggles only while the gate is open.
+In the slice the ``clk_rx`` groups are brought to the latest ``clk_core``
+group, so that the two trees meet inside the slice.
 
 The macro taps of section 10.1 are chosen in two passes. The first takes the
 tree net whose arrival at the macro's clock pin comes closest to the register

@@ -206,6 +206,16 @@ capacitance violation on that net, so the margin never acted on it.
 7. What was not checked
 =======================
 
+Commit ``4fbad44`` follows from section 5: the slice brings its ``clk_rx``
+groups to its latest ``clk_core`` group and the top matches the two slice
+pins again. On a copy of the flow from run r21's placed slice, the extracted
+``clk_rx`` group means came to 2.112 to 2.263 ns against 1.847 to 2.161 ns on
+``clk_core`` (late, slow corner), and the top's tree stage on that slice's
+views ended its ``clk_rx`` chains within 0.05 ns of the ``clk_core`` pins with
+13 or 14 stages. The top's mission repair on it still inserted 768 hold
+cells, from ``func`` hold of -2.223 ns on the ``rx`` inputs: the ``clk_rx``
+registers stay about 3.5 ns after the port edge, now inside the slice.
+
 No run reached the project's own checks after the flat hold gate, the records
 step or the hand-off package, and run r23's top was not built. The slice
 group balance of commit ``767b473`` was taken from run r21's placed slice

@@ -19,7 +19,7 @@ release bars, and every own check passed (17 of 17 steps, 2 h 45). Its
 figures follow further down.
 
 Release 1.2, which recovers clock power, is in progress and not signed off.
-Its flow is in the later commits (`222456d`, `b6dfde2`, `767b473`). It was built
+Its flow is in the later commits (`222456d`, `b6dfde2`, `767b473`, `4fbad44`). It was built
 in runs r21 to r23, which reached the slice's sign-off, the top's sign-off
 and the flat hold gate, and its state is given first.
 
@@ -35,13 +35,13 @@ pins, floorplan, outline and limits as they are and changes the flow:
   behind every clock gate itself, as full leaves of 8, and moves each gate
   beside its registers. The slice's balancing chains are `sg13g2_buf_4`; the
   top lines its gated groups up with `sg13g2_buf_1` chains behind the gates.
-* The top's `clk_rx` chains aim at the slices' `clk_rx` registers from the
-  view's insertion on both slice clock pins, and the SRAM and calendar taps
-  are chosen again on global-route estimates, with each macro's lead over
-  the registers that drive its inputs in the tap report. The slice lines
-  the groups behind its clock gates up with `sg13g2_buf_1` chains after the
-  tree builder (commit `767b473`, taken through routing only on a copy of
-  the flow, not yet in a full build).
+* The SRAM and calendar taps are chosen again on global-route estimates,
+  with each macro's lead over the registers that drive its inputs in the
+  tap report. The slice lines the groups behind its clock gates up with
+  `sg13g2_buf_1` chains after the tree builder, those of `clk_rx` on the
+  latest `clk_core` group, and the top matches each slice's `clk_rx` pin to
+  its `clk_core` pin (commits `767b473` and `4fbad44`, taken through routing
+  only on a copy of the flow, not yet in a full build).
 * The slice measures how much hold slack its timing view adds at its scan
   inputs, against its routed netlist, at every corner, and the top repairs
   those inputs with that excess plus 0.05 ns and every other shift endpoint
@@ -74,11 +74,11 @@ the workload's activity for power. None of these runs is a release run.
 What stands open, with its cause (run r21's record, `runs/r21_clock_power.rst`):
 
 * Flat hold in `shift` and capture at the fast corner is -0.054 ns on the
-  slices' own `clk_core` to `clk_rx` crossings. The slice's shift sign-off
-  times them with both clock pins at one arrival, while the top now
-  delivers `clk_rx` later by the difference of the slice's two insertions.
-  The slice should line its two trees up itself, so that the top can match
-  the two pins again.
+  slices' own `clk_core` to `clk_rx` crossings in run r21. The slice's shift
+  sign-off times them with both clock pins at one arrival, while run r21's
+  top delivered `clk_rx` later by the difference of the slice's two
+  insertions. Commit `4fbad44` lines the slice's two trees up inside it and
+  matches the pins again; no flat check has run on it yet.
 * The clock-tree check (flows' own extraction, run r22) misses 11 items:
   spread 0.886 ns against 0.7 ns, both calendars' leads (0.55 ns) and bank
   0's (0.15 to 0.19 ns) outside 0.2 to 0.5 ns, and `clk_rx` domain skew
@@ -88,8 +88,11 @@ What stands open, with its cause (run r21's record, `runs/r21_clock_power.rst`):
   0.45 ns apart once extracted; and the egress FIFO's entries spread the
   top's registers over 0.458 ns.
 * The top's hold cells stay at 5.71%, mostly on the slices' `rx` inputs:
-  the `clk_rx` pins are reached after about 2.3 ns while the port data keeps
-  its 0.8 ns minimum delay.
+  the slices' `clk_rx` registers are reached about 3.5 ns after the port
+  edge, in line with `clk_core` for `shift`, while the port data keeps its
+  0.8 ns minimum delay from that edge. Commit `4fbad44` moves that delay
+  into the slice and does not change it (768 hold cells at the top's
+  mission repair on a copy of the flow).
 * The scan inputs keep their wider margin only in the top's shift repair
   stage; the global-route and routed repairs use 0.05 ns.
 * The slice's electrical check fails on one SRAM output,
