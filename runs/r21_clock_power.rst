@@ -216,6 +216,13 @@ views ended its ``clk_rx`` chains within 0.05 ns of the ``clk_core`` pins with
 cells, from ``func`` hold of -2.223 ns on the ``rx`` inputs: the ``clk_rx``
 registers stay about 3.5 ns after the port edge, now inside the slice.
 
+The slice was then built with ``make slice-all`` in the working build at commit
+``3f784b2``, which holds ``4fbad44``. Its final DEF and netlist are byte for
+byte those of the copy of the flow above. Its view's excess hold slack at the
+scan inputs rose to 0.106 to 0.125 ns at the slow corner and 0.043 to 0.048 ns at
+the fast corner, because its ``clk_rx`` tree is now longer; the top was not
+built on it.
+
 No run reached the project's own checks after the flat hold gate, the records
 step or the hand-off package, and run r23's top was not built. The slice
 group balance of commit ``767b473`` was taken from run r21's placed slice
