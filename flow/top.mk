@@ -41,7 +41,7 @@ TOP_HANDOFF    := $(TOP_BUILD)/imw_top.lef $(foreach corner,slow typical fast,$(
 # Targets
 # ----------------------------------------------------------------
 .PHONY: top-synth top-views top-floorplan top-scan top-pdn top-global top-chains top-place top-ci top-early \
-        top-early-synth top-clean top-inputs top-cts top-repair top-groute top-route top-eco top-final top-gds top-handoff \
+        top-early-synth top-clean top-inputs top-cts top-repair top-groute top-route top-eco top-scan-eco top-final top-gds top-handoff \
         top-all top-check top-check-bad top-signoff
 
 top-synth:     $(TOP_BUILD)/1_synth.v
@@ -57,6 +57,7 @@ top-repair:    $(TOP_BUILD)/5_2_hold.odb
 top-groute:    $(TOP_BUILD)/6_1_groute.odb
 top-route:     $(TOP_BUILD)/6_2_route.odb
 top-eco:       $(TOP_BUILD)/6_3_eco.odb
+top-scan-eco:  $(TOP_BUILD)/6_4_scan.odb
 top-final:     $(TOP_BUILD)/6_final.odb
 top-gds:       $(TOP_BUILD)/6_final.gds
 top-handoff:   $(TOP_HANDOFF)
@@ -160,6 +161,7 @@ TOP_REPAIR_INPUTS    := $(TOP_SCRIPTS)/top_repair.tcl $(TOP_CLOCKED) $(TOP_BUILD
 TOP_GROUTE_INPUTS    := $(TOP_SCRIPTS)/top_groute.tcl $(TOP_CLOCKED) $(TOP_BUILD)/tools.txt
 TOP_ROUTE_INPUTS     := $(TOP_SCRIPTS)/top_route.tcl $(TOP_CLOCKED) $(TOP_BUILD)/tools.txt
 TOP_ECO_INPUTS       := $(TOP_SCRIPTS)/top_route_eco.tcl $(TOP_SCRIPTS)/eco_repair.tcl $(TOP_CLOCKED) $(TOP_BUILD)/tools.txt
+TOP_SCAN_ECO_INPUTS  := $(TOP_SCRIPTS)/top_scan_eco.tcl $(TOP_SCRIPTS)/eco_repair.tcl $(TOP_CLOCKED) $(TOP_BUILD)/tools.txt
 TOP_FINAL_INPUTS     := $(TOP_SCRIPTS)/top_final.tcl $(TOP_CLOCKED) $(TOP_BUILD)/tools.txt
 TOP_GDS_INPUTS       := $(TOP_SCRIPTS)/top_stream.py $(TOP_SETTINGS) $(SLICE_GDS) $(TOP_VIEWS)/imw_slice.lef \
                         $(TOP_PLATFORM)/sg13g2.lyt $(TOP_PLATFORM)/sg13g2.map
@@ -211,7 +213,10 @@ $(TOP_BUILD)/6_2_route.hash: $(TOP_BUILD)/6_1_groute.odb $(TOP_ROUTE_INPUTS) top
 $(TOP_BUILD)/6_3_eco.hash: $(TOP_BUILD)/6_2_route.odb $(TOP_ECO_INPUTS) top-inputs
 	$(call top_digest,$< $(TOP_ECO_INPUTS))
 
-$(TOP_BUILD)/6_final.hash: $(TOP_BUILD)/6_3_eco.odb $(TOP_FINAL_INPUTS) top-inputs
+$(TOP_BUILD)/6_4_scan.hash: $(TOP_BUILD)/6_3_eco.odb $(TOP_SCAN_ECO_INPUTS) top-inputs
+	$(call top_digest,$< $(TOP_SCAN_ECO_INPUTS))
+
+$(TOP_BUILD)/6_final.hash: $(TOP_BUILD)/6_4_scan.odb $(TOP_FINAL_INPUTS) top-inputs
 	$(call top_digest,$< $(TOP_FINAL_INPUTS))
 
 $(TOP_BUILD)/6_gds.hash: $(TOP_BUILD)/6_final.def $(TOP_GDS_INPUTS) top-inputs
@@ -305,8 +310,13 @@ $(TOP_BUILD)/6_3_eco.odb: $(TOP_BUILD)/6_3_eco.hash
 	$(call top_stage,$(TOP_FUNC) ECO_STEP=extract STAGE_INPUT=$(TOP_BUILD)/6_2_route.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_route_eco.tcl,$(TOP_BUILD)/6_3_extract.log)
 	$(call top_stage,$(TOP_FUNC) ECO_STEP=repair $(if $(ROUTE_THREADS),ROUTE_THREADS=$(ROUTE_THREADS)) STAGE_INPUT=$(TOP_BUILD)/6_2_route.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_route_eco.tcl,$(TOP_BUILD)/6_3_eco.log)
 
+# The slices' scan inputs get their shift hold margin again on the routed wires, in a second ECO.
+$(TOP_BUILD)/6_4_scan.odb: $(TOP_BUILD)/6_4_scan.hash
+	$(call top_stage,$(TOP_SHIFT) ECO_STEP=extract STAGE_INPUT=$(TOP_BUILD)/6_3_eco.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_scan_eco.tcl,$(TOP_BUILD)/6_4_extract.log)
+	$(call top_stage,$(TOP_SHIFT) ECO_STEP=repair $(if $(ROUTE_THREADS),ROUTE_THREADS=$(ROUTE_THREADS)) STAGE_INPUT=$(TOP_BUILD)/6_3_eco.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_scan_eco.tcl,$(TOP_BUILD)/6_4_scan.log)
+
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.hash
-	$(call top_stage,$(TOP_FUNC) STAGE_INPUT=$(TOP_BUILD)/6_3_eco.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_final.tcl,$(TOP_BUILD)/6_final.log)
+	$(call top_stage,$(TOP_FUNC) STAGE_INPUT=$(TOP_BUILD)/6_4_scan.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_final.tcl,$(TOP_BUILD)/6_final.log)
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb
 

@@ -3,6 +3,18 @@
 # ----------------------------------------------------------------
 # Sourced by each level's ECO stage once its database, constraints and routing layers are loaded.
 set block [ord::get_db_block]
+# The stage's name, for its files; a level may run a second ECO in another mode
+if {![info exists eco_stage]} {
+  set eco_stage 6_3_eco
+}
+# Slew, capacitance, SRAM pins and clock trims; a hold-only ECO leaves them to the first
+if {![info exists eco_design]} {
+  set eco_design 1
+}
+# Hold passes in order, each a margin and the endpoints that it repairs (empty: every endpoint)
+if {![info exists eco_hold_passes] && [info exists eco_hold_margin]} {
+  set eco_hold_passes [list [list $eco_hold_margin {}]]
+}
 foreach pattern $dont_use_cells {
   set_dont_use [get_lib_cells -quiet $pattern]
 }
@@ -19,10 +31,10 @@ foreach {layer adjustment} $route_adjustments {
 if {$::env(ECO_STEP) eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-  write_spef $out_dir/6_3_eco_before.spef
+  write_spef $out_dir/${eco_stage}_before.spef
   exit
 }
-read_spef $out_dir/6_3_eco_before.spef
+read_spef $out_dir/${eco_stage}_before.spef
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Instances and their masters ahead of the repair
@@ -36,96 +48,285 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -match_cell_footprint
+if {$eco_design} {
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -match_cell_footprint
 
-# SRAM inputs
-# Sign-off's slow corner reads about 11% more slew than this nominal extraction, and repair_design judges the
-# routed nets on its own estimates. Each SRAM input over eco_macro_slew gets a buffer beside its pin, so that
-# the long wire ends on a cell input with a wider limit.
-set macro_buffers 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || ![string match $eco_macro_pattern [[$inst getMaster] getName]]} {
-    continue
+  # SRAM inputs
+  # Sign-off's slow corner reads about 11% more slew than this nominal extraction, and repair_design judges the
+  # routed nets on its own estimates. Each SRAM input over eco_macro_slew gets a buffer beside its pin, so that
+  # the long wire ends on a cell input with a wider limit.
+  set macro_buffers 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match $eco_macro_pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $eco_macro_slew} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell $eco_macro_buffer -load_pins $pin -buffer_name eco_macro_buffer \
+        -net_name eco_macro_net -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] \
+        [expr {$y / double([$block getDbUnitsPerMicron])}]]
+      puts [format "eco: buffer at %s, %.3f ns" [get_full_name $pin] $slew]
+      incr macro_buffers
+    }
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+  puts "eco: $macro_buffers SRAM inputs buffered"
+
+  # SRAM outputs
+  # repair_design leaves nets that a macro drives alone. Sign-off's slow corner read 64.44 fF on a residue output
+  # (u_residue.u_macro/A_DOUT[14], run r21) where this nominal extraction gives 49.8 fF, against the pin's 64 fF
+  # limit. Each SRAM output whose load here exceeds eco_macro_out_cap gets a buffer beside its pin, which then
+  # drives the long wire.
+  set corner_scene [sta::find_scene slow]
+  set output_buffers 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match $eco_macro_pattern [[$inst getMaster] getName]]} {
       continue
     }
-    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= $eco_macro_slew} {
-      continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set load [expr {[[sta::find_net [$net getName]] capacitance $corner_scene max] * 1e15}]
+      if {$load <= $eco_macro_out_cap} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell $eco_macro_buffer -net [get_nets [$net getName]] -buffer_name eco_macro_out \
+        -net_name eco_macro_out_net -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] \
+        [expr {$y / double([$block getDbUnitsPerMicron])}]]
+      puts [format "eco: buffer after %s/%s, %.2f fF" [$inst getName] [[$iterm getMTerm] getName] $load]
+      incr output_buffers
     }
+  }
+  puts "eco: $output_buffers SRAM outputs buffered"
+
+  # Hardened blocks' clock pins
+  # Placement estimates balanced the branches to the blocks' clock pins, but long branches came out faster once
+  # routed (about 0.2 ns to the end slices at the top). Each pin more than eco_trim_tolerance ahead of the latest
+  # gets the buffer size, beside the pin, that brings it closest.
+  proc pin_late {inst name} {
+    return [get_property [get_pins [$inst getName]/$name] arrival_max_rise]
+  }
+
+  proc try_trim {iterm master} {
+    set block [ord::get_db_block]
+    set old_net [$iterm getNet]
     lassign [$iterm getAvgXY] found x y
-    insert_buffer -buffer_cell $eco_macro_buffer -load_pins $pin -buffer_name eco_macro_buffer \
-      -net_name eco_macro_net -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] \
-      [expr {$y / double([$block getDbUnitsPerMicron])}]]
-    puts [format "eco: buffer at %s, %.3f ns" [get_full_name $pin] $slew]
-    incr macro_buffers
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $master -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+      -buffer_name eco_clock_trim -net_name eco_clock_trim_net -location [list [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu)}]]
+    set new_net [$iterm getNet]
+    $new_net setSigType CLOCK
+    return [list $old_net $new_net [[$new_net getFirstOutput] getInst]]
+  }
+
+  proc undo_trim {iterm trim} {
+    lassign $trim old_net new_net buffer
+    $iterm disconnect
+    $iterm connect $old_net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $new_net
+  }
+
+  foreach {block_master pin_name} $eco_trim_pins {
+    set insts [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $block_master ? $inst : [continue]}}]
+    set latest [tcl::mathfunc::max {*}[lmap inst $insts {pin_late $inst $pin_name}]]
+    foreach inst $insts {
+      set iterm [$inst findITerm $pin_name]
+      set best_error [expr {$latest - [pin_late $inst $pin_name]}]
+      set best ""
+      if {$best_error > $eco_trim_tolerance} {
+        foreach master $eco_trim_buffers {
+          set trim [try_trim $iterm $master]
+          set error [expr {abs($latest - [pin_late $inst $pin_name])}]
+          undo_trim $iterm $trim
+          if {$error < $best_error} {
+            set best_error $error
+            set best $master
+          }
+        }
+      }
+      if {$best ne ""} {
+        try_trim $iterm $best
+      }
+      puts [format "eco: %s/%s %s, %.3f ns against %.3f ns" [$inst getName] $pin_name \
+        [expr {$best eq "" ? "kept" : "trimmed by $best"}] [pin_late $inst $pin_name] $latest]
+    }
   }
 }
-puts "eco: $macro_buffers SRAM inputs buffered"
 
-# Hardened blocks' clock pins
-# Placement estimates balanced the branches to the blocks' clock pins, but long branches came out faster once
-# routed (about 0.2 ns to the end slices at the top). Each pin more than eco_trim_tolerance ahead of the latest
-# gets the buffer size, beside the pin, that brings it closest.
-proc pin_late {inst name} {
-  return [get_property [get_pins [$inst getName]/$name] arrival_max_rise]
+# ----------------------------------------------------------------
+# Macro clock leads
+# ----------------------------------------------------------------
+# Macro taps are chosen on global-route estimates, which read the trees up to 0.45 ns slower than the routed
+# wires, and unevenly: run r22's flat check read the calendars 0.52 to 0.55 ns ahead of the top's register
+# mean and the slices' bank 0 0.15 ns ahead, against a window of 0.2 to 0.5 ns. On the extracted wires, a macro
+# more than eco_lead_max ahead gets the chain of small buffers beside its clock pins that brings its lead
+# closest to eco_lead_target; one less than eco_lead_min ahead gets the tap buffer size that does.
+proc lead_register_mean {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match sg13g2_* $cell] || [string match sg13g2_*gcp* $cell]} {
+      continue
+    }
+    set rise [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    if {$rise ne "" && $fall ne ""} {
+      lappend arrivals [expr {min($rise, $fall)}]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "no $clock register arrivals for the macro leads"
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
 }
 
-proc try_trim {iterm master} {
+proc lead_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/[lindex $::eco_lead_pins 0]] arrival_max_rise]
+}
+
+# The macro's clock pins that the tap net reaches
+proc lead_iterms {inst} {
+  set found {}
+  foreach name $::eco_lead_pins {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# A chain of count buffers between the tap net and the macro's clock pins, beside the first pin
+proc lead_chain {inst master count} {
   set block [ord::get_db_block]
-  set old_net [$iterm getNet]
-  lassign [$iterm getAvgXY] found x y
   set dbu [$block getDbUnitsPerMicron]
-  insert_buffer -buffer_cell $master -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
-    -buffer_name eco_clock_trim -net_name eco_clock_trim_net -location [list [expr {$x / double($dbu)}] \
-    [expr {$y / double($dbu)}]]
-  set new_net [$iterm getNet]
-  $new_net setSigType CLOCK
-  return [list $old_net $new_net [[$new_net getFirstOutput] getInst]]
+  set iterms [lead_iterms $inst]
+  set old_net [[lindex $iterms 0] getNet]
+  lassign [[lindex $iterms 0] getAvgXY] found x y
+  set pins [lmap iterm $iterms {get_pins [$inst getName]/[[$iterm getMTerm] getName]}]
+  set added {}
+  for {set k 1} {$k <= $count} {incr k} {
+    insert_buffer -buffer_cell $master -load_pins $pins -buffer_name clock_chain_lead \
+      -net_name clock_chain_lead_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set net [[lindex $iterms 0] getNet]
+    $net setSigType CLOCK
+    lappend added [[$net getFirstOutput] getInst] $net
+  }
+  return [list $old_net $added]
 }
 
-proc undo_trim {iterm trim} {
-  lassign $trim old_net new_net buffer
-  $iterm disconnect
-  $iterm connect $old_net
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $new_net
+proc undo_lead_chain {inst chain} {
+  lassign $chain old_net added
+  foreach iterm [lead_iterms $inst] {
+    $iterm disconnect
+    $iterm connect $old_net
+  }
+  foreach {buffer net} $added {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
 }
 
-foreach {block_master pin_name} $eco_trim_pins {
-  set insts [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $block_master ? $inst : [continue]}}]
-  set latest [tcl::mathfunc::max {*}[lmap inst $insts {pin_late $inst $pin_name}]]
-  foreach inst $insts {
-    set iterm [$inst findITerm $pin_name]
-    set best_error [expr {$latest - [pin_late $inst $pin_name]}]
-    set best ""
-    if {$best_error > $eco_trim_tolerance} {
-      foreach master $eco_trim_buffers {
-        set trim [try_trim $iterm $master]
-        set error [expr {abs($latest - [pin_late $inst $pin_name])}]
-        undo_trim $iterm $trim
+if {$eco_design && [info exists eco_lead_clock]} {
+  set lead_mean [lead_register_mean $eco_lead_clock]
+  puts [format "eco: %s register mean %.3f ns on the extracted wires" $eco_lead_clock $lead_mean]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match $eco_macro_pattern [[$inst getMaster] getName]] \
+        || ![llength [lead_iterms $inst]]} {
+      continue
+    }
+    set lead [expr {$lead_mean - [lead_arrival $inst]}]
+    set action kept
+    if {$lead > $eco_lead_max} {
+      # Early: the chain length that comes closest to the target
+      set best_error [expr {abs($lead - $eco_lead_target)}]
+      set best 0
+      for {set count 1} {$count <= $eco_lead_chain_max} {incr count} {
+        set chain [lead_chain $inst $eco_lead_buffer $count]
+        set error [expr {abs($lead_mean - [lead_arrival $inst] - $eco_lead_target)}]
+        undo_lead_chain $inst $chain
+        if {$error < $best_error} {
+          set best_error $error
+          set best $count
+        }
+      }
+      if {$best} {
+        lead_chain $inst $eco_lead_buffer $best
+        set action "chain of $best $eco_lead_buffer"
+      }
+    } elseif {$lead < $eco_lead_min} {
+      # Late: the tap buffer's size that comes closest to the target
+      set tap [[[lindex [lead_iterms $inst] 0] getNet] getFirstOutput]
+      set tap_inst [$tap getInst]
+      set kept [[$tap_inst getMaster] getName]
+      set best_error [expr {abs($lead - $eco_lead_target)}]
+      set best ""
+      foreach master $eco_lead_tap_sizes {
+        $tap_inst swapMaster [[ord::get_db] findMaster $master]
+        set error [expr {abs($lead_mean - [lead_arrival $inst] - $eco_lead_target)}]
         if {$error < $best_error} {
           set best_error $error
           set best $master
         }
       }
+      $tap_inst swapMaster [[ord::get_db] findMaster [expr {$best eq "" ? $kept : $best}]]
+      if {$best ne ""} {
+        set action "tap [$tap_inst getName] $kept to $best"
+      }
     }
-    if {$best ne ""} {
-      try_trim $iterm $best
-    }
-    puts [format "eco: %s/%s %s, %.3f ns against %.3f ns" [$inst getName] $pin_name \
-      [expr {$best eq "" ? "kept" : "trimmed by $best"}] [pin_late $inst $pin_name] $latest]
+    puts [format "eco: %s lead %.3f ns, %s, now %.3f ns" [$inst getName] $lead $action \
+      [expr {$lead_mean - [lead_arrival $inst]}]]
   }
 }
 
 # Hold on the routed wires, in this session's mode, where the level asks for it
+# A pass that names its endpoints holds every other input pin and output out of the repair.
+proc held_out_except {only} {
+  set kept [dict create]
+  foreach pin $only {
+    dict set kept [get_full_name $pin] 1
+  }
+  set held_out {}
+  foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
+    if {![dict exists $kept [get_full_name $pin]]} {
+      lappend held_out $pin
+    }
+  }
+  return [concat $held_out [all_outputs]]
+}
+
 if {$eco_hold} {
-  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin \
-    -max_buffer_percent $hold_buffer_percent -match_cell_footprint
+  foreach pass $eco_hold_passes {
+    lassign $pass margin only
+    set held_out {}
+    if {[llength $only]} {
+      set held_out [held_out_except $only]
+      # Most input pins end no path; the warning for each of them says only that.
+      suppress_message STA 1551
+      set_false_path -hold -to $held_out
+      unsuppress_message STA 1551
+    }
+    puts [format "eco: hold pass at %.3f ns on %s" $margin \
+      [expr {[llength $only] ? "[llength $only] endpoints" : "every endpoint"}]]
+    repair_timing -hold -hold_margin $margin -setup_margin $hold_setup_margin \
+      -max_buffer_percent $hold_buffer_percent -match_cell_footprint
+    if {[llength $held_out]} {
+      unset_path_exceptions -hold -to $held_out
+    }
+  }
 }
 
 set changed {}
@@ -138,7 +339,7 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $changed] new or resized cells"
 if {![llength $changed]} {
   report_hold_share
-  write_db $out_dir/6_3_eco.odb
+  write_db $out_dir/${eco_stage}.odb
   return
 }
 
@@ -174,14 +375,14 @@ foreach net $nets {
 }
 puts "eco: [llength $nets] nets to route again"
 global_connect
-global_route -end_incremental -congestion_report_file $out_dir/6_3_congestion.rpt
+global_route -end_incremental -congestion_report_file $out_dir/${eco_stage}_congestion.rpt
 
 # ----------------------------------------------------------------
 # Detailed route and antennas
 # ----------------------------------------------------------------
 set_thread_count $route_threads
 set route_args [list \
-  -output_drc           $out_dir/6_3_eco_drc.rpt \
+  -output_drc           $out_dir/${eco_stage}_drc.rpt \
   -drc_report_iter_step 10 \
   -verbose              1]
 if {[info exists route_end_iter]} {
@@ -198,7 +399,7 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   global_connect
   detailed_route {*}$route_args
 }
-check_antennas -report_file $out_dir/6_3_antennas.txt
+check_antennas -report_file $out_dir/${eco_stage}_antennas.txt
 check_placement -verbose
 if {![design_is_routed]} {
   error "nets are left unrouted"
@@ -210,4 +411,4 @@ if {![design_is_routed]} {
 # Slack is reported by the final stage on extracted wires; estimates on a routed design mislead.
 report_hold_share
 
-write_db $out_dir/6_3_eco.odb
+write_db $out_dir/${eco_stage}.odb

@@ -58,3 +58,49 @@ proc report_clock_trees {file} {
     report_clock_latency -include_internal_latency -scenes $corner -digits 3 >> $file
   }
 }
+
+# ----------------------------------------------------------------
+# Slice scan inputs in shift
+# ----------------------------------------------------------------
+# The slice's timing view leaves out the derate of its own clock tree, so at its scan inputs it reads more
+# hold slack than the flat design. The slice build measures that excess at each corner; these inputs are
+# repaired with the largest excess on top of the usual margin.
+proc slice_scan_margin {} {
+  global slice_master hold_margin
+  set offsets_file $::env(SLICE_VIEWS)/${slice_master}_scan_offsets.txt
+  if {![file readable $offsets_file]} {
+    error "no scan-input offsets from the slice: $offsets_file"
+  }
+  set view_excess 0.0
+  set channel [open $offsets_file]
+  foreach line [split [string trim [read $channel]] \n] {
+    if {[llength $line] != 5 || ![string is double [lindex $line 4]]} {
+      error "$offsets_file: unreadable line '$line'"
+    }
+    set view_excess [expr {max($view_excess, [lindex $line 4])}]
+  }
+  close $channel
+  set scan_margin [expr {$hold_margin + $view_excess}]
+  puts [format "slice scan inputs: view excess %.3f ns, hold margin %.3f ns" $view_excess $scan_margin]
+  return $scan_margin
+}
+
+# The slices' scan input pins
+proc slice_scan_pins {} {
+  global slice_master
+  return [get_pins -of_objects [get_cells -filter "ref_name == $slice_master"] -filter "name =~ scan_in*"]
+}
+
+# Every other endpoint: input pins of all cells but the slices' scan inputs, and the outputs. A repair pass
+# that holds these out of hold acts on the slices' scan inputs alone.
+proc slice_scan_held_out {} {
+  global slice_master
+  set held_out {}
+  foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
+    if {![string match scan_in* [get_property $pin lib_pin_name]] \
+        || [get_property [get_cells -of_objects $pin] ref_name] ne $slice_master} {
+      lappend held_out $pin
+    }
+  }
+  return [concat $held_out [all_outputs]]
+}

@@ -12,11 +12,25 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_min_l
 set eco_macro_pattern    RM_IHPSG13_*
 set eco_macro_slew       0.45
 set eco_macro_buffer     sg13g2_buf_4
+# SRAM outputs above this load (fF, flow extraction, slow corner) get a buffer beside the pin
+set eco_macro_out_cap    38
 
 # Slice clock pins are balanced again on the routed wires (run r13: end slices 0.2 ns early)
 set eco_trim_pins        {imw_slice clk_core}
 set eco_trim_tolerance   0.03
 set eco_trim_buffers     {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+
+# Calendar clock leads on the extracted wires: a window of 0.2 to 0.5 ns over the register mean, aimed at 0.3;
+# it acts above 0.36 ns, because the earliest macros also set the five trees' clk_core spread (limit 0.7 ns):
+# run r24's working build read 0.706 ns with the calendars 0.39 and 0.42 ns ahead of the top's registers
+set eco_lead_clock       clk_core
+set eco_lead_pins        {A_CLK B_CLK}
+set eco_lead_min         0.22
+set eco_lead_max         0.36
+set eco_lead_target      $calendar_clock_lead
+set eco_lead_buffer      sg13g2_buf_1
+set eco_lead_chain_max   4
+set eco_lead_tap_sizes   {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Routing cost the top up to 0.1 ns of mission-mode hold against its global-route estimates (run r13)
 set eco_hold             1
