@@ -3,19 +3,19 @@ imw_slice,bench_fabric_cycles_per_copy,8
 imw_slice,bench_port_cycles_per_cell,32
 imw_slice,bench_saturated_from_ns,91425
 imw_slice,bench_saturated_to_ns,111899
-imw_slice,cell_area_um2,461213
+imw_slice,cell_area_um2,422659
 imw_slice,core_area_um2,1.14496e+06
 imw_slice,die_area_um2,1.17281e+06
-imw_slice,excepted_endpoints,1816
+imw_slice,excepted_endpoints,1798
 imw_slice,exceptions,12
-imw_slice,hold_slack_ns,0.065252
+imw_slice,hold_slack_ns,0.034346
 imw_slice,max_delays_ns,8
 imw_slice,period_ns,8.695
-imw_slice,power_mw,10.237
-imw_slice,setup_slack_ns,0.071958
+imw_slice,power_mw,7.66507
+imw_slice,setup_slack_ns,0.259401
 imw_slice,synth_cells,17826
-imw_slice,timed_endpoints,18852
-imw_slice,wire_length_um,1.2785e+06
+imw_slice,timed_endpoints,18843
+imw_slice,wire_length_um,1.25734e+06
 imw_top,bench_fabric_cycles_per_copy,8
 imw_top,bench_port_cycles_per_cell,32
 imw_top,bench_saturated_from_ns,91425
