@@ -132,9 +132,9 @@ endef
 # build, so that a slice rebuilt later does not change them under a finished top stage.
 TOP_VIEW_FILES     := $(TOP_VIEWS)/imw_slice.lef $(foreach corner,slow typical fast,$(TOP_VIEWS)/imw_slice_$(corner).lib)
 ifeq ($(TOP_SLICE_SOURCE),routed)
-TOP_VIEW_FILES     += $(TOP_VIEWS)/imw_slice_scan_offsets.txt
+TOP_VIEW_FILES     += $(TOP_VIEWS)/imw_slice_scan_offsets.txt $(TOP_VIEWS)/imw_slice_clock_fast.txt
 TOP_SLICE_FILES    := $(SLICE_DIR)/imw_slice.lef $(foreach corner,slow typ fast,$(SLICE_DIR)/imw_slice_$(corner).lib) \
-                      $(SLICE_DIR)/imw_slice_scan_offsets.txt
+                      $(SLICE_DIR)/imw_slice_scan_offsets.txt $(SLICE_DIR)/imw_slice_clock_fast.txt
 TOP_VIEW_INPUTS    := $(TOP_SLICE_FILES)
 else ifeq ($(TOP_SLICE_SOURCE),placed)
 TOP_PLACED_SLICE   := $(SLICE_BUILD)$(wildcard $(SLICE_DB))
@@ -251,6 +251,7 @@ $(TOP_VIEW_FILES) &: $(TOP_BUILD)/views.hash
 	cp $(SLICE_DIR)/imw_slice_typ.lib $(TOP_VIEWS)/imw_slice_typical.lib
 	cp $(SLICE_DIR)/imw_slice_fast.lib $(TOP_VIEWS)/imw_slice_fast.lib
 	cp $(SLICE_DIR)/imw_slice_scan_offsets.txt $(TOP_VIEWS)/imw_slice_scan_offsets.txt
+	cp $(SLICE_DIR)/imw_slice_clock_fast.txt $(TOP_VIEWS)/imw_slice_clock_fast.txt
 else ifneq ($(TOP_PLACED_SLICE),)
 $(TOP_VIEW_FILES) &: $(TOP_BUILD)/views.hash
 	$(call top_stage,$(TOP_RUN) SLICE_DB=$(SLICE_DB) SLICE_SDC=$(CURDIR)/$(SLICE_SDC) VIEW_CORNER=lef \

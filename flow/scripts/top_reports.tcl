@@ -104,3 +104,101 @@ proc slice_scan_held_out {} {
   }
   return [concat $held_out [all_outputs]]
 }
+
+# ----------------------------------------------------------------
+# Top input ports in shift
+# ----------------------------------------------------------------
+# In shift every input port's delay counts from the register nearest the mean clk_scan arrival. The top alone
+# takes that mean over its own registers, since the slices are macros there; the flat design takes it over
+# every register of the five trees. Run r27's flat session read fab_credit into u_fabric_tx.credit_q at
+# +0.019 ns in shift at the fast corner, below the top's own sign-off, because the slices' registers are
+# reached earlier on the whole than the top's. The flat mean is estimated here from the slice view's own
+# register arrivals (its clock table of the fast corner) added to the arrival at each slice's clock pins,
+# and the top's input ports are repaired with the hold margin plus the amount by which the flat mean is
+# earlier than the top's.
+proc flat_mean_offset {corner} {
+  global slice_master
+  set table $::env(SLICE_VIEWS)/${slice_master}_clock_$corner.txt
+  if {![file readable $table]} {
+    error "no clock table of the slice's $corner view: $table"
+  }
+  set inside [dict create]
+  set channel [open $table]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(\S+)\s+registers\s+(\d+)\s+earliest\s+\S+\s+latest\s+\S+\s+mean\s+(\S+)} $line -> port count mean]} {
+      if {![string is double -strict $mean]} {
+        error "$table: unreadable line '$line'"
+      }
+      dict set inside $port [list $count $mean]
+    }
+  }
+  close $channel
+  if {![dict exists $inside clk_core] || ![dict exists $inside clk_rx]} {
+    error "$table: no register line for clk_core and clk_rx"
+  }
+
+  lassign [::clock_arrival::measure clk_scan] name pins means
+  if {![dict exists $means $corner]} {
+    error "clk_scan has no register arrival at the $corner corner"
+  }
+  set top_count [dict size $pins]
+  set top_mean  [sta::time_sta_ui [dict get $means $corner]]
+  set sum   [expr {$top_count * $top_mean}]
+  set count $top_count
+  set slices [get_cells -filter "ref_name == $slice_master"]
+  if {[llength $slices] == 0} {
+    error "no $slice_master instance"
+  }
+  foreach slice $slices {
+    set slice_name [get_full_name $slice]
+    dict for {port figures} $inside {
+      lassign $figures registers mean
+      set pin [sta::find_pin $slice_name/$port]
+      if {$pin eq "" || $pin eq "NULL"} {
+        error "no pin $slice_name/$port"
+      }
+      set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      if {![dict exists $arrivals clk_scan $corner]} {
+        error "no clk_scan arrival at $slice_name/$port at the $corner corner"
+      }
+      set at_pin [sta::time_sta_ui [dict get $arrivals clk_scan $corner]]
+      set sum   [expr {$sum + $registers * ($at_pin + $mean)}]
+      incr count $registers
+    }
+  }
+  set flat_mean [expr {$sum / $count}]
+  puts [format "clk_scan mean arrival, %s: top %.3f ns over %d registers, flat %.3f ns over %d registers" \
+    $corner $top_mean $top_count $flat_mean $count]
+  return [expr {$top_mean - $flat_mean}]
+}
+
+# The hold margin at the top's input ports in shift
+proc port_input_margin {} {
+  global hold_margin
+  set offset [flat_mean_offset fast]
+  set margin [expr {$hold_margin + max(0.0, $offset)}]
+  puts [format "top input ports: flat mean %.3f ns earlier, hold margin %.3f ns" $offset $margin]
+  return $margin
+}
+
+# Every endpoint that a data input port reaches, but the outputs. The mode pins are held by case analysis and
+# the resets have no hold check in shift, so they are left out.
+proc port_input_endpoints {} {
+  set ports {}
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    if {$name ni {scan_en test_mode trst_n} && ![string match rst_* $name]} {
+      lappend ports $port
+    }
+  }
+  set found {}
+  foreach pin [get_fanout -from $ports -endpoints_only -flat] {
+    if {[get_property $pin direction] eq "input"} {
+      lappend found $pin
+    }
+  }
+  if {![llength $found]} {
+    error "no endpoint behind the input ports"
+  }
+  return $found
+}
