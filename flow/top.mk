@@ -132,9 +132,9 @@ endef
 # build, so that a slice rebuilt later does not change them under a finished top stage.
 TOP_VIEW_FILES     := $(TOP_VIEWS)/imw_slice.lef $(foreach corner,slow typical fast,$(TOP_VIEWS)/imw_slice_$(corner).lib)
 ifeq ($(TOP_SLICE_SOURCE),routed)
-TOP_VIEW_FILES     += $(TOP_VIEWS)/imw_slice_scan_offsets.txt $(TOP_VIEWS)/imw_slice_clock_fast.txt
+TOP_VIEW_FILES     += $(TOP_VIEWS)/imw_slice_scan_offsets.txt
 TOP_SLICE_FILES    := $(SLICE_DIR)/imw_slice.lef $(foreach corner,slow typ fast,$(SLICE_DIR)/imw_slice_$(corner).lib) \
-                      $(SLICE_DIR)/imw_slice_scan_offsets.txt $(SLICE_DIR)/imw_slice_clock_fast.txt
+                      $(SLICE_DIR)/imw_slice_scan_offsets.txt
 TOP_VIEW_INPUTS    := $(TOP_SLICE_FILES)
 else ifeq ($(TOP_SLICE_SOURCE),placed)
 TOP_PLACED_SLICE   := $(SLICE_BUILD)$(wildcard $(SLICE_DB))
@@ -161,7 +161,8 @@ TOP_REPAIR_INPUTS    := $(TOP_SCRIPTS)/top_repair.tcl $(TOP_CLOCKED) $(TOP_BUILD
 TOP_GROUTE_INPUTS    := $(TOP_SCRIPTS)/top_groute.tcl $(TOP_CLOCKED) $(TOP_BUILD)/tools.txt
 TOP_ROUTE_INPUTS     := $(TOP_SCRIPTS)/top_route.tcl $(TOP_CLOCKED) $(TOP_BUILD)/tools.txt
 TOP_ECO_INPUTS       := $(TOP_SCRIPTS)/top_route_eco.tcl $(TOP_SCRIPTS)/eco_repair.tcl $(TOP_CLOCKED) $(TOP_BUILD)/tools.txt
-TOP_SCAN_ECO_INPUTS  := $(TOP_SCRIPTS)/top_scan_eco.tcl $(TOP_SCRIPTS)/eco_repair.tcl $(TOP_CLOCKED) $(TOP_BUILD)/tools.txt
+TOP_SCAN_ECO_INPUTS  := $(TOP_SCRIPTS)/top_scan_eco.tcl $(TOP_SCRIPTS)/eco_repair.tcl $(TOP_SCRIPTS)/handoff_spef.tcl \
+                        $(TOP_CLOCKED) $(TOP_BUILD)/tools.txt
 TOP_FINAL_INPUTS     := $(TOP_SCRIPTS)/top_final.tcl $(TOP_CLOCKED) $(TOP_BUILD)/tools.txt
 TOP_GDS_INPUTS       := $(TOP_SCRIPTS)/top_stream.py $(TOP_SETTINGS) $(SLICE_GDS) $(TOP_VIEWS)/imw_slice.lef \
                         $(TOP_PLATFORM)/sg13g2.lyt $(TOP_PLATFORM)/sg13g2.map
@@ -251,7 +252,6 @@ $(TOP_VIEW_FILES) &: $(TOP_BUILD)/views.hash
 	cp $(SLICE_DIR)/imw_slice_typ.lib $(TOP_VIEWS)/imw_slice_typical.lib
 	cp $(SLICE_DIR)/imw_slice_fast.lib $(TOP_VIEWS)/imw_slice_fast.lib
 	cp $(SLICE_DIR)/imw_slice_scan_offsets.txt $(TOP_VIEWS)/imw_slice_scan_offsets.txt
-	cp $(SLICE_DIR)/imw_slice_clock_fast.txt $(TOP_VIEWS)/imw_slice_clock_fast.txt
 else ifneq ($(TOP_PLACED_SLICE),)
 $(TOP_VIEW_FILES) &: $(TOP_BUILD)/views.hash
 	$(call top_stage,$(TOP_RUN) SLICE_DB=$(SLICE_DB) SLICE_SDC=$(CURDIR)/$(SLICE_SDC) VIEW_CORNER=lef \
@@ -311,10 +311,17 @@ $(TOP_BUILD)/6_3_eco.odb: $(TOP_BUILD)/6_3_eco.hash
 	$(call top_stage,$(TOP_FUNC) ECO_STEP=extract STAGE_INPUT=$(TOP_BUILD)/6_2_route.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_route_eco.tcl,$(TOP_BUILD)/6_3_extract.log)
 	$(call top_stage,$(TOP_FUNC) ECO_STEP=repair $(if $(ROUTE_THREADS),ROUTE_THREADS=$(ROUTE_THREADS)) STAGE_INPUT=$(TOP_BUILD)/6_2_route.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_route_eco.tcl,$(TOP_BUILD)/6_3_eco.log)
 
-# The slices' scan inputs get their shift hold margin again on the routed wires, in a second ECO.
+# Shift hold is repaired again on the routed wires, in a second ECO. Its parasitics are extracted as for the
+# hand-off, one session a corner at the sign-off capacitance scale, and read ahead of the constraints.
+TOP_SCAN_SPEF = LOAD_SPEF_slow=$(CURDIR)/$(TOP_BUILD)/6_4_scan_before_slow.spef \
+                LOAD_SPEF_fast=$(CURDIR)/$(TOP_BUILD)/6_4_scan_before_fast.spef
 $(TOP_BUILD)/6_4_scan.odb: $(TOP_BUILD)/6_4_scan.hash
-	$(call top_stage,$(TOP_SHIFT) ECO_STEP=extract STAGE_INPUT=$(TOP_BUILD)/6_3_eco.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_scan_eco.tcl,$(TOP_BUILD)/6_4_extract.log)
-	$(call top_stage,$(TOP_SHIFT) ECO_STEP=repair $(if $(ROUTE_THREADS),ROUTE_THREADS=$(ROUTE_THREADS)) STAGE_INPUT=$(TOP_BUILD)/6_3_eco.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_scan_eco.tcl,$(TOP_BUILD)/6_4_scan.log)
+	@for corner in slow fast; do \
+	  HANDOFF_DB=$(TOP_BUILD)/6_3_eco.odb HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(TOP_BUILD)/6_4_scan_before_$$corner.spef \
+	    $(TOP_OPENROAD) $(TOP_SCRIPTS)/handoff_spef.tcl > $(TOP_BUILD)/6_4_extract_$$corner.log 2>&1 \
+	  || { tail -n 20 $(TOP_BUILD)/6_4_extract_$$corner.log; exit 1; }; \
+	done
+	$(call top_stage,$(TOP_SHIFT) $(TOP_SCAN_SPEF) ECO_STEP=repair $(if $(ROUTE_THREADS),ROUTE_THREADS=$(ROUTE_THREADS)) STAGE_INPUT=$(TOP_BUILD)/6_3_eco.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_scan_eco.tcl,$(TOP_BUILD)/6_4_scan.log)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.hash
 	$(call top_stage,$(TOP_FUNC) STAGE_INPUT=$(TOP_BUILD)/6_4_scan.odb $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_final.tcl,$(TOP_BUILD)/6_final.log)

@@ -34,7 +34,9 @@ if {$::env(ECO_STEP) eq "extract"} {
   write_spef $out_dir/${eco_stage}_before.spef
   exit
 }
-read_spef $out_dir/${eco_stage}_before.spef
+if {![info exists ::load_spef_read]} {
+  read_spef $out_dir/${eco_stage}_before.spef
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Instances and their masters ahead of the repair

@@ -22,5 +22,13 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 # of its own. With the tree built, the port delays count from the registers' mean clock arrival.
 set ::clock_tree_built 1
 set flow_mode $::env(FLOW_MODE)
+# A stage that times extracted wires reads them first, because the port delays take their reference register
+# from the clock arrivals at the time the constraints are read, as sign-off does.
+if {[info exists ::env(LOAD_SPEF_slow)] && [info exists ::env(LOAD_SPEF_fast)]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(LOAD_SPEF_$corner)
+  }
+  set ::load_spef_read 1
+}
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
