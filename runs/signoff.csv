@@ -20,16 +20,16 @@ imw_top,bench_fabric_cycles_per_copy,8
 imw_top,bench_port_cycles_per_cell,32
 imw_top,bench_saturated_from_ns,91425
 imw_top,bench_saturated_to_ns,111899
-imw_top,cell_area_um2,393743
+imw_top,cell_area_um2,394859
 imw_top,core_area_um2,5.64001e+06
 imw_top,die_area_um2,5.65994e+06
 imw_top,excepted_endpoints,2770
 imw_top,exceptions,17
-imw_top,hold_slack_ns,0.053672
+imw_top,hold_slack_ns,0.064007
 imw_top,max_delays_ns,8
 imw_top,period_ns,8.695
-imw_top,power_mw,42.7746
-imw_top,setup_slack_ns,0.618702
+imw_top,power_mw,42.7762
+imw_top,setup_slack_ns,0.62061
 imw_top,synth_cells,12348
 imw_top,timed_endpoints,19390
-imw_top,wire_length_um,1.10654e+06
+imw_top,wire_length_um,1.10724e+06
