@@ -28,7 +28,9 @@ CHAIN_NAME = re.compile(r"^(delaybuf_|clock_port_|clock_delay|clock_chain_)")
 TREE_NAME = re.compile(r"^(clkbuf_|clock_|calendar_tap|sram_tap|eco_clock_trim)")
 CLOCK_NET_NAME = re.compile(r"_clk(_|$)")
 BUFFER_CELL = re.compile(r"^sg13g2_(buf|inv)_")
-REGISTER_CELL = re.compile(r"^sg13g2_(s?df|dl)")
+# Flip-flops and latches (sg13g2_dlh*, sg13g2_dll*); the hold cells (sg13g2_dlygate*) count as other logic.
+# Until run r30 the pattern took every sg13g2_dl* cell, so the hold cells were counted as registers.
+REGISTER_CELL = re.compile(r"^sg13g2_(s?df|dl[hl])")
 
 
 def kind(name, cell):
