@@ -383,17 +383,24 @@ listed below, and every fix is in the plan and the flow.
        lines its ``clk_rx`` tree up with its ``clk_core`` tree itself, and the
        top matches its two clock pins, because the slice's shift sign-off
        times both pins at one arrival (run r21 missed flat hold by 0.054 ns
-       while the top aimed the pins apart).
-     - flat checks of ``make signoff`` in ``shift`` and capture at the slow,
-       typical and fast corners
+       while the top aimed the pins apart). The slice's routed shift ECO
+       repairs the paths between its two trees with 0.13 ns, because the
+       top's trees still deliver the two pins up to 0.05 ns apart.
+     - flat checks in ``shift`` and capture at the slow, typical and fast
+       corners, run in release run r33 (flat hold at the fast corner +0.021 ns in every mode, +0.078 ns typical, +0.128 ns slow)
    * - B4. The macro lead is taken from the register mean
      - A bank address register 0.19 ns before its tree's mean sees a lead of
        only 0.11 ns at a 0.30 ns aim, so its input hold needs about 0.09 ns
        more delay at the slow corner, and a leaner tree widens this.
      - minor
      - The tap reports give each macro's lead over the registers that drive
-       its inputs, and hold repair covers what remains.
-     - sign-off hold at both levels, hold-cell share
+       its inputs, and hold repair covers what remains. The routed ECO of
+       each level measures every lead again on the extracted wires and
+       brings one outside 0.22 to 0.36 ns towards 0.30 ns (Design
+       Specification, section 10.1).
+     - sign-off hold at both levels and the hold-cell share, ``make
+       clock-trees`` on the sign-off parasitics, in release run r33
+       (macro leads 0.243 to 0.352 ns; hold +0.034 ns slice, +0.064 ns top)
    * - B5. A margin equal to the error leaves no slack
      - A 0.10 ns shift margin at the slice scan inputs against a view-to-flat
        disagreement of up to 0.1 ns leaves the worst scan input at 0 ps flat,
@@ -401,12 +408,17 @@ listed below, and every fix is in the plan and the flow.
      - minor
      - The slice build measures the disagreement on its new views at every
        corner, and the top repairs the scan inputs with the largest plus
-       0.05 ns and every other endpoint with 0.05 ns.
-     - scan-input rows of the flat ``shift`` sessions in ``make signoff``
+       0.05 ns and every other endpoint with 0.05 ns, after the tree and again
+       on the routed wires (Design Specification, section 11.4).
+     - scan-input rows of the flat ``shift`` sessions, in release run
+       r33 (scan inputs +0.126 to +0.144 ns at the fast corner)
    * - B6. The power split did not add up
      - The first split left out the 32 clock gates (0.06 mW) and gave 13 nets
        for a class queue's tree.
      - minor
      - The split names every kind and must add up to the sign-off figure,
        and the class queue's release 1.1 tree is stated as 41 buffers.
-     - ``make record-power`` and its bad case ``make record-power-bad``
+     - ``make record-power`` and its bad case ``make record-power-bad``;
+       both levels add up in release run r33. The split counted the hold
+       cells among the registers until the script was corrected after that
+       run (run record of runs r24 to r33, section 6)

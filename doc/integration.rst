@@ -8,14 +8,16 @@ Integration Notes
 Jonesboro-IMW is integrated as one hard block, ``imw_top``, which holds four
 placements of the hardened slice ``imw_slice``. It sits between the port
 framers on its north side and the fabric interface on its south side. This
-document describes release 1.1, which changes only the flow of release 1.0
-(run r18). Release 1.1 shares the tie cells, which makes the slice narrower
-and the outline shorter, and it starts the top's rows inside the outline.
-The ports, pin sides, clocks, modes and constraints are those of release
-1.0. The figures in sections 1 to 3 and 8 come from the layouts of run r19
-(``make signoff`` in the working build, with the flow of commit
-``bf4fb78``), read by ``scripts/records/layout_facts.tcl``, unless another
-source is named. Where the Design Specification gives a planned figure, the
+document describes release 1.2, which changes only the flow of release 1.1:
+leaner clock trees at both levels and shift hold repaired again on the routed
+wires. The ports, pin sides, outline, floorplan, clocks, modes and
+constraints are those of release 1.1. The figures in sections 1 to 3 come
+from the layouts of run r19 (``make signoff`` in the working build, with the
+flow of commit ``bf4fb78``), read by ``scripts/records/layout_facts.tcl``,
+because release 1.2 changes no floorplan, pin or power-grid script or
+setting; they were not read again on release 1.2's layouts. The figures in sections 4, 8 and 10 come
+from release run r33 (commit ``7b182b3``), unless another source is named.
+Where the Design Specification gives a planned figure, the
 as-built figure here applies.
 
 The outlines of both levels are listed below. Coordinates in this document
@@ -185,20 +187,20 @@ chip should not connect to them.
 The clock and reset inputs are listed below. The four functional clock
 groups are asynchronous to each other. The insertion delay is that of the
 flat design at the slow corner, from the clock pin to the block's registers,
-as the project's clock-tree check measured it in run r17 (``tck`` from the
-top's sign-off).
+as the project's clock-tree check measured it on the sign-off parasitics in
+release run r33 (``tck`` from the top's sign-off).
 
 .. table:: Clock and reset inputs
 
    ================  ======================  ==============  ============================  ==================
    Input             Source                  Pin             Requirement                   Insertion (ns)
    ================  ======================  ==============  ============================  ==================
-   ``clk_core``      chip clock pin          south centre    115 MHz                       2.55 to 3.19,
-                                                                                           register mean 3.02
-   ``clk_rxN``       port framer ``N``       north, port N   62.5 MHz, forwarded with the  2.91 to 3.03
+   ``clk_core``      chip clock pin          south centre    115 MHz                       3.34 to 4.02,
+                                                                                           register mean 3.68
+   ``clk_rxN``       port framer ``N``       north, port N   62.5 MHz, forwarded with the  3.70 to 4.06
                                                              port's words
-   ``clk_fab``       fabric interface        south centre    100 MHz                       3.10 to 3.18
-   ``tck``           chip test access port   north-west      10 MHz                        mean 2.59
+   ``clk_fab``       fabric interface        south centre    100 MHz                       3.67 to 3.83
+   ``tck``           chip test access port   north-west      10 MHz                        mean 3.05
    ``rst_core_n``    chip reset              south centre    active low, any time
    ``rst_rxN_n``     port framer ``N``       north, port N   active low, any time
    ``rst_fab_n``     fabric interface        south centre    active low, any time
@@ -288,15 +290,15 @@ pins (``clk_core``, ``clk_rx0`` to ``clk_rx3``, ``clk_fab`` and ``tck``), with
 The block's trees are balanced for one scan clock that reaches the seven
 pins at the same time. The flat timing in shift and capture applied the scan
 clock to all seven pins at the same instant, with the constraints' hold
-uncertainty of 50 ps, and kept 34 ps (shift) and 34 ps (capture) of hold
-slack at the fast corner in run r19 (5 ps and 15 ps in release 1.0). Nothing
+uncertainty of 50 ps, and kept 21 ps (shift) and 21 ps (capture) of hold
+slack at the fast corner in release run r33 (34 ps in release 1.1, 5 ps and
+15 ps in release 1.0). Nothing
 beyond that uncertainty covers skew between the pins, so the chip must
 deliver the scan clock to the seven pins with less than 50 ps of skew. In
 shift the scan inputs are timed from the clock at the block's registers,
 with 0 ns hold and 10 ns setup (Design Specification, section 3.3). The
-worst of them, a ``slice1_scan_in`` input into
-``u_slice1/u_rx_fifo.g_entry[2].entry_q[1]``, keeps 67 ps at the fast corner
-(``slice1_scan_in[0]`` with 5 ps in release 1.0), so the chip should launch the scan inputs with
+worst of them, a ``slice2_scan_in`` input into slice 2, keeps 126 ps at the fast corner
+(67 ps in release 1.1 and 5 ps in release 1.0), so the chip should launch the scan inputs with
 margin, for example from the falling edge of the scan clock.
 
 The block has 34 chains, seven per slice and six at the top, with 20,204
@@ -330,7 +332,7 @@ cycles. Every other chain takes one cycle per register. A
 full load of the longest chain takes 668 cycles (26.7 us at 25 MHz).
 
 The project's scan shift simulation shifts a pattern through all 34 chains
-in ``make signoff``. On the run r19 netlists all 34 chains passed.
+in ``make signoff``. On the release run r33 netlists all 34 chains passed.
 
 9. March Test through the Test Access Port
 ==========================================
@@ -421,10 +423,10 @@ carry is listed below.
   scan inputs have no timing arc, and no view of ``shift`` exists. Section 8
   gives the scan timing.
 * The top's ``min_clock_tree_path`` and ``max_clock_tree_path`` values do not
-  describe its clock tree (in run r17's views ``clk_core`` reads 2.08 ns and
-  1.37 ns at the slow corner, min above max). The latest sinks are the
+  describe its clock tree (in release run r33's views ``clk_core`` reads
+  2.11 ns and 1.39 ns at the slow corner, min above max). The latest sinks are the
   slices' clock pins, and the view's writer takes their latency at the pin
-  without the latency that the slice view adds inside (1.54 ns in run r17),
+  without the latency that the slice view adds inside (2.105 ns in run r33),
   as the views' own latency report shows. The insertion delays of section 4
   apply instead.
 * The load test reads the top's views only. The slice's views serve the
@@ -434,17 +436,15 @@ carry is listed below.
 ==============
 
 Release 1.0 was signed off by one ``make signoff`` from a clean checkout at
-the release bars (run r18, README). Release 1.1 passed ``make signoff`` at
-the release bars in the working build (run r19). Its run from a clean
-checkout (run r20) had not ended when these notes were written, and the
-README gives its state. Release 1.1 closes the release 1.0 item
-on supply shapes beyond the top's south and north edges, because every
-supply shape now lies inside the outline (section 3). The items below remain
-for integration.
+the release bars (run r18, README), release 1.1 by run r20 and release 1.2 by
+run r33. Release 1.1 closed the release 1.0 item on supply shapes beyond the
+top's south and north edges, because every supply shape lies inside the
+outline (section 3). The items below remain for integration.
 
-* The scan inputs keep 67 ps of flat shift hold at the fast corner in run
-  r19, against 50 ps of hold uncertainty, so the chip's scan input timing
-  decides whether they hold (section 8).
+* The scan inputs keep 126 ps of flat shift hold at the fast corner in run
+  r33, against 50 ps of hold uncertainty, and the flat design keeps 21 ps in
+  shift and capture, so the chip's scan clock skew and scan input timing
+  decide whether they hold (section 8).
 * Neither level's sign-off checked metal density, so the chip's fill and
   density check must cover the block.
 * The timing views carry no supply pins and no ``shift`` view, and the top's

@@ -714,6 +714,13 @@ because the top now repairs shift hold with a 0.10 ns margin at every shift
 endpoint, and not only at the slices' scan inputs that need it (section
 9.9 gives the ties, the README the hold-cell share).
 
+Release 1.2's release run r33 places 110,224 standard cells (22,899 per
+slice and 18,628 at the top). Its leaner trees hold 693 buffers per slice and
+712 at the top with no dummy loads, its balancing chains 123 and 423 small
+cells, and its hold cells number 396 per slice and 1,357 at the top
+(``runs/r33_instance_kinds.txt``; the run record of runs r24 to r33 compares
+the two releases by level).
+
 9.9 Tie cells
 -------------
 
@@ -954,6 +961,16 @@ macro's lead over the registers that drive its inputs, because hold at a macro
 input depends on that lead and not on the mean. Hold repair covers what a
 short lead leaves.
 
+Routed estimates still read the trees up to 0.45 ns slower than the extracted
+wires, and not evenly: run r22's flat check found both calendars 0.52 to
+0.55 ns ahead of the top's register mean and the slices' bank 0 0.15 ns
+ahead. The routed ECO stage of each level (``flow/scripts/eco_repair.tcl``)
+therefore measures each macro's lead once more on the extracted wires. A macro
+more than 0.36 ns ahead gets a chain of ``sg13g2_buf_1`` cells
+(``clock_chain_lead*``) beside its clock pins, of the length that brings its
+lead closest to 0.30 ns; one less than 0.22 ns ahead gets the tap buffer size
+that does. The chain cells count with the tree's balancing chains.
+
 11. Timing Budgets
 ==================
 
@@ -1030,6 +1047,29 @@ parasitics under the same shift constraints. On release 1.1's slice it was
 The top repairs the scan inputs again with the largest excess plus 0.05 ns,
 with every other endpoint held out of that pass, and flat hold in ``shift``
 and capture at the fast corner gates the top's build.
+
+That pass ran on placement estimates, and the routed repair that follows
+works in ``func`` alone, so run r21 lost about 0.11 ns at the scan inputs
+between the two and read -0.007 ns flat. Both levels therefore repair shift
+hold once more on the extracted wires of the routed database, each in an ECO
+stage of its own. The slice repairs every shift endpoint with 0.05 ns and then
+the paths between its ``clk_core`` and ``clk_rx`` registers, either way, with
+0.13 ns, because the top's trees deliver the two clock pins up to 0.05 ns
+apart in ``shift`` while the slice's own sign-off times them at one arrival.
+
+The top's routed shift stage repairs every endpoint with 0.05 ns and then
+the slices' scan inputs with their wider margin. It reads the routed wires as
+the hand-off and the flat checks read them: extracted once for each corner in
+a session of its own, with the sign-off via resistances and the sign-off
+capacitance scale of that corner (1.12 slow, 0.88 fast), and read in before
+the constraints, so that the port delays take their reference register from
+the extracted clock arrivals. Before, the stage repaired the scan inputs
+alone, on one nominal extraction read at both corners after the constraints.
+On run r29's top that session read ``fab_credit``
+into ``u_fabric_tx.credit_q`` at +0.064 ns in ``shift`` at the fast corner,
+where the top alone on the fast hand-off parasitics reads +0.025 ns and the
+flat design +0.019 ns, so the path was left below the project's flat target
+of +0.020 ns.
 
 12. Known Hazards
 =================

@@ -42,6 +42,19 @@ macros. A dash means the run did not reach that stage.
    r21    top        release 1.2 flow, clean clone  +0.518    0         +0.052     0         0      395,369     r21_clock_power.rst
    r22    both       working build, same commit     = r21     = r21     = r21      = r21     = r21  = r21       r21_clock_power.rst
    r23    slice      routed, electrical check       --        --        --         --        --     --          r21_clock_power.rst
+   r24    flat       working build, flat hold gate  --        --        -0.093     --        --     --          r24_release.rst
+   r25    both       clean clone, stopped by hand   --        --        --         --        --     --          r24_release.rst
+   r26    slice      release 1.2 flow, clean clone  +0.259    0         +0.034     0         0      422,659     r24_release.rst
+   r26    top        release 1.2 flow, clean clone  +0.619    0         +0.054     0         0      393,743     r24_release.rst
+   r27    both       working build, same as r26     = r26     = r26     = r26      = r26     = r26  = r26       r24_release.rst
+   r28    slice      make signoff, release bars     +0.259    0         +0.034     0         0      422,659     r24_release.rst
+   r28    top        make signoff, release bars     +0.619    0         +0.054     0         0      393,743     r24_release.rst
+   r29    flat       working build, flat hold gate  --        --        +0.019     --        --     --          r24_release.rst
+   r30    top        working build, routed shift    +0.621    0         +0.064     0         0      394,859     r24_release.rst
+   r31    both       clean clone, stopped by hand   --        --        --         --        --     --          r24_release.rst
+   r32    both       clean clone, stopped by hand   --        --        --         --        --     --          r24_release.rst
+   r33    slice      release 1.2, release bars      +0.259    0         +0.034     0         0      422,659     r24_release.rst
+   r33    top        release 1.2, release bars      +0.621    0         +0.064     0         0      394,859     r24_release.rst
    =====  =========  =============================  ========  ========  =========  ========  =====  ==========  =============================================
 
 The r01 cell area is the synthesized area at depth 22. Slack of r05 and r06

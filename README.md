@@ -6,105 +6,191 @@ slices (`imw_slice`) each take 64-byte cells from one 1 Gb/s port, store them
 once in two 512x64 SRAM banks and queue one pointer per destination class. The
 top level (`imw_top`) steps through a 256-slot frame calendar, grants one
 slice per slot round-robin and sends the copy on a 64-bit fabric bus. The
-design holds 14 SRAM macros, 83,444 synthesized cells and 114,252 placed
+design holds 14 SRAM macros, 83,444 synthesized cells and 110,224 placed
 standard cells over both levels, in an outline of 5,272.32 x 1,073.52 um.
 
-![Routed slice of run r19 by unit: macros grey, class queues cyan, rx FIFO green, clock tree red, hold cells orange](runs/imw_slice_6_final.png)
+![Routed slice of release run r33 by unit: macros grey, class queues cyan, rx FIFO green, clock tree red, hold cells orange](runs/imw_slice_r33_final.png)
 
-This is release 1.1, built from commit `bf4fb78` and signed off in release
-run r20: one `make signoff` in a fresh clone of that commit, beside the
+This is release 1.2, built from commit `7b182b3` and signed off in release
+run r33: one `make signoff` in a fresh clone of that commit, beside the
 locked limits, with an empty build folder and an empty home, gave `SIGNOFF
 PASS imw_slice` (30 checks) and `SIGNOFF PASS imw_top` (31 checks) at the
-release bars, and every own check passed (17 of 17 steps, 2 h 45). Its
-figures follow further down.
+release bars, and every own check passed (18 of 18 steps, 85 minutes). Release 1.2 recovers
+clock power at both levels. One of its targets stays open: the top's hold
+cells take 5.61% of its cell area against 3.0% (see "What stays open").
+Release 1.1 (run r20) and release 1.0 (run r18) follow further down.
 
-Release 1.2, which recovers clock power, is in progress and not signed off.
-Its flow is in the later commits (`222456d`, `b6dfde2`, `767b473`, `4fbad44`). It was built
-in runs r21 to r23, which reached the slice's sign-off, the top's sign-off
-and the flat hold gate, and its state is given first.
+## Release 1.2
 
-## Release 1.2 in progress
+### What changed from release 1.1
 
 Release 1.2 leaves the RTL, testbench, model, clocks, modes, constraints,
-pins, floorplan, outline and limits as they are and changes the flow:
+pins, floorplan, outline and limits as they are and changes the flow.
 
 * Leaner clock trees at both levels (Design Specification, section 10.2).
   Leaves of at most 8 registers take `sg13g2_buf_2` and stages
   `sg13g2_buf_4`, clusters span 80 um (slice) or 100 um (top), stages are
   200 um apart, and no dummy loads are used. The flow builds the subtree
   behind every clock gate itself, as full leaves of 8, and moves each gate
-  beside its registers. The slice's balancing chains are `sg13g2_buf_4`; the
-  top lines its gated groups up with `sg13g2_buf_1` chains behind the gates.
-* The SRAM and calendar taps are chosen again on global-route estimates,
-  with each macro's lead over the registers that drive its inputs in the
-  tap report. The slice lines the groups behind its clock gates up with
-  `sg13g2_buf_1` chains after the tree builder, those of `clk_rx` on the
-  latest `clk_core` group, and the top matches each slice's `clk_rx` pin to
-  its `clk_core` pin (commits `767b473` and `4fbad44`, taken through routing
-  only on a copy of the flow, not yet in a full build).
-* The slice measures how much hold slack its timing view adds at its scan
-  inputs, against its routed netlist, at every corner, and the top repairs
-  those inputs with that excess plus 0.05 ns and every other shift endpoint
-  with 0.05 ns (section 11.4).
+  beside its registers. The groups behind the clock gates are lined up by
+  `sg13g2_buf_1` chains; in the slice the `clk_rx` groups meet the latest
+  `clk_core` group, and the top matches each slice's `clk_rx` pin to its
+  `clk_core` pin.
+* The top's branch balancing and its `shift` chains on `clk_rx`, `clk_fab`
+  and `tck` are derived again from the slice's views on every build.
+* Macro taps are chosen on global-route estimates, aiming at a 0.30 ns lead,
+  and the routed ECO of each level trims every lead outside 0.22 to 0.36 ns
+  on the extracted wires (section 10.1). The tap report gives each macro's
+  lead over the registers that drive its inputs.
+* Shift hold: the slice measures how much hold slack its timing view adds at
+  its scan inputs, the top repairs those inputs with that excess plus
+  0.05 ns and every other shift endpoint with 0.05 ns, and both levels repair
+  shift hold once more on the routed wires. The top's routed stage reads the
+  wires at the sign-off capacitance scale of each corner (section 11.4).
+* A buffer after each SRAM output whose routed load would pass the pin's
+  limit at the slow corner.
 * Cells are mirrored in database order instead of by `optimize_mirroring`,
-  whose order follows net addresses and made run r19's top place two flops
-  in another orientation than the clean runs. A working build and a clean
-  build of one commit now give byte-identical final DEF and netlists (runs
-  r21 and r22).
-* Records: sign-off power by kind that must add up to the sign-off figure
-  (`make record-power`), the flat shift hold at the slice scan inputs as a
-  row of its own, and a byte comparison of two builds (`make same-build`).
+  whose order follows net addresses; a working build and a clean build of
+  one commit give byte-identical final DEF and netlists (`make same-build`).
+* Records: sign-off power by kind, which must add up to the sign-off figure
+  (`make record-power`), and the flat shift hold at the slice scan inputs as
+  rows of their own.
 
-The release's targets against runs r21 (clean clone of `222456d`) and r22
-(working build of the same commit, equal to r21), at the typical corner with
-the workload's activity for power. None of these runs is a release run.
+The runs are recorded in `runs/r21_clock_power.rst` (r21 to r23) and
+`runs/r24_release.rst` (r24 to r33).
 
-| Target | Release 1.1 (r20) | Release 1.2 target | Runs r21 and r22 | State |
+### Release 1.2 targets
+
+Figures of release run r33, at the typical corner with the workload's
+activity for power. Sign-off figures are the `signoff` command's; "own
+check" marks a figure from the project's own scripts in the same run.
+
+| Target | Release 1.1 (r20) | Release 1.2 target | Run r33 | Source | State |
+|---|---|---|---|---|---|
+| Clock power, slice | 4.38 mW | at most 3.30 mW | 1.88 mW | sign-off, own split | met |
+| Clock power, top's own cells | 5.56 mW | at most 4.40 mW | 3.01 mW | sign-off, own split | met |
+| Total power, slice / top | 10.24 / 55.61 mW | at most 9.30 / 51.00 mW | 7.67 / 42.78 mW | sign-off | met |
+| Tree buffers and dummy loads, slice | 1,432 cells, 44,959 um2 | at most 850, 25,000 um2 | 693 cells, 7,644 um2 | own record | met |
+| Tree buffers and dummy loads, top | 1,926 cells, 46,768 um2 | at most 1,150, 28,000 um2 | 712 cells, 13,329 um2 | own record | met |
+| Hold cells, top / slice | 6.34% / 1.63% | at most 3.0% / 3.0% | 5.61% / 1.53% | own check | open at the top |
+| Flat shift hold at the slice scan inputs, fast | +0.067 ns | at least +0.050 ns | +0.126 ns (slice 2; +0.126 to +0.144 ns over the four) | own check | met |
+| Working build against clean build | top differed | byte-identical | identical at both levels (r33 against working build r30) | own check | met |
+| Every other release 1.1 target | met | still met | see below | | met |
+
+### Release 1.1 targets in run r33
+
+| Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Clock power, slice | 4.38 mW | at most 3.30 mW | 1.86 mW | met in r21 |
-| Clock power, top's own cells | 5.56 mW | at most 4.40 mW | 2.93 mW | met in r21 |
-| Total power, slice / top | 10.24 / 55.61 mW | at most 9.30 / 51.00 mW | 7.66 / 42.72 mW | met in r21 |
-| Tree buffers and dummy loads, slice | 1,432 cells, 44,959 um2 | at most 850, 25,000 um2 | 693 cells, 7,653 um2 | met in r21 |
-| Tree buffers and dummy loads, top | 1,926 cells, 46,768 um2 | at most 1,150, 28,000 um2 | 716 cells, 13,494 um2 | met in r21 |
-| Hold cells, top / slice | 6.34% / 1.63% | at most 3.0% / 3.0% | 5.71% / 1.90% | open at the top |
-| Flat shift hold at the slice scan inputs, fast | +0.049 ns (read again) | at least +0.050 ns | -0.007 ns | open |
-| Working build against clean build | top differed | byte-identical | identical at both levels | met for `222456d` |
-| Every other release 1.1 target | met | still met | see below | open |
+| Tie cells on reset pins | at most 600 per slice, 550 at the top | 471 per slice, 374 at the top | own check | met |
+| Largest tie-net fanout | at most 8, electrical check passes | 8, electrical check passes at both levels | own check, sign-off | met |
+| Slice die area | at most 1,185,000 um2 at 52% start | 1,172,814 um2 (1,124.16 x 1,043.28 um), start 51.88% | sign-off, own check | met |
+| Top die area | at most 5,700,000 um2 | 5,659,941 um2 (5,272.32 x 1,073.52 um) | sign-off | met |
+| Supply shapes past the top's outline | none, on any layer | none | own check | met |
+| Flat shift hold, fast | at least +0.020 ns | +0.021 ns in shift and capture (scan inputs +0.126 ns) | own check | met |
+| Fabric throughput | 8 `clk_fab` cycles per copy | 8 | bench `test=workload` | met |
+| Port throughput | 32 port cycles per cell | 32 | bench `test=workload` | met |
+| Testbench | every run passes | every run at both levels, on RTL and netlists | sign-off | met |
+| Coverage | 90% lines and branches | 98.7% lines, 97.6% branches (top); 98.5%, 97.8% (slice) | sign-off | met |
+| Mutants, own bench | sign-off's release bar | top 93.3% of all, 95.0% of control; slice 96.7%, 100% | sign-off | met |
+| Size, synthesized | about 83,000 instances | 83,444 over the levels (sign-off's count) | sign-off | met |
+| Size, placed | about 83,000 instances | 110,224 (slice 22,899, top 18,628), 32% above | own record | reported |
+| Outline, locked goal | slice 1,216,000 um2, top 5,836,000 um2 | 1,172,814 um2, 5,659,941 um2 | sign-off | met |
+| Sign-off at the release bars | SIGNOFF PASS | PASS (30 checks), PASS (31 checks) | sign-off | met |
+| Setup, slow corner | 0 ns | slice +0.259 ns, top +0.621 ns | sign-off | met |
+| Hold, 3 corners, 2 modes | 0 ns | slice +0.034 ns, top +0.064 ns (both fast) | sign-off | met |
+| Hold across the hierarchy, 3 modes | 0 ns | +0.021 ns (flat, func, shift and capture, fast) | own check | met |
+| Hold at 1.2 V, 25 C, every level and mode | 0 ns | +0.078 ns (flat and top), +0.086 ns (slice) | own check | met |
+| Grant and offer budgets, 4 placements | met flat | at least +4.27 ns setup, +0.13 ns hold | own check | met |
+| Hold buffers | under 10% of cell area | slice 1.53%, top 5.61% | own check | met |
+| clk_core insertion | 5.1 ns | 4.016 ns (flat) | own check | met |
+| clk_core skew, five trees | 0.7 ns | 0.679 ns (flat) | own check | met |
+| Macro clock lead | 0.2 to 0.5 ns | 0.243 to 0.352 ns (18 pins) | own check | met |
+| Port and fabric domain skew | 0.5 ns | 0.241 ns (each `clk_rx`), 0.164 ns (`clk_fab`) (flat) | own check | met |
+| Static IR drop | 2.0% slice, 1.0% top | 0.076%, 0.311% (strap ends as sources) | sign-off | met |
+| Scan chains | at most 700 flops | slice 7 x 580 or fewer, top 6 x 668 or fewer; 34 chains shift | own check | met |
+| Channel between slices | under 40 um | 30.24 um | own check | met |
+| Outline | about 5:1 | 4.91:1 | own check | met |
+| DRC and LVS | clean | 0 markers and LVS clean at both levels | sign-off | met |
+| Hand-off package | every view of each level | complete: slice 24 files, top 43 files | own check | met |
+| One clean make signoff passes | every level and check | 18 of 18 steps, 85 minutes | run r33 | met |
 
-What stands open, with its cause (run r21's record, `runs/r21_clock_power.rst`):
+The run record, `runs/r24_release.rst`, gives release 1.1 against release
+1.2 by level (tree cells, chains, clock and total power, hold cells,
+insertion, spread, macro leads and domain skew) and the power split by kind,
+which adds up to the sign-off figures (`runs/r33_power_kinds.txt`).
 
-* Flat hold in `shift` and capture at the fast corner is -0.054 ns on the
-  slices' own `clk_core` to `clk_rx` crossings in run r21. The slice's shift
-  sign-off times them with both clock pins at one arrival, while run r21's
-  top delivered `clk_rx` later by the difference of the slice's two
-  insertions. Commit `4fbad44` lines the slice's two trees up inside it and
-  matches the pins again; no flat check has run on it yet.
-* The clock-tree check (flows' own extraction, run r22) misses 11 items:
-  spread 0.886 ns against 0.7 ns, both calendars' leads (0.55 ns) and bank
-  0's (0.15 to 0.19 ns) outside 0.2 to 0.5 ns, and `clk_rx` domain skew
-  0.539 ns against 0.5 ns. The top's tree stage misread registers later
-  than half the period as falling-edge ones (fixed in `b6dfde2`); the
-  builder's balance of the clock gates leaves the gated groups up to
-  0.45 ns apart once extracted; and the egress FIFO's entries spread the
-  top's registers over 0.458 ns.
-* The top's hold cells stay at 5.71%, mostly on the slices' `rx` inputs:
-  the slices' `clk_rx` registers are reached about 3.5 ns after the port
-  edge, in line with `clk_core` for `shift`, while the port data keeps its
-  0.8 ns minimum delay from that edge. Commit `4fbad44` moves that delay
-  into the slice and does not change it (768 hold cells at the top's
-  mission repair on a copy of the flow).
-* The scan inputs keep their wider margin only in the top's shift repair
-  stage; the global-route and routed repairs use 0.05 ns.
-* The slice's electrical check fails on one SRAM output,
-  `u_residue.u_macro/A_DOUT[14]` at 64.44 fF against 64 fF at the slow
-  corner. A 15% margin in the routed repair (`b6dfde2`) did not change it
-  (run r23), because the flow's repair saw no violation on that net.
-* `runs/signoff.csv` still holds release 1.1's figures, so the `record`
-  check fails at both levels until it is recorded from the new layouts.
-* The Integration Notes' clock insertion delays (section 4) and
-  clock-tree-path note (section 10) still give run r17's figures.
+### Smallest margins of run r33
+
+The three smallest setup and hold margins of each level, as
+`runs/r33_margins.txt` gives them. Every one meets its limit.
+
+| Level | Check | Slack (ns) | Path | What limits it |
+|---|---|---|---|---|
+| slice | setup, func slow | +0.259, +0.347, +0.352 | `inner_grant[1]` to `outer_grant[1]`, and bits 6 and 3 | the 20% of the period that the port budgets leave for the grant's feedthrough across the slice |
+| slice | hold, fast | +0.034 (func), +0.044 (shift), +0.047 (func) | `u_bank0.write_data[31]` to bank 0's `A_DIN[31]`, `write_data[13]` to bank 1's `A_DIN[13]`, the beat count to bank 1's `A_ADDR[1]` | the macros' input hold at the fast corner |
+| top | setup, func slow | +0.621, +0.631, +0.681 | `engine_select_q` to the slot engine's `waited_q[6]`, `[5]`, `[4]` | the slot decision's logic in one cycle after the calendar word |
+| top | hold, shift fast | +0.064, +0.072, +0.074 | BIST address to calendar 0's `A_BIST_ADDR[7]` and calendar 1's `[0]`, shadow write data to calendar 0's `A_DIN[13]` | the calendars' input hold |
+| flat | setup, func slow | +0.393, +0.404, +0.454 | the top's `engine_select_q` to `waited_q` paths above | as for the top, read 0.23 ns lower in the flat session |
+| flat | hold, shift and capture fast | +0.021, +0.021, +0.022 | `u_sliceN/u_bank0.write_data[31]` to its `A_DIN[31]`, slices 0 to 2 | the slice's +0.034 ns, 13 ps less with the top's tree delivering the slice's clock |
+
+### What stays open
+
+These are the open target, met targets with thin margins, weaknesses found
+along the way, and things that no check covers.
+
+* The top's hold cells take 5.61% of its cell area (1,357 cells, 22,159 um2) against the
+  release 1.2 target of 3.0%, inside the 10% limit. On run r30's layout,
+  which equals the release run's, 731 of them pad scan-data hops between
+  chain registers of the top whose gated clock groups arrive apart (mostly the
+  egress FIFO's entries), 294 the slices' `rx` inputs, and 222 register data
+  inputs. The `rx` inputs need them in `func`: the slices' `clk_rx`
+  registers are reached about 3.5 ns after the port edge, in line with
+  `clk_core` for `shift`, while the port data keeps its 0.8 ns minimum delay
+  from the edge. Three flows missed the target: narrowing the 0.10 ns shift
+  margin to the scan inputs (run r21, 5.71%), lining `clk_rx` up inside the
+  slice (runs r26 and r28, 5.35%), and the routed shift repair of every
+  endpoint that closed the flat shift hold (run r30 and the release run,
+  5.61%). Two remedies were considered and not built: stitching the
+  top's chains again after the tree in the order of the clock groups, and
+  bypassing the `clk_rx` alignment delay in `func` by a clock mux on
+  `test_mode`. The row stands in `signoff/pending`.
+* Flat hold at the fast corner is +0.021 ns in all three modes, on bank 0's
+  `A_DIN[31]` in each slice, 1 ps above the project's flat target of
+  +0.020 ns; the slice's own sign-off reads that input at +0.034 ns.
+* The top's sign-off and the project's own timing sessions read the top's
+  hold differently: before the routed shift repair (run r28), sign-off's
+  worst hold was +0.054 ns, while the own session on the fast hand-off
+  parasitics read `fab_credit` into `u_fabric_tx.credit_q` at +0.025 ns and
+  the egress FIFO's scan hops from +0.028 ns. The own sessions take the
+  hand-off extraction, which copies sign-off's via resistances and
+  capacitance scale; what else differs was not traced.
+* The `clk_core` spread of all five trees is 0.679 ns against 0.7 ns.
+* Release run history: run r26, the first release run of this flow, passed
+  sign-off at the release bars but was fast-forwarded from `c05ad19` to `7ec4fd2`
+  during its slice build, and its logs and records were lost with the machine
+  it ran on. Run r28 repeated it on one commit and passed. Run r32, a fresh
+  clone of `aaeedcb`, was stopped by hand during its top build, because the
+  top's sign-off figures had moved outside the record's 2% (hold +0.064 ns
+  against +0.054 ns recorded) and its record check would have failed;
+  `runs/signoff.csv` was recorded again from run r30, and run r33 is the
+  release run.
+* Carried over from release 1.1: the timing views have no supply pins and no
+  `shift` view, and the top's clock-tree-path values are not usable
+  (Integration Notes, section 10); neither level's sign-off checked metal
+  density; `test=spacing` fails with Verilator's random initial values for
+  the traced reason given below; four mutants survive because they change no
+  port; the counters' saturation is tested on the counter module alone; the
+  slice and top flow scripts still repeat each other in places.
 
 ## Release 1.1
+
+Release 1.1 was built from commit `bf4fb78` and signed off in release run
+r20: one `make signoff` in a fresh clone of that commit, beside the locked
+limits, with an empty build folder and an empty home, gave `SIGNOFF PASS
+imw_slice` (30 checks) and `SIGNOFF PASS imw_top` (31 checks) at the release
+bars, and every own check passed (17 of 17 steps, 2 h 45).
+
+![Routed slice of run r19 (release 1.1 flow), by unit](runs/imw_slice_6_final.png)
 
 ### What changed from release 1.0
 
@@ -326,8 +412,9 @@ capture, and the hold reports by mode and corner, the flat checks' among
 them, with a manifest that the same target checks for completeness. The
 Integration Notes give the as-built outline, pins, supply, clocks, scan
 chains and march test, and the configuration register map is in the
-Interface Specification, section 7.3. `runs/r20_hold_signoff.txt` summarizes
-hold by level, mode and corner for run r20.
+Interface Specification, section 7.3. `runs/r33_hold_signoff.txt` summarizes
+hold by level, mode and corner for release run r33 (`runs/r20_hold_signoff.txt`
+for release 1.1's run r20).
 
 ## Layout
 
@@ -363,7 +450,8 @@ four-state reset simulation, the top's synthesis, and the early sign-off of
 both levels. `make signoff` rebuilds both levels from RTL to GDS, runs
 sign-off on each at the release bars and every own check, writes
 `runs/hold_signoff.txt`, `runs/instance_kinds.txt`, `runs/margins.txt` and `runs/power_kinds.txt`,
-and ends with the hand-off package (2 h 19 in run r18 on this machine). It also
+and ends with the hand-off package (85 minutes in release run r33 on this machine; 2 h 45
+in release 1.1's run r20 on an earlier machine of the same kind). It also
 runs the flat hold gate after the top's build and the check that every
 supply shape lies inside the top's outline, with its bad case.
 `make flat-checks` runs the checks across the hierarchy on the latest
