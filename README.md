@@ -141,8 +141,8 @@ along the way, and things that no check covers.
 * The top's hold cells take 5.61% of its cell area (1,357 cells, 22,159 um2) against the
   release 1.2 target of 3.0%, inside the 10% limit. On run r30's layout,
   which equals the release run's, 731 of them pad scan-data hops between
-  chain registers of the top whose gated clock groups arrive apart (mostly the
-  egress FIFO's entries), 294 the slices' `rx` inputs, and 222 register data
+  chain registers of the top whose gated clock groups arrive apart (663 of
+  them in `u_egress`, whose FIFO entries are gated one by one), 294 the slices' `rx` inputs, and 222 register data
   inputs. The `rx` inputs need them in `func`: the slices' `clk_rx`
   registers are reached about 3.5 ns after the port edge, in line with
   `clk_core` for `shift`, while the port data keeps its 0.8 ns minimum delay
