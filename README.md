@@ -150,7 +150,8 @@ along the way, and things that no check covers.
   margin to the scan inputs (run r21, 5.71%), lining `clk_rx` up inside the
   slice (runs r26 and r28, 5.35%), and the routed shift repair of every
   endpoint that closed the flat shift hold (run r30 and the release run,
-  5.61%). Two remedies were considered and not built: stitching the
+  5.61%). The best figure, 5.35% in run r28, came with flat shift hold
+  1 ps under its target. Two remedies were considered and not built: stitching the
   top's chains again after the tree in the order of the clock groups, and
   bypassing the `clk_rx` alignment delay in `func` by a clock mux on
   `test_mode`. The row stands in `signoff/pending`.
