@@ -86,7 +86,7 @@ set_output_delay {*}$rx_outside -min 0.0 [get_ports rx_ready]
 # ----------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------
-# Both resets assert asynchronously and are released through a two-stage synchronizer in their own domain.
+# Each reset asserts asynchronously and is released through a two-stage synchronizer, in its own domain only.
 # The bound keeps the release skew across the synchronizer flops within one core period.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_rx_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_rx_n}]
@@ -94,12 +94,17 @@ set_false_path -hold -from [get_ports {rst_core_n rst_rx_n}]
 # ----------------------------------------------------------------
 # Crossings between clk_rx and clk_core
 # ----------------------------------------------------------------
-# The beat FIFO crosses in both directions through Gray pointers and two-stage synchronizers, and its words are
-# read only after the pointer that covers them has been synchronized. The bound limits the skew between pointer
-# bits and between a word and its pointer to less than one core period.
+# The beat FIFO's write pointer crosses as a Gray code and the framing event as a toggle, each bit into a
+# two-stage synchronizer, and the FIFO words are read only after the pointer that covers them has been
+# synchronized. The port reset level and the acknowledge of the clear handshake enter clk_core through
+# two-stage synchronizers. No reset clears these registers: the handshake clears the pointer and the toggle
+# only while the core side ignores them. The bound limits the skew between pointer bits and between a word and
+# its pointer to less than one core period.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_rx] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_rx] -to [get_clocks clk_core]
 
-# The read pointer and the core-side status return to clk_rx through two-stage synchronizers.
+# The read pointer returns to clk_rx as a Gray code, and the traffic reset level and the clear request of the
+# handshake as levels, each through a two-stage synchronizer. The handshake clears the read pointer only while
+# the port side ignores it.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_rx]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_rx]

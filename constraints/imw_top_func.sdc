@@ -101,7 +101,7 @@ set_output_delay {*}$core_outside -min 0.0 $scan_outputs
 # ----------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------
-# Every reset asserts asynchronously and is released through a two-stage synchronizer in its own domain.
+# Every reset asserts asynchronously and is released through a two-stage synchronizer, in its own domain only.
 # The bound keeps the release skew across the synchronizer flops within one core period.
 set reset_ports [get_ports {rst_core_n rst_fab_n trst_n rst_rx0_n rst_rx1_n rst_rx2_n rst_rx3_n}]
 set_max_delay 8.0 -ignore_clock_latency -from $reset_ports
@@ -110,9 +110,16 @@ set_false_path -hold -from $reset_ports
 # ----------------------------------------------------------------
 # Crossings between clk_core and clk_fab
 # ----------------------------------------------------------------
-# The egress FIFO pointers, the credit and event counters cross as Gray codes through two-stage synchronizers,
-# and the slot number is held stable for a whole slot around the synchronized slot toggle. The bound limits the
-# skew between the bits of each code, and between held data and its toggle, to less than one period.
+# The egress FIFO pointers cross as Gray codes through two-stage synchronizers, the credit and event counters as
+# Gray codes through three-stage synchronizers, and the slot number is held stable for a whole slot around the
+# synchronized slot toggle. FIFO words are read only once the synchronized write pointer covers them. The
+# traffic and fabric reset levels and the clear handshake's request and acknowledge cross as levels through
+# two-stage synchronizers. The clear handshake clears the FIFO pointers only while the other side ignores them.
+# The fabric reset clears the counters, the slot toggle and the slot number while the core samples them: the
+# core stops using the counters on the synchronized fabric reset, a stage before their clear reaches it, and
+# grants no copy on a slot number taken as it is cleared, because its credit count is then stopped. The bound
+# limits the skew between the bits of each code, and between held data and its pointer or toggle, to less than
+# one period.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
@@ -122,7 +129,8 @@ set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
 # Crossings between clk_core and tck
 # ----------------------------------------------------------------
 # The march start level enters clk_core, and the done level enters tck, through two-stage synchronizers. The fail
-# bits are sampled in tck only while the synchronized done is high, and they are stable from the end of the march.
+# bits are sampled in tck only while the synchronized done is high, and they are held without a reset from the
+# end of the march, so a core reset cannot change them while tck takes them.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_core]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks tck]

@@ -94,15 +94,15 @@
     "plusargs": [
       "+test=workload",
       "+test=spacing",
-      "+test=credit",
+      "+test=credit,credit_realign",
       "+test=swap",
-      "+test=frame",
+      "+test=frame,realign_twice",
       "+test=bist +fault_instance=u_slice2:u_bank1 +fault_bit=37",
       "+test=config_starve",
-      "+test=reset_core",
+      "+test=reset_core,march_core_reset",
       "+test=reset_port",
       "+test=reset_fab",
-      "+test=admission",
+      "+test=admission,cut_cells",
       "+test=calendar_invalid"
     ]
   },

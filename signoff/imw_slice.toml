@@ -108,11 +108,21 @@ reason = "lockup latches where a scan chain passes from the port clock tree to t
 # ----------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------
+# Each reset reaches the reset synchronizers of its own clock only. The other clock takes its level as data,
+# through the clear handshake's synchronizers, and clears its registers on its own edges.
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "rst_rx_n"]
+from = ["rst_core_n"]
+to = ["u_core_reset.stage*", "u_traffic_reset.stage*"]
 modes = ["func"]
-reason = "asynchronous assertion, release through a two-stage reset synchronizer in each domain"
+reason = "clk_core registers only: asynchronous assertion, release through a two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_rx_n"]
+to = ["u_rx_reset.stage*"]
+modes = ["func"]
+reason = "clk_rx registers only: asynchronous assertion, release through a two-stage reset synchronizer"
 
 [[crossing]]
 scheme = "other"
@@ -140,12 +150,12 @@ model = ["tb/models/RM_IHPSG13_1P_256x16_c2_bm_bist.sv"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_rx_fifo.u_wr_pointer_sync.async_in", "u_rx_fifo.rd_gray_q", "u_rx_fifo.rd_binary_q[3]", "u_framing_sync.toggle_q"]
-reason = "port FIFO Gray pointers and the framing event toggle, each into a two-stage synchronizer; synthesis shares the read pointer's top bit between its binary and Gray forms"
+reason = "port FIFO Gray pointers and the framing event toggle, each into a two-stage synchronizer; synthesis shares the read pointer's top bit between its binary and Gray forms; only the clear handshake clears them, while the other side ignores them"
 
 [[crossing]]
-scheme = "reset"
-from = ["traffic_hold"]
-reason = "a march holds the rx side in reset through the rx reset synchronizer, asserted asynchronously and released in clk_rx"
+scheme = "synchroniser"
+from = ["u_rx_reset.stage2", "u_traffic_reset.stage2", "u_port_link.far_ack_q", "u_port_link.main_request_q"]
+reason = "levels: the port and traffic reset levels and the clear handshake's request and acknowledge, each into a two-stage synchronizer of the other clock"
 
 [[crossing]]
 scheme = "qualified"

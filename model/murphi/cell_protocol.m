@@ -27,6 +27,11 @@ const
   -- "no answer ready".
   ONE_CONFIG_OUTSTANDING : true;
 
+  -- At slot 0 of a realignment the transmitter drops the egress head
+  -- whatever its tag, because no copy is prepared for that slot. False
+  -- leaves the head to the tag check alone.
+  DROP_AT_SLOT_ZERO      : true;
+
 type
   slice_t  : 0..SLICES-1;
   class_t  : 0..CLASSES-1;
@@ -67,6 +72,7 @@ type
     gen   : bit_t;
     seq   : seq_t;
     tag   : tag_t;
+    removed : boolean;
   end;
 
   slice_state_t : record
@@ -85,11 +91,12 @@ type
   copy_kind_t : enum { C_DATA, C_ANSWER };
 
   copy_t : record
-    kind  : copy_kind_t;
-    slice : slice_t;
-    class : class_t;
-    seq   : seq_t;
-    tag   : tag_t;
+    kind    : copy_kind_t;
+    slice   : slice_t;
+    class   : class_t;
+    seq     : seq_t;
+    tag     : tag_t;
+    removed : boolean;
   end;
 
   config_phase_t : enum { CFG_IDLE, CFG_EXECUTING, CFG_ANSWER };
@@ -431,6 +438,7 @@ begin
   slice[s].reader.phase := R_DATA;
   slice[s].reader.class := c;
   slice[s].reader.tag := tag;
+  slice[s].reader.removed := false;
   slice[s].reader.ptr := p;
   slice[s].reader.gen := slice[s].queue[c].entry[0].gen;
   slice[s].reader.seq := slice[s].queue[c].entry[0].seq;
@@ -481,6 +489,7 @@ ruleset s : slice_t do
     c.class := slice[s].reader.class;
     c.seq := slice[s].reader.seq;
     c.tag := slice[s].reader.tag;
+    c.removed := slice[s].reader.removed;
     egress_push(c);
     undefine slice[s].reader;
     slice[s].reader.phase := R_IDLE;
@@ -517,7 +526,8 @@ end;
 -- ----------------------------------------------------------------
 
 procedure fabric_slot_start (pulse : boolean);
-var d : tag_t;
+var d         : tag_t;
+    slot_zero : boolean;
 begin
   if sending then
     returned_count := (returned_count + 1) % COUNT_MOD;
@@ -526,6 +536,7 @@ begin
     undefine sending_copy;
   endif;
 
+  slot_zero := realign_pending;
   if realign_pending then
     fab_seq := (fab_seq + 3) % 4;
     aligned := true;
@@ -536,7 +547,13 @@ begin
 
   if egress_count > 0 then
     d := (egress[0].tag + 4 - fab_seq) % 4;
+    if DROP_AT_SLOT_ZERO & slot_zero then
+      d := 2;
+    endif;
     if d = 0 then
+      if egress[0].removed then
+        error "copy prepared for a slot that a realignment removed is sent";
+      endif;
       if !aligned then
         error "copy at the head of the egress FIFO while unaligned";
       endif;
@@ -601,6 +618,7 @@ begin
     undefine a;
     a.kind := C_ANSWER;
     a.tag := tag;
+    a.removed := false;
     granted := (granted + 1) % COUNT_MOD;
     config_unit := CFG_IDLE;
     egress_push(a);
@@ -648,11 +666,23 @@ begin
   canonical();
 end;
 
+-- Every copy prepared before a frame start is for a slot that the
+-- realignment removes.
 rule "frame start"
   !fab_in_reset & !realign_pending
 ==>
 begin
   realign_pending := true;
+  for i : 0..EGRESS_DEPTH-1 do
+    if i < egress_count then
+      egress[i].removed := true;
+    endif;
+  endfor;
+  for s : slice_t do
+    if slice[s].reader.phase = R_DATA then
+      slice[s].reader.removed := true;
+    endif;
+  endfor;
 end;
 
 -- ----------------------------------------------------------------

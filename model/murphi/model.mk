@@ -16,6 +16,7 @@ MODEL_CC      := cc -O2 -mcx16
 MODEL_RUNS := \
 	cell_protocol_two_slices:cell_protocol: \
 	cell_protocol_one_slice:cell_protocol:SLICES=1,BUFFERS=2 \
+	cell_protocol_realign:cell_protocol:SLICES=1,FABRIC_BUFFERS=2 \
 	slot_pipeline:slot_pipeline:
 
 # ----------------------------------------------------------------

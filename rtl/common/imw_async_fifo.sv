@@ -7,11 +7,15 @@ module imw_async_fifo #(
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
+  input  logic             wr_clear,
+  input  logic             wr_zero,
   input  logic             wr_valid,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
   input  logic             rd_clk,
   input  logic             rd_rst_n,
+  input  logic             rd_clear,
+  input  logic             rd_zero,
   input  logic             rd_pop,
   output logic [WIDTH-1:0] rd_data,
   output logic             rd_empty,
@@ -41,12 +45,13 @@ module imw_async_fifo #(
     .sync_out (rd_gray_synced)
   );
 
-  assign wr_full        = (wr_gray_q == {~rd_gray_synced[PW-1:PW-2], rd_gray_synced[PW-3:0]});
+  assign wr_full        = wr_clear || (wr_gray_q == {~rd_gray_synced[PW-1:PW-2], rd_gray_synced[PW-3:0]});
   assign write          = wr_valid && !wr_full;
   assign wr_binary_next = wr_binary_q + 1'b1;
 
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
+  // The pointers cross, so they are cleared only by the clear handshake
+  always_ff @(posedge wr_clk) begin
+    if (wr_zero) begin
       wr_binary_q <= '0;
       wr_gray_q   <= '0;
     end else if (write) begin
@@ -94,11 +99,11 @@ module imw_async_fifo #(
     .sync_out (wr_gray_synced)
   );
 
-  assign rd_empty       = (rd_gray_q == wr_gray_synced);
+  assign rd_empty       = rd_clear || (rd_gray_q == wr_gray_synced);
   assign rd_binary_next = rd_binary_q + 1'b1;
 
-  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
-    if (!rd_rst_n) begin
+  always_ff @(posedge rd_clk) begin
+    if (rd_zero) begin
       rd_binary_q <= '0;
       rd_gray_q   <= '0;
     end else if (rd_pop && !rd_empty) begin

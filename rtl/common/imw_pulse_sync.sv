@@ -3,20 +3,22 @@
 // ----------------------------------------------------------------
 module imw_pulse_sync (
   input  logic src_clk,
-  input  logic src_rst_n,
+  input  logic src_zero,
   input  logic src_pulse,
   input  logic dst_clk,
   input  logic dst_rst_n,
+  input  logic dst_clear,
   output logic dst_pulse
 );
 
   // ----------------------------------------------------------------
   // Source toggle
   // ----------------------------------------------------------------
+  // The toggle crosses, so only the clear handshake returns it to 0
   logic toggle_q;
 
-  always_ff @(posedge src_clk or negedge src_rst_n) begin
-    if (!src_rst_n) begin
+  always_ff @(posedge src_clk) begin
+    if (src_zero) begin
       toggle_q <= 1'b0;
     end else if (src_pulse) begin
       toggle_q <= !toggle_q;
@@ -46,6 +48,6 @@ module imw_pulse_sync (
     end
   end
 
-  assign dst_pulse = toggle_synced ^ toggle_seen_q;
+  assign dst_pulse = !dst_clear && (toggle_synced ^ toggle_seen_q);
 
 endmodule

@@ -1,8 +1,9 @@
 // ----------------------------------------------------------------
-// imw_sync.sv : two-stage synchronizer for level signals
+// imw_sync.sv : multi-stage synchronizer for level signals
 // ----------------------------------------------------------------
 module imw_sync #(
-  parameter int          WIDTH = 1,
+  parameter int               WIDTH       = 1,
+  parameter int               STAGES      = 2,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             clk,
@@ -11,19 +12,21 @@ module imw_sync #(
   output logic [WIDTH-1:0] sync_out
 );
 
-  logic [WIDTH-1:0] stage1;
-  logic [WIDTH-1:0] stage2;
+  logic [WIDTH-1:0] stage [STAGES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1 <= RESET_VALUE;
-      stage2 <= RESET_VALUE;
+      for (int i = 0; i < STAGES; i++) begin
+        stage[i] <= RESET_VALUE;
+      end
     end else begin
-      stage1 <= async_in;
-      stage2 <= stage1;
+      stage[0] <= async_in;
+      for (int i = 1; i < STAGES; i++) begin
+        stage[i] <= stage[i-1];
+      end
     end
   end
 
-  assign sync_out = stage2;
+  assign sync_out = stage[STAGES-1];
 
 endmodule

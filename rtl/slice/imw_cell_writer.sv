@@ -230,6 +230,25 @@ module imw_cell_writer (
   end
 
   // ----------------------------------------------------------------
+  // Discarded cell kind
+  // ----------------------------------------------------------------
+  // A drop is counted when the discarded cell ends at its last beat. A cut
+  // by a new first beat or by the port flush ends it uncounted, because the
+  // framing error or the port reset stands for it.
+  logic [2:0] discard_kind_q;
+  logic       discard_end;
+
+  assign discard_end = (state_q == DISCARD) && head_usable && !head_first_q && last_beat;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discard_kind_q <= 3'b000;
+    end else if ((state_q == SEEK) && (reject || zero_drop || timeout)) begin
+      discard_kind_q <= {reject, timeout, zero_drop};
+    end
+  end
+
+  // ----------------------------------------------------------------
   // Frame tick wait
   // ----------------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n) begin
@@ -280,8 +299,8 @@ module imw_cell_writer (
   assign push_pointer = free_pointer;
   assign free_take    = (state_q == PUSH);
 
-  assign event_zero_mask = zero_drop;
-  assign event_timeout   = timeout;
-  assign event_rejected  = reject;
+  assign event_zero_mask = discard_end && discard_kind_q[0];
+  assign event_timeout   = discard_end && discard_kind_q[1];
+  assign event_rejected  = discard_end && discard_kind_q[2];
 
 endmodule

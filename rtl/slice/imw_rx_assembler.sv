@@ -4,6 +4,7 @@
 module imw_rx_assembler (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clear,
   input  logic        scan_en,
   input  logic [15:0] rx_data,
   input  logic        rx_valid,
@@ -69,10 +70,17 @@ module imw_rx_assembler (
     end
   end
 
-  assign framing_event = take && (rx_first ? open_q : (!open_q && !stray_q));
+  assign framing_event = take && !clear && (rx_first ? open_q : (!open_q && !stray_q));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      open_q          <= 1'b0;
+      stray_q         <= 1'b0;
+      word_q          <= '0;
+      beat_q          <= '0;
+      pending_q       <= 1'b0;
+      pending_first_q <= 1'b0;
+    end else if (clear) begin
       open_q          <= 1'b0;
       stray_q         <= 1'b0;
       word_q          <= '0;
@@ -105,7 +113,7 @@ module imw_rx_assembler (
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= !((word_next == 2'd3) && fifo_full);
+      ready_q <= !clear && !((word_next == 2'd3) && fifo_full);
     end
   end
 

@@ -52,8 +52,6 @@ module imw_slice #(
   logic core_rst_n;
   logic traffic_rst_n;
   logic rx_rst_n;
-  logic port_rst_n;
-  logic port_flush;
 
   assign hold_active = traffic_hold && !test_mode;
 
@@ -73,28 +71,27 @@ module imw_slice #(
 
   imw_reset_sync u_rx_reset (
     .clk         (clk_rx),
-    .async_rst_n (rst_rx_n && rst_core_n && !hold_active),
+    .async_rst_n (rst_rx_n),
     .test_mode   (test_mode),
     .sync_rst_n  (rx_rst_n)
   );
 
-  imw_reset_sync u_port_reset (
-    .clk         (clk_core),
-    .async_rst_n (rst_rx_n && traffic_rst_n),
-    .test_mode   (test_mode),
-    .sync_rst_n  (port_rst_n)
-  );
+  // A traffic reset reaches the port side, and a port reset the core side,
+  // through the clear handshake, on an edge of the other clock
+  logic port_flush;
+  logic core_zero;
+  logic rx_clear;
+  logic rx_zero;
 
-  // The FIFO read side asserts its reset asynchronously, so the cell
-  // writer sees it through a synchronizer before abandoning a cell.
-  imw_sync #(
-    .WIDTH       (1),
-    .RESET_VALUE (1'b1)
-  ) u_flush_sync (
-    .clk      (clk_core),
-    .rst_n    (traffic_rst_n),
-    .async_in (!port_rst_n),
-    .sync_out (port_flush)
+  imw_clear_link u_port_link (
+    .clk_main   (clk_core),
+    .main_rst_n (traffic_rst_n),
+    .main_clear (port_flush),
+    .main_zero  (core_zero),
+    .clk_far    (clk_rx),
+    .far_rst_n  (rx_rst_n),
+    .far_clear  (rx_clear),
+    .far_zero   (rx_zero)
   );
 
   // ----------------------------------------------------------------
@@ -108,6 +105,7 @@ module imw_slice #(
   imw_rx_assembler u_rx_assembler (
     .clk           (clk_rx),
     .rst_n         (rx_rst_n),
+    .clear         (rx_clear),
     .scan_en       (scan_en),
     .rx_data       (rx_data),
     .rx_valid      (rx_valid),
@@ -129,11 +127,15 @@ module imw_slice #(
   ) u_rx_fifo (
     .wr_clk   (clk_rx),
     .wr_rst_n (rx_rst_n),
+    .wr_clear (rx_clear),
+    .wr_zero  (rx_zero),
     .wr_valid (rx_beat_valid),
     .wr_data  (rx_beat_data),
     .wr_full  (rx_fifo_full),
     .rd_clk   (clk_core),
-    .rd_rst_n (port_rst_n),
+    .rd_rst_n (traffic_rst_n),
+    .rd_clear (port_flush),
+    .rd_zero  (core_zero),
     .rd_pop   (fifo_pop),
     .rd_data  (fifo_data),
     .rd_empty (fifo_empty),
@@ -144,10 +146,11 @@ module imw_slice #(
 
   imw_pulse_sync u_framing_sync (
     .src_clk   (clk_rx),
-    .src_rst_n (rx_rst_n),
+    .src_zero  (rx_zero),
     .src_pulse (rx_framing),
     .dst_clk   (clk_core),
-    .dst_rst_n (port_rst_n),
+    .dst_rst_n (traffic_rst_n),
+    .dst_clear (port_flush),
     .dst_pulse (framing_core)
   );
 

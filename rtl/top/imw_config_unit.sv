@@ -321,7 +321,8 @@ module imw_config_unit (
   logic [7:0] discard_step;
 
   imw_gray_receiver #(
-    .WIDTH (8)
+    .WIDTH  (8),
+    .STAGES (3)
   ) u_frame_error_receiver (
     .clk     (clk),
     .rst_n   (core_rst_n),
@@ -330,7 +331,8 @@ module imw_config_unit (
   );
 
   imw_gray_receiver #(
-    .WIDTH (8)
+    .WIDTH  (8),
+    .STAGES (3)
   ) u_discard_receiver (
     .clk     (clk),
     .rst_n   (core_rst_n),

@@ -4,7 +4,8 @@
 module imw_egress (
   input  logic        clk_core,
   input  logic        traffic_rst_n,
-  input  logic        egress_core_rst_n,
+  input  logic        core_clear,
+  input  logic        core_zero,
   input  logic        scan_en,
 
   input  logic [63:0] west_beat_data,
@@ -23,7 +24,9 @@ module imw_egress (
   output logic        egress_ready,
 
   input  logic        clk_fab,
-  input  logic        egress_fab_rst_n,
+  input  logic        fab_rst_n,
+  input  logic        fab_clear,
+  input  logic        fab_zero,
   input  logic        head_pop,
   output logic [71:0] head_entry,
   output logic        head_empty
@@ -56,8 +59,11 @@ module imw_egress (
   logic [4:0] drain_count_q;
   logic       ready_q;
 
-  always_ff @(posedge clk_core or negedge egress_core_rst_n) begin
-    if (!egress_core_rst_n) begin
+  always_ff @(posedge clk_core or negedge traffic_rst_n) begin
+    if (!traffic_rst_n) begin
+      drain_count_q <= 5'd0;
+      ready_q       <= 1'b0;
+    end else if (core_clear) begin
       drain_count_q <= 5'd0;
       ready_q       <= 1'b0;
     end else if (!ready_q) begin
@@ -66,7 +72,9 @@ module imw_egress (
     end
   end
 
-  assign egress_ready = ready_q;
+  // The fabric counters restart on a fabric reset, so the synchronized
+  // reset in the clear stops their use a stage ahead of their new values
+  assign egress_ready = ready_q && !core_clear;
 
   // ----------------------------------------------------------------
   // Write staging
@@ -103,8 +111,10 @@ module imw_egress (
     end
   end
 
-  always_ff @(posedge clk_core or negedge egress_core_rst_n) begin
-    if (!egress_core_rst_n) begin
+  always_ff @(posedge clk_core or negedge traffic_rst_n) begin
+    if (!traffic_rst_n) begin
+      copy_tag_q <= 2'd0;
+    end else if (core_clear) begin
       copy_tag_q <= 2'd0;
     end else if (tag_valid) begin
       copy_tag_q <= tag;
@@ -122,12 +132,16 @@ module imw_egress (
     .DEPTH_LOG2 (5)
   ) u_fifo (
     .wr_clk   (clk_core),
-    .wr_rst_n (egress_core_rst_n),
+    .wr_rst_n (traffic_rst_n),
+    .wr_clear (core_clear),
+    .wr_zero  (core_zero),
     .wr_valid (write_valid),
     .wr_data  ({write_tag, write_class, answer_valid, write_first, write_data}),
     .wr_full  (write_full),
     .rd_clk   (clk_fab),
-    .rd_rst_n (egress_fab_rst_n),
+    .rd_rst_n (fab_rst_n),
+    .rd_clear (fab_clear),
+    .rd_zero  (fab_zero),
     .rd_pop   (head_pop),
     .rd_data  (head_entry),
     .rd_empty (head_empty),
@@ -143,12 +157,12 @@ module imw_egress (
   ) else $error("two beat sources at the egress write in one cycle");
 
   egress_overflow : assert property (
-    @(posedge clk_core) disable iff (!egress_core_rst_n)
+    @(posedge clk_core) disable iff (!traffic_rst_n || core_clear)
     write_valid |-> !write_full
   ) else $error("egress FIFO overflow");
 
   first_beat_on_tag : assert property (
-    @(posedge clk_core) disable iff (!egress_core_rst_n || !ready_q)
+    @(posedge clk_core) disable iff (!traffic_rst_n || core_clear || !ready_q)
     tag_valid == (write_valid && write_first)
   ) else $error("first beat and tag delay line out of step");
 

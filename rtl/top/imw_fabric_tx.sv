@@ -4,7 +4,7 @@
 module imw_fabric_tx (
   input  logic        clk_fab,
   input  logic        fab_rst_n,
-  input  logic        egress_rst_n,
+  input  logic        egress_clear,
 
   input  logic        fab_credit,
   input  logic        fab_frame_start,
@@ -154,23 +154,29 @@ module imw_fabric_tx (
   assign head_class    = head_entry[69:66];
   assign head_tag      = head_entry[71:70];
 
-  // Distance 0 sends, 1 waits for the next slot, 2 and 3 are stale
+  // Distance 0 sends, 1 waits for the next slot, 2 and 3 are stale. No
+  // copy is prepared for slot 0 of a realignment, so its head is dropped
+  // whatever its tag. A copy removed by an earlier realignment can wait
+  // there with a matching tag after a second frame start.
   assign tag_distance  = head_tag - seq_next;
   assign head_check    = slot_launch && !discarding_q && !head_empty && head_first;
-  assign start_send    = head_check && (tag_distance == 2'd0);
-  assign start_discard = head_check && tag_distance[1];
+  assign start_send    = head_check && !realign_launch && (tag_distance == 2'd0);
+  assign start_discard = head_check && (realign_launch || tag_distance[1]);
 
   assign continue_send = sending_q && slot_active_q && (beat_q != 3'd7);
   assign send_beat     = continue_send && !head_empty;
   assign discard_pop   = discarding_q && !head_empty;
-  // A copy is complete when the fabric samples its last beat, so a reset
-  // that clears the outputs during beat 7 leaves it uncounted, as a cut copy.
+  // A copy is complete on the edge at which the fabric samples its last beat
   assign copy_complete = ctrl_q[0] && ctrl_q[2];
 
   assign head_pop = start_send || send_beat || start_discard || discard_pop;
 
-  always_ff @(posedge clk_fab or negedge egress_rst_n) begin
-    if (!egress_rst_n) begin
+  // A traffic reset reaches these registers through the clear handshake,
+  // on a clk_fab edge, so the outputs and the K counter see the same cut
+  always_ff @(posedge clk_fab or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      sending_q <= 1'b0;
+    end else if (egress_clear) begin
       sending_q <= 1'b0;
     end else if (slot_launch) begin
       sending_q <= start_send;
@@ -179,8 +185,11 @@ module imw_fabric_tx (
     end
   end
 
-  always_ff @(posedge clk_fab or negedge egress_rst_n) begin
-    if (!egress_rst_n) begin
+  always_ff @(posedge clk_fab or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      discarding_q   <= 1'b0;
+      discard_left_q <= 3'd0;
+    end else if (egress_clear) begin
       discarding_q   <= 1'b0;
       discard_left_q <= 3'd0;
     end else if (start_discard) begin
@@ -195,8 +204,11 @@ module imw_fabric_tx (
   // ----------------------------------------------------------------
   // Output registers
   // ----------------------------------------------------------------
-  always_ff @(posedge clk_fab or negedge egress_rst_n) begin
-    if (!egress_rst_n) begin
+  always_ff @(posedge clk_fab or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      data_q <= '0;
+      ctrl_q <= '0;
+    end else if (egress_clear) begin
       data_q <= '0;
       ctrl_q <= '0;
     end else if (start_send) begin
@@ -252,12 +264,24 @@ module imw_fabric_tx (
     .count     (credit_total)
   );
 
+  // A completion and a discard on one edge step K twice, the second
+  // step in the next cycle, which holds neither.
+  logic complete_carry_q;
+
+  always_ff @(posedge clk_fab or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      complete_carry_q <= 1'b0;
+    end else begin
+      complete_carry_q <= copy_complete && start_discard;
+    end
+  end
+
   imw_gray_counter #(
     .WIDTH (8)
   ) u_complete_count (
     .clk       (clk_fab),
     .rst_n     (fab_rst_n),
-    .increment (copy_complete || start_discard),
+    .increment (copy_complete || start_discard || complete_carry_q),
     .gray      (complete_gray),
     .count     (complete_total)
   );
@@ -288,15 +312,20 @@ module imw_fabric_tx (
   // Assertions
   // ----------------------------------------------------------------
   underrun_in_copy : assert property (
-    @(posedge clk_fab) disable iff (!egress_rst_n)
+    @(posedge clk_fab) disable iff (!fab_rst_n || egress_clear)
     continue_send |-> !head_empty
   ) else $error("fabric underrun inside a copy");
 
   // Every copy sent holds a credit that is not yet returned
   copy_without_credit : assert property (
-    @(posedge clk_fab) disable iff (!egress_rst_n)
+    @(posedge clk_fab) disable iff (!fab_rst_n || egress_clear)
     start_send |-> ((credit_total + {2'd0, return_pending_q} - complete_total) != 8'd0)
   ) else $error("copy sent without credit");
+
+  complete_carry_alone : assert property (
+    @(posedge clk_fab) disable iff (!fab_rst_n)
+    complete_carry_q |-> !(copy_complete || start_discard)
+  ) else $error("completion carry meets another completion or discard");
 
   return_overflow : assert property (
     @(posedge clk_fab) disable iff (!fab_rst_n)

@@ -2,7 +2,8 @@
 // imw_gray_receiver.sv : synchronize and decode a Gray counter
 // ----------------------------------------------------------------
 module imw_gray_receiver #(
-  parameter int WIDTH = 8
+  parameter int WIDTH  = 8,
+  parameter int STAGES = 2
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -13,7 +14,8 @@ module imw_gray_receiver #(
   logic [WIDTH-1:0] gray_sync;
 
   imw_sync #(
-    .WIDTH (WIDTH)
+    .WIDTH  (WIDTH),
+    .STAGES (STAGES)
   ) u_sync (
     .clk      (clk),
     .rst_n    (rst_n),

@@ -20,8 +20,11 @@ module imw_mbist_link (
   // ----------------------------------------------------------------
   // Start into clk_core
   // ----------------------------------------------------------------
+  // The BIST units' start flops also reset to 1, so a start bit left at 1
+  // gives no rising edge when the core reset ends.
   imw_sync #(
-    .WIDTH (1)
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
   ) u_start_sync (
     .clk      (clk_core),
     .rst_n    (core_rst_n),
@@ -32,14 +35,23 @@ module imw_mbist_link (
   // ----------------------------------------------------------------
   // Done into tck
   // ----------------------------------------------------------------
-  logic all_done_q;
-  logic done_sync;
+  logic        all_done_q;
+  logic        done_sync;
+  logic [13:0] fail_hold_q;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       all_done_q <= 1'b0;
     end else begin
       all_done_q <= &unit_done;
+    end
+  end
+
+  // The fail bits that tck takes are held here without a reset, so a core
+  // reset while tck takes them cannot tear them.
+  always_ff @(posedge clk_core) begin
+    if (&unit_done && !all_done_q) begin
+      fail_hold_q <= unit_fail;
     end
   end
 
@@ -66,7 +78,7 @@ module imw_mbist_link (
       if (!done_sync) begin
         fail_q <= '0;
       end else if (!done_q) begin
-        fail_q <= unit_fail;
+        fail_q <= fail_hold_q;
       end
     end
   end

@@ -147,7 +147,8 @@ module imw_slot_engine (
   logic       grant_copy;
 
   imw_gray_receiver #(
-    .WIDTH (8)
+    .WIDTH  (8),
+    .STAGES (3)
   ) u_credit_receiver (
     .clk     (clk),
     .rst_n   (core_rst_n),
@@ -156,7 +157,8 @@ module imw_slot_engine (
   );
 
   imw_gray_receiver #(
-    .WIDTH (8)
+    .WIDTH  (8),
+    .STAGES (3)
   ) u_complete_receiver (
     .clk     (clk),
     .rst_n   (core_rst_n),

@@ -70,9 +70,7 @@ module imw_top (
   logic traffic_raw_n;
   logic core_rst_n;
   logic traffic_rst_n;
-  logic egress_core_rst_n;
   logic fab_rst_sync_n;
-  logic egress_fab_rst_n;
   logic tck_rst_n;
 
   assign traffic_raw_n = rst_core_n && (!top_hold || test_mode);
@@ -91,13 +89,6 @@ module imw_top (
     .sync_rst_n  (traffic_rst_n)
   );
 
-  imw_reset_sync u_egress_core_reset (
-    .clk         (clk_core),
-    .async_rst_n (traffic_raw_n && rst_fab_n),
-    .test_mode   (test_mode),
-    .sync_rst_n  (egress_core_rst_n)
-  );
-
   imw_reset_sync u_fab_reset (
     .clk         (clk_fab),
     .async_rst_n (rst_fab_n),
@@ -105,18 +96,29 @@ module imw_top (
     .sync_rst_n  (fab_rst_sync_n)
   );
 
-  imw_reset_sync u_egress_fab_reset (
-    .clk         (clk_fab),
-    .async_rst_n (rst_fab_n && traffic_raw_n),
-    .test_mode   (test_mode),
-    .sync_rst_n  (egress_fab_rst_n)
-  );
-
   imw_reset_sync u_tck_reset (
     .clk         (tck),
     .async_rst_n (trst_n),
     .test_mode   (test_mode),
     .sync_rst_n  (tck_rst_n)
+  );
+
+  // A traffic reset reaches the fabric side, and a fabric reset the core
+  // side, through the clear handshake, on an edge of the other clock
+  logic egress_core_clear;
+  logic egress_core_zero;
+  logic egress_fab_clear;
+  logic egress_fab_zero;
+
+  imw_clear_link u_egress_link (
+    .clk_main   (clk_core),
+    .main_rst_n (traffic_rst_n),
+    .main_clear (egress_core_clear),
+    .main_zero  (egress_core_zero),
+    .clk_far    (clk_fab),
+    .far_rst_n  (fab_rst_sync_n),
+    .far_clear  (egress_fab_clear),
+    .far_zero   (egress_fab_zero)
   );
 
   // ----------------------------------------------------------------
@@ -378,7 +380,8 @@ module imw_top (
   imw_egress u_egress (
     .clk_core          (clk_core),
     .traffic_rst_n     (traffic_rst_n),
-    .egress_core_rst_n (egress_core_rst_n),
+    .core_clear        (egress_core_clear),
+    .core_zero         (egress_core_zero),
     .scan_en           (scan_en),
     .west_beat_data    (beat_data[1]),
     .west_beat_ctrl    (beat_ctrl[1]),
@@ -394,7 +397,9 @@ module imw_top (
     .answer_data       (answer_data),
     .egress_ready      (egress_ready),
     .clk_fab           (clk_fab),
-    .egress_fab_rst_n  (egress_fab_rst_n),
+    .fab_rst_n         (fab_rst_sync_n),
+    .fab_clear         (egress_fab_clear),
+    .fab_zero          (egress_fab_zero),
     .head_pop          (head_pop),
     .head_entry        (head_entry),
     .head_empty        (head_empty)
@@ -406,7 +411,7 @@ module imw_top (
   imw_fabric_tx u_fabric_tx (
     .clk_fab          (clk_fab),
     .fab_rst_n        (fab_rst_sync_n),
-    .egress_rst_n     (egress_fab_rst_n),
+    .egress_clear     (egress_fab_clear),
     .fab_credit       (fab_credit),
     .fab_frame_start  (fab_frame_start),
     .fab_data         (fab_data),
