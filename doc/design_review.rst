@@ -119,9 +119,11 @@ The findings are listed below.
        as a header. The core also adds false credits from the fabric's running
        total, or restarts full while the fabric still holds cells.
      - serious
-     - Combined resets on both sides of every asynchronous FIFO, a cell writer
-       that abandons a cut cell, and the credit count reloaded from the
-       transmitter's K counter after a traffic or fabric reset.
+     - A reset of either side clears both sides of every asynchronous FIFO,
+       each on an edge of its own clock through a clear handshake (Design
+       Specification, section 7), a cell writer that abandons a cut cell, and
+       the credit count reloaded from the transmitter's K counter after a
+       traffic or fabric reset.
      - ``test=reset_core``, ``test=reset_port``, ``test=reset_fab``,
        ``test=bist``
    * - S3. The one-frame timeout drops good cells on every port

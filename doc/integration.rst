@@ -207,15 +207,16 @@ release run r33 (``tck`` from the top's sign-off).
    ``trst_n``        chip test access port   north-west      active low, any time
    ================  ======================  ==============  ============================  ==================
 
-The boundary delays of the Design Specification, section 3.3, count from the
-clock edge at the block's registers near their mean arrival, not from the
-clock pin. A framer or fabric interface whose clock is not delayed by the
-insertion above must take the difference out of its own budget.
+A fabric interface, or a test controller, whose clock is not delayed by the
+insertion above must take the difference out of its own budget, because the
+fabric and test ports are timed from the mean clock arrival at the block's
+registers (Design Specification, section 3.3).
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its clock, so every clock must run while its domain leaves
 reset. A reset also clears the far side of each asynchronous FIFO in that
-side's clock. What a reset of one domain does, and the first edge at which
+side's clock, through a clear handshake, so both clocks of a FIFO must run
+for either side to leave reset. What a reset of one domain does, and the first edge at which
 each input is acted on, are given in the Interface Specification, section
 3.2.
 

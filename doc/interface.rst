@@ -99,16 +99,20 @@ no port accepts a transfer while the logic behind it is in reset.
    ``rst_core_n``    Every cell held in the slices is lost. Free lists become full, class queues empty,
                      configuration registers and counters return to their reset values, and the
                      calendar is marked invalid, so no data copy is sent until a new calendar is
-                     swapped in (section 6.3). All four port FIFOs and the egress FIFO are cleared,
-                     and every ``rxN_ready`` is low until the core reset has ended. A copy that is on
-                     the fabric bus when the reset is asserted is cut short without its last beat.
-                     The fabric transmitter keeps its slot timing, frame alignment and credit count,
-                     and sends idle slots until copies arrive again.
+                     swapped in (section 6.3). All four port FIFOs and the egress FIFO are cleared.
+                     Every ``rxN_ready`` falls after the third ``clk_rxN`` edge after ``rst_core_n``
+                     falls, and stays low until the core reset has ended. Words taken on those three
+                     edges are discarded. The fabric bus is idle from the third ``clk_fab`` edge after
+                     ``rst_core_n`` falls. A copy whose last beat is launched on the first or second
+                     edge ends whole and uses its credit. Any other copy on the bus is cut short
+                     without its last beat. The fabric transmitter keeps its slot timing, frame
+                     alignment and credit count, and sends idle slots until copies arrive again.
    ``rst_rxN_n``     Port N's word assembler and FIFO are cleared. A partly received cell of port N is
                      discarded, and ``rxN_ready`` is low until the reset has ended. The other ports,
                      the queues and the fabric side are not affected.
    ``rst_fab_n``     The fabric transmitter stops at once (a copy in progress is cut short), loses
-                     frame alignment, and clears its credit count and counters. The egress FIFO is
+                     frame alignment, and clears its credit count and counters. ``FRAME_ERRORS`` and
+                     ``DISCARDS`` keep their values. The egress FIFO is
                      cleared and copies prepared for the fabric are dropped. Cells queued in the
                      slices are kept. No copy is sent until a new frame start has been seen and the
                      fabric has returned credits (section 5.4).
@@ -120,6 +124,12 @@ The core reset and the BIST run (section 8.3) are both called a traffic reset
 below. A traffic reset also clears the egress FIFO. After a traffic reset or a
 fabric reset, the core takes its credit count from the fabric transmitter
 (section 5.4), so the count is true whatever was in flight.
+
+A reset reaches the logic of its own clock at once, and the logic of another
+clock through a two-stage synchronizer in that clock, so every register sees
+it on an edge of its own clock. The edges given above for ``rst_core_n``
+apply when the synchronizer resolves at once; a late resolution moves each of
+them one edge later.
 
 A reset ends for the logic behind it at the second rising edge of that
 logic's clock after the reset pin rises, because the release passes a
@@ -183,15 +193,17 @@ A received cell is handled as follows, in this order.
 
 1. A cell cut short by a new ``rxN_first`` before its 32nd word is discarded
    and counted as a framing error. Words received with no cell open (before
-   any ``rxN_first``) are discarded and counted once per run of such words.
+   any ``rxN_first``) are discarded and counted as one framing error per run
+   of such words.
 2. A cell of a reserved type is discarded and counted as rejected.
 3. A configuration cell on ports 1 to 3 is discarded and counted as rejected.
 4. A data cell whose mask is zero is discarded and counted as a zero-mask drop.
 5. A data cell is accepted when a free cell buffer exists and every class
    queue named in its mask has room. Until then it waits at the head of its
    port's FIFO, the FIFO fills, and ``rxN_ready`` falls. On port 0 only, a data
-   cell that has waited through 8 frame ticks (section 6.5) is discarded and
-   counted as a timeout drop, so that configuration cells behind it are never
+   cell that has waited through 8 frame ticks (section 6.5), counted from the
+   arrival of its beat 0 at the head of the FIFO, is discarded and counted as a
+   timeout drop, so that configuration cells behind it are never
    blocked for good. Ports 1 to 3 never drop a cell for lack of room.
 6. A configuration cell on port 0 waits at the head of the FIFO until the
    configuration buffer is free, and is then accepted. It is never dropped.
@@ -231,8 +243,9 @@ begins. Copies prepared for the slots that the realignment removes are
 discarded and counted (section 5.4), and their credits return. The first two
 slots after a realignment are always idle. A frame start that is not in phase
 while the transmitter is aligned is counted as a frame error. So is a frame
-start that arrives while an earlier realignment is still waiting for its slot
-0, and the later one then sets the timing. The first frame start after
+start that arrives while an earlier frame start, the first after ``rst_fab_n``
+included, is still waiting for its slot 0, and the later one then sets the
+timing. The first frame start after
 ``rst_fab_n`` aligns the transmitter without being counted.
 
 Until the first frame start after its reset, the transmitter runs unaligned
@@ -331,7 +344,8 @@ For each slot, at the decision, the core applies these rules in order.
    transmitter is aligned, a credit is available, and at least one slice
    holds a cell for class ``c``, the slot carries a data copy of class ``c``.
    Among the slices that hold one, the slice after the one last granted for
-   class ``c`` is chosen, in the order 0, 1, 2, 3, 0. Within a slice, cells of
+   class ``c`` is chosen, in the order 0, 1, 2, 3, 0. After a traffic reset the
+   order starts at slice 0. Within a slice, cells of
    a class are copied in the order in which they were accepted. A copy that
    is later discarded at a realignment still counts as the last grant of its
    class.
@@ -402,9 +416,13 @@ writes. The access codes are RO (read only), RW (read and write) and R/WC
    ===============  ==================  =====  ======  ===========  =====================================================
    0x0000           ``IDENT``           32     RO      0x494D5701   block identity
    0x0001           ``CONTROL``         1      RW      0            bit 0 ``SWAP``: write 1 to request a calendar swap,
-                                                                    reads 1 while pending. Writing 0 has no effect.
+                                                                    reads 1 while pending. Writing 0, or 1 while a swap
+                                                                    is pending, has no effect.
    0x0002           ``STATUS``          4      RO      0            bit 0 calendar valid, bit 1 active calendar (0 or 1),
-                                                                    bit 2 swap pending, bit 3 transmitter aligned
+                                                                    bit 2 swap pending, bit 3 transmitter aligned: 1
+                                                                    from slot 0 of the first frame start after
+                                                                    ``rst_fab_n``, kept through later realignments, 0
+                                                                    again after ``rst_fab_n``
    0x0003           ``CREDITS``         8      RO      0            bits 7:0 credits available to the core
    0x0004           ``FRAME_ERRORS``    16     R/WC    0            frame errors (section 5.1)
    0x0005           ``DISCARDS``        16     R/WC    0            copies discarded at realignment
@@ -469,8 +487,11 @@ of the top.
    Bits     Field       Meaning
    =======  ==========  ===================================================================
    0        start       captures the last value written. Updating it from 0 to 1 starts a
-                        march test of all 14 macros.
-   1        done        captures 1 when the last started march test has ended
+                        march test of all 14 macros. An update that reaches the core
+                        while it is in reset starts none. ``trst_n`` and
+                        Test-Logic-Reset clear it.
+   1        done        captures 1 when the last started march test has ended. Done and
+                        fail read 0 from a core reset until a march ends.
    4:2      slice 0     fail: bank 0, bank 1, residue
    7:5      slice 1     fail, same order
    10:8     slice 2     fail, same order
@@ -479,8 +500,13 @@ of the top.
    15       calendar 1  fail
    =======  ==========  ===================================================================
 
-A march test acts as a traffic reset for its whole length. Every ``rxN_ready``
-is low, the fabric transmitter sends idle slots, and at the end the free lists,
+A march test acts as a traffic reset for its whole length. The configuration
+registers and counters return to their reset values and stay there until the
+top's march ends, so frame errors and drops in that time are not counted. Every
+``rxN_ready``
+is low and the fabric transmitter sends idle slots, from the edges that section
+3.2 gives for ``rst_core_n``, counted from the edge that starts the march. At
+the end the free lists,
 class queues, slot engine and credits restart from their reset state. The
 march overwrites every macro word, so the calendar is invalid afterwards and
 must be written and swapped again. Done and fail read 0 from the fourth
@@ -568,9 +594,9 @@ Each slice has one chain register. In each cycle it takes the slice's own beat
 if it has one, else the outer neighbour's beat or event, else one of its own
 pending events, else idle (all zero). The own beat and a neighbour's beat never
 meet by construction of the pipeline timing. ``inner_beat_ctrl`` uses the
-``fab_ctrl`` encoding for beats (bit 0 high), with bit 3 marking a
+``fab_ctrl`` encoding for beats (bit 0 high), with bit 3 and class 0 marking a
 configuration cell on its way to the configuration unit. With bit 0 low and
-bit 1 high it carries an event.
+bit 1 high it carries an event, with ``inner_beat_data`` zero.
 
 .. table:: Event encoding, bit 0 low and bit 1 high
 
@@ -590,10 +616,12 @@ Each slice counts its pending events per counter, up to 3. An event that finds
 slice sends one of that counter's pending events in the same cycle, in which
 case the new event takes its place and is kept. A slice sends
 its lowest-numbered pending counter first, and only in a cycle in which it has
-no own beat and its outer neighbour sends nothing. It also holds its events in
-cycles 4 to 11 after a data command on ``inner_grant`` for a slice of its own
-half of the outline (slices 0 and 1, or 2 and 3), and, in slices 0 and 1, after
-a configuration read, so that an event never meets the inner slice's beats.
+no own beat and its outer neighbour sends nothing. It also loads no own event
+into its chain register at the 4th to 11th rising edges after the edge at which
+it captures a data command on ``inner_grant`` for a slice of its own half of the
+outline (slices 0 and 1, or 2 and 3), and, in slices 0 and 1, a configuration
+read. These are c7 to c14 of the Design Specification's slot pipeline, so an
+event never meets the inner slice's beats.
 With such commands 8 cycles apart, the closest that slot events allow, the
 held cycles join and an end slice sends no event.
 

@@ -66,7 +66,7 @@ The messages and their steps are listed below.
                                                return in the same cycle
    traffic reset, fabric reset, their ends     the effects of the Interface Specification, section 3.2, with
                                                the grant count reloaded from the returned count at the end of
-                                               the stretched egress reset
+                                               the egress write side's drain after its clear
    ==========================================  ==============================================================
 
 The calendar word is free at every decision, which covers every calendar and
@@ -84,16 +84,17 @@ guards. The slot pipeline model checks the first two.
    the same residue word. The grant is therefore one step.
 2. A buffer freed at c7 is not rewritten before its copy has left the banks
    (constant ``REUSE_AFTER_READ``).
-3. The stretched egress reset ends only after every copy granted before it has
-   drained and the returned count has crossed, so the reload reads the settled
-   count. The 16-cycle stretch against c2 to c17 and a two-flop synchronizer
-   was counted by hand and is not modelled in cycles.
+3. The egress write side's 16-cycle drain after its clear ends only after
+   every copy granted before the clear has drained and the returned count has
+   crossed, so the reload reads the settled count. The drain against c2 to
+   c17 and the three-flop synchronizer of the count was counted by hand and
+   is not modelled in cycles.
 
 2.3 Sizes and what is left out
 ------------------------------
 
 Two slices with two data buffers each and two classes ran past 20 million
-states without finishing, so the model runs in two configurations from the
+states without finishing, so the model runs in three configurations from the
 same file. The table lists them.
 
 .. table:: Configurations of the cell protocol model
@@ -103,15 +104,19 @@ same file. The table lists them.
    ============================  ======  =======  ============  =====  ==============  ============  ======
    ``cell_protocol_two_slices``  2       2        1 per slice   2      1               3             1
    ``cell_protocol_one_slice``   1       2        2             2      1               3             1
+   ``cell_protocol_realign``     1       2        1             2      2               3             1
    ============================  ======  =======  ============  =====  ==============  ============  ======
 
 Two slices collide on the round robin and on the egress FIFO, and two cells
 in one slice collide on the class queues, the residue and buffer reuse. No run
 has two cells queued in each of two slices at once. One reset, of either
 kind, is allowed per run, and the states after it cover every state without
-one. Zero-mask, reserved-type and timeout drops, the port FIFOs and port
-resets, event counters, frame ticks, round-robin fairness and more than one
-fabric buffer are not modelled.
+one. Two fabric buffers, in the third run, let two copies be prepared ahead
+of a frame start, so that frame starts in any order against the slot starts
+leave copies for removed slots waiting. A frame start marks every copy
+prepared before it, in the egress FIFO or being read, as removed. Zero-mask,
+reserved-type and timeout drops, the port FIFOs and port resets, event
+counters, frame ticks and round-robin fairness are not modelled.
 
 3. Slot Pipeline Model
 ======================
@@ -205,6 +210,8 @@ so progress is checked through the conservation invariants below instead.
    credits      the count never exceeds the free fabric buffers, and with     both           holds
                 no copy in flight it equals them (neither lost nor made up)
    credits      no copy is sent without a fabric buffer                       both           holds
+   slots        no copy prepared for a slot that a realignment removed is     cell protocol  holds
+                sent, whatever the order of frame starts and slot starts
    credits      the first beat of every copy is in the egress FIFO at its     slot pipeline  holds
                 slot start
    protocol     a grant never pops an empty class queue, and a configuration  both           holds
@@ -221,13 +228,16 @@ translation nor compilation.
    ============================  ==========  ==========  ========  =================  ==========
    Run                           States      Rules       Run time  Compile (cc -O2)   State size
    ============================  ==========  ==========  ========  =================  ==========
-   ``cell_protocol_two_slices``  885,275     6,865,443   39 s      30 s               33 bytes
-   ``cell_protocol_one_slice``   279,778     1,922,152   11 s      31 s               25 bytes
-   ``slot_pipeline``             1,450,276   2,541,554   165 s     93 s               75 bytes
+   ``cell_protocol_two_slices``  922,715     7,041,171   45 s      30 s               35 bytes
+   ``cell_protocol_one_slice``   293,890     1,980,376   11 s      31 s               26 bytes
+   ``cell_protocol_realign``     74,672      616,039     2 s       31 s               24 bytes
+   ``slot_pipeline``             1,450,276   2,541,554   163 s     93 s               75 bytes
    ============================  ==========  ==========  ========  =================  ==========
 
-With the five bad variants, ``make model`` took 16 minutes on the build
-machine, most of it in compiling the slot pipeline verifier (3.7 MB of C).
+The state counts, run times and state sizes are those of the ``make model``
+run at the working build of run r34, with Rumur 2025.02.02 from Debian's
+package. The compile times are from an earlier run. With the six bad variants, ``make model`` took about 16 minutes, most of
+it in compiling the slot pipeline verifier (3.7 MB of C).
 
 To make sure the checks are not vacuous, the slot pipeline model was run once
 by hand with reachability probes (invariants stating that a situation never
@@ -340,6 +350,22 @@ Test: a cell arriving at each of 16 offsets relative to a grant in the same
 slice, checking every copy and that every buffer returns to the free list
 when idle.
 
+5.5 Removed copy sent after a second frame start
+------------------------------------------------
+
+With two fabric buffers, two copies are prepared ahead, tagged ``p + 1`` and
+``p + 2`` during slot ``p``. A frame start removes both. Slot 0 gets sequence
+number ``p + 3`` and drops the first. A second frame start during slot 0
+gives the next slot 0 the sequence number ``p + 6``, which is ``p + 2``
+modulo 4, and the second removed copy matches it and is sent (error "copy
+prepared for a slot that a realignment removed is sent", bad variant
+``realign_tag_only``). No copy is ever prepared for slot 0 of a realignment,
+so the transmitter drops the head there whatever its tag, and the model then
+passes in every order of frame starts and slot starts.
+
+Test: ``realign_twice`` sends the second frame start 8 to 15 edges after the
+first, with the first on every beat of a loaded slot.
+
 6. Further Decisions from Writing the Models
 ============================================
 
@@ -354,11 +380,12 @@ when idle.
   never exceed the pulses counted meanwhile, because a return is only held in
   a cycle that brings a pulse, so the count cannot go negative.
 - The grant count is reloaded from the returned count at the end of the
-  stretched egress reset. The model takes the reload as safe only when no
-  granted copy is still in the pipeline and the count has crossed. The
-  16-cycle stretch leaves about two cycles of margin for a grant made just
-  before a fabric reset, by hand count. A testbench run with a fabric reset
-  one to three cycles after a grant should confirm it.
+  egress write side's drain after its clear. The model takes the reload as
+  safe only when no granted copy is still in the pipeline and the count has
+  crossed. The drain starts only when the clear handshake has ended, several
+  cycles after the clear began, so a grant made just before a fabric reset
+  has drained by then, by hand count. A testbench run with a fabric reset one
+  to three cycles after a grant should confirm it.
 - A march test acts as a traffic reset for its whole length. The calendar
   march ends before the bank march, so the top leaves its traffic reset
   earlier than the slices. This is harmless because the calendar is invalid

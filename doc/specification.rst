@@ -142,23 +142,27 @@ output has 0 to 10 ns against ``clk_scan``.
 
 .. table:: Boundary timing in func
 
-   ==========================================  ===========  ==========================================
-   Ports                                       Clock        Delay
-   ==========================================  ===========  ==========================================
-   ``rxN_data``, ``rxN_valid``, ``rxN_first``  ``clk_rxN``  input 0.8 ns min, 6.4 ns max
-   ``rxN_ready``                               ``clk_rxN``  output 7.0 ns
-   ``fab_data``, ``fab_ctrl``                  ``clk_fab``  output 4.5 ns, hold requirement 0.3 ns
-   ``fab_credit``, ``fab_frame_start``         ``clk_fab``  input 0.5 ns min, 4.5 ns max
-   ``tms``, ``tdi``                            ``tck``      input 45 ns after the rising edge
-   ``tdo``, ``tdo_en``                         ``tck``      required 20 ns before the next rising edge
-   ==========================================  ===========  ==========================================
+   ==========================================  ===========  ==========================================  ==========================
+   Ports                                       Clock        Delay                                       Counted from
+   ==========================================  ===========  ==========================================  ==========================
+   ``rxN_data``, ``rxN_valid``, ``rxN_first``  ``clk_rxN``  input 0.8 ns min, 6.4 ns max                the ``clk_rxN`` pin
+   ``rxN_ready``                               ``clk_rxN``  output 7.0 ns                               the ``clk_rxN`` pin
+   ``fab_data``, ``fab_ctrl``                  ``clk_fab``  output 4.5 ns, hold requirement 0.3 ns      mean register arrival
+   ``fab_credit``, ``fab_frame_start``         ``clk_fab``  input 0.5 ns min, 4.5 ns max                mean register arrival
+   ``tms``, ``tdi``                            ``tck``      input 45 ns after the rising edge           mean register arrival
+   ``tdo``, ``tdo_en``                         ``tck``      required 20 ns before the next rising edge  mean register arrival
+   ==========================================  ===========  ==========================================  ==========================
 
-The port inputs leave 16.0 - 6.4 - 0.5 = 9.1 ns, and ``rxN_ready`` leaves
-8.5 ns from the clock pin to the output pin. The fabric outputs and inputs
-each leave 10.0 - 4.5 - 0.3 = 5.2 ns. ``tdo`` is launched on the falling
-``tck`` at 50 ns and has 30 ns to its pin. The minimum input delays of 0.5 ns
-and 0.8 ns are below the insertion delay of their trees, so these inputs are
-expected to need hold delay on their way to the first register.
+The fabric and test ports count from the mean clock arrival at their
+registers, about 3.7 ns after the ``clk_fab`` pin and 3.1 ns after the ``tck``
+pin. The top holds no ``clk_rx`` register, so the port buses count from the
+``clk_rxN`` pin. The port inputs leave 16.0 - 6.4 - 0.5 = 9.1 ns, and
+``rxN_ready`` leaves 8.5 ns from the clock pin to the output pin. The fabric
+outputs and inputs each leave 10.0 - 4.5 - 0.3 = 5.2 ns. ``tdo`` is launched on the falling
+``tck`` at 50 ns and has 30 ns to its pin. The 0.8 ns minimum of the port
+inputs, counted from the pin, lies below the insertion delay of the slices'
+``clk_rx`` trees, so these inputs need hold delay on their way to the first
+register.
 
 4. Memories
 ===========
@@ -198,9 +202,11 @@ first beat at the FIFO head, decides on beat 0 without popping it, and
 discards beats outside a cell. A data cell waits until the prefetched free
 pointer is valid and every class of its mask has room. Only slice 0 counts
 frame ticks while a data cell waits, and it drops the cell as a timeout after
-8 ticks. Ports 1 to 3 rely on ``rx_ready`` alone. A configuration cell in
-slice 0 waits for buffer 127 and raises offer bit 16 until the copy reader
-has read all 8 beats.
+8 ticks. Ports 1 to 3 rely on ``rx_ready`` alone. A rejected, zero-mask or
+timed-out cell is counted when its beat 7 is discarded. A cell cut by a new
+first beat or by the port clear before that is counted only as the framing
+error or not at all. A configuration cell in slice 0 waits for buffer 127
+and raises offer bit 16 until the copy reader has read all 8 beats.
 
 5.2 Storage, queues and beat chain
 ----------------------------------
@@ -323,15 +329,17 @@ built from the three 8-bit counters below.
    C        ``clk_fab``   ``fab_credit`` pulses and discarded copies  ``rst_fab_n``
    K        ``clk_fab``   copies sent to their last beat and          ``rst_fab_n``
                           discarded copies
-   G        ``clk_core``  data and answer grants                      loaded from K when the core-side
-                                                                      egress reset ends
+   G        ``clk_core``  data and answer grants                      loaded from K while the core side
+                                                                      of the egress is not ready
    =======  ============  ==========================================  ================================
 
-C and K cross to the core as Gray codes through ``imw_sync``. A slot may be
-granted when ``C - G`` modulo 256 is above zero. C minus K is the number of
-fabric buffers free, and the grants in flight lie between K and G. A
-discarded copy adds one to C in a cycle without a pulse, so that the Gray code
-moves one step at a time, and a pulse in the same cycle goes first. After a
+C and K cross to the core as Gray codes through three-stage ``imw_sync``. A
+slot may be granted when ``C - G`` modulo 256 is above zero. C minus K is the
+number of fabric buffers free, and the grants in flight lie between K and G.
+A discarded copy adds one to C in a cycle without a pulse, so that the Gray
+code moves one step at a time, and a pulse in the same cycle goes first. A
+copy that completes on the edge at which a discard starts steps K in that
+cycle and again in the next, which holds neither event. After a
 traffic or fabric reset G is loaded from K, so copies dropped by the reset are
 neither sent nor charged and the count is true. The count never exceeds 255.
 Frame errors and discards cross the same way as 8-bit Gray counters, which the
@@ -368,6 +376,14 @@ copies already prepared carry tags ``p + 1`` and ``p + 2``, and slot 0 gets
 slot 0 or slot 1. The first copy prepared after the realignment is for slot 2,
 so slots 0 and 1 are idle. An empty FIFO gives an idle slot.
 
+No copy is ever prepared for slot 0 of a realignment, so the transmitter
+drops the head there whatever its tag. This matters when a frame start comes
+during slot 0 of an earlier realignment: the earlier realignment's second
+removed copy still waits, and its tag equals the new slot 0's sequence
+number. A realignment then finds at most two removed copies waiting, one
+dropped at its slot 0 and the other, tagged ``t - 1`` for slot 0's ``t``,
+in the last row at slot 1.
+
 6.7 Calendar validity and swap
 ------------------------------
 
@@ -396,32 +412,60 @@ Specification, sections 6.4, 7.2 and 7.3.
 =========
 
 Each domain's reset is synchronized by ``imw_reset_sync``, which passes the
-reset pin through when ``test_mode`` is 1. The combined resets below make
-both sides of every asynchronous FIFO clear whenever either domain resets, and
-keep every port quiet while the logic behind it is in reset.
+reset pin through when ``test_mode`` is 1. A reset clears the registers of its
+own clock asynchronously and releases them through its two-stage
+synchronizer. It reaches the registers of another clock only as a level
+through a two-stage synchronizer of that clock, which clears them on its own
+edges. The table lists what clears each group.
 
-.. table:: Combined resets
+.. table:: Resets by logic
 
-   ===============================  ============  =========================================================
-   Logic                            Clock         Held in reset by any of
-   ===============================  ============  =========================================================
+   ===============================  ============  ==========================  =====================================
+   Logic                            Clock         Asynchronous reset          Cleared on its own edges by
+   ===============================  ============  ==========================  =====================================
    slice and top BIST               ``clk_core``  ``rst_core_n``
-   slice and top traffic logic      ``clk_core``  ``rst_core_n``, the registered BIST traffic hold
-   rx assembler, rx FIFO write      ``clk_rx``    ``rst_rx_n``, ``rst_core_n``, the traffic hold
-   rx FIFO read, cell writer flush  ``clk_core``  ``rst_rx_n``, the slice traffic reset
-   egress FIFO write                ``clk_core``  the top traffic reset, ``rst_fab_n``, then 16 more cycles
-   egress FIFO read                 ``clk_fab``   ``rst_fab_n``, ``rst_core_n``, the traffic hold
-   fabric transmitter, C and K      ``clk_fab``   ``rst_fab_n``
+   slice and top traffic logic      ``clk_core``  ``rst_core_n``, the
+                                                  registered BIST traffic
+                                                  hold
+   rx assembler, rx FIFO write      ``clk_rx``    ``rst_rx_n``                the slice traffic reset, through the
+                                                                              port clear handshake
+   rx FIFO read, cell writer flush  ``clk_core``  the slice traffic reset     ``rst_rx_n``, through the port clear
+                                                                              handshake
+   egress FIFO write                ``clk_core``  the top traffic reset       ``rst_fab_n``, through the egress clear
+                                                                              handshake, then 16 more cycles
+   egress FIFO read, transmitter    ``clk_fab``   ``rst_fab_n``               the top traffic reset, through the
+   send state and outputs                                                     egress clear handshake
+   transmitter slot timer, C, K     ``clk_fab``   ``rst_fab_n``
    test access port                 ``tck``       ``trst_n``
-   ===============================  ============  =========================================================
+   ===============================  ============  ==========================  =====================================
 
-``rx_ready`` is low while the rx-side reset is active. The cell writer sees the
-core-side rx FIFO reset as a synchronous flush and abandons a cell in
-progress. It keeps its prefetched pointer, writes no residue and enqueues
-nothing. The egress write reset is held 16 cycles after release so that grants
-already in the slice pipeline (c2 to c17) drain and are dropped. When it ends,
-G is loaded from K. What a reset of each domain alone does at the ports is
-given in the Interface Specification, section 3.2.
+The two sides of each asynchronous FIFO are joined by a clear handshake
+(``imw_clear_link``) whose main side is in ``clk_core``. A reset of either
+side puts both sides in clear, the own side at once and the other side on the
+second edge of its clock. A side in clear neither writes nor reads the FIFO
+and ignores what crosses from the other side. The main side then raises a
+four-phase request. The far side clears its FIFO pointer and, in the slice,
+the framing toggle while it sees the request, and acknowledges. The main side
+clears its pointer once it sees the acknowledge, and drops the request when
+its own reset and the far reset have ended. The far side leaves clear two
+edges after the request falls, so that the main side's cleared pointer has
+passed the far synchronizers by then. A new request waits for the previous
+acknowledge to fall. No register that crosses between the clocks takes an
+asynchronous reset.
+
+``rx_ready`` is low while the port side is in clear. The cell writer sees the
+core side's clear as a synchronous flush and abandons a cell in progress. It
+keeps its prefetched pointer, writes no residue and enqueues nothing. The
+egress write side stays not ready 16 cycles after its clear so that grants
+already in the slice pipeline (c2 to c17) drain and are dropped. While it is
+not ready, G is loaded from K.
+
+The fabric reset clears C, K and the event counters, which the core samples.
+The core receives them through three-stage synchronizers and stops using them
+on the two-stage synchronized fabric reset, which includes the egress ready
+flag that gates the credit count, the grant and the event counters' steps, so
+their clear never reaches a core register. What a reset of each domain alone
+does at the ports is given in the Interface Specification, section 3.2.
 
 8. Test
 =======
@@ -452,9 +496,13 @@ given in the Interface Specification, section 8.
 
 The MBIST start is a level in ``tck``. It is synchronized into ``clk_core`` at
 the top and drives ``bist_start`` of the four slices and of ``imw_top_bist``.
-Each BIST unit holds traffic from the start edge until its done. Done is the
-AND of the five units' done bits and is synchronized into ``tck``. The 14 fail
-bits are sampled in ``tck`` only while the synchronized done is 1. March C- has
+The synchronizer and each unit's start flops reset to 1, so a start level that
+is still high when a core reset ends gives no start edge. Each BIST unit holds
+traffic from the start edge until its done. Done is the AND of the five units'
+done bits and is synchronized into ``tck``. The 14 fail bits are held at the
+end of the march in a register of ``clk_core`` without a reset, and sampled in
+``tck`` only while the synchronized done is 1, so a core reset cannot change
+them while ``tck`` takes them. March C- has
 10 operations per word, so a march of the 512-word banks takes 5,124 core
 cycles (44.6 us) from the edge that samples the start. During the march the
 slot engine grants nothing, every ``rx_ready`` is low and the egress FIFO is
@@ -1100,8 +1148,19 @@ The hazards below follow from the structure of the design.
 -------------------
 
 The self-checking top-level testbench is written from the Interface
-Specification and scores the fabric output against a reference model. Its
-runs are listed below, and all twelve pass at both levels.
+Specification and scores the fabric output against a reference model. It
+holds the sixteen tests listed below, and ``make -f tb/run.mk`` runs each of
+them alone. A run can also take several tests in order
+(``+test=frame,realign_twice``). It then brings the design and the bench up
+afresh for each test and gives one verdict, which fails if any of its tests
+fails.
+
+The sign-off configurations of both levels list twelve runs, one for each of
+the first twelve tests in the table. The last four tests run after the test
+closest to them: ``credit_realign`` after ``credit``, ``realign_twice`` after
+``frame``, ``march_core_reset`` after ``reset_core`` and ``cut_cells`` after
+``admission``. All sixteen tests and all twelve runs passed at the working
+build of run r34.
 
 One known miss stands outside the sign-off runs. With Verilator's own random
 initial values (``+verilator+rand+reset+2 +verilator+seed+4``),
@@ -1112,33 +1171,45 @@ reset waits for, while the counters' clock gates stay closed. Silicon resets
 them, because the reset is level-sensitive. The sign-off command's three random starts and its
 all-ones start pass.
 
-.. table:: Testbench runs
+.. table:: Testbench tests
 
    ============================  =============================================================================
-   Run                           Coverage
+   Test                          Coverage
    ============================  =============================================================================
-   ``test=workload``             sustained multicast load, measuring fabric cycles per copy (at most 8) and
+   ``workload``                  sustained multicast load, measuring fabric cycles per copy (at most 8) and
                                  port cycles per cell (at most 32), and giving the activity for power
-   ``test=spacing``              ``clk_fab`` at the core period so slot events are 8 core cycles apart, with
+   ``spacing``                   ``clk_fab`` at the core period so slot events are 8 core cycles apart, with
                                  copies alternating between end and inner slices
-   ``test=credit``               credits at 0 and 1 with grants in flight, and ``fab_credit`` pulses back to
+   ``credit``                    credits at 0 and 1 with grants in flight, and ``fab_credit`` pulses back to
                                  back
-   ``test=swap``                 register map, and swaps requested at slots 253, 254 and 255
-   ``test=frame``                early, late and repeated frame starts, discards and credit recovery, and
+   ``swap``                      register map, and swaps requested at slots 253, 254 and 255
+   ``frame``                     early, late and repeated frame starts, discards and credit recovery, and
                                  the delay from a frame start to slot 0
-   ``test=bist``                 march started from the test access port in mid-traffic, calendar invalid
+   ``bist``                      march started from the test access port in mid-traffic, calendar invalid
                                  afterwards, and a fault in one macro reporting its own fail bit
-   ``test=config_starve``        an unscheduled class on port 0 ahead of a configuration cell, two port 0
+   ``config_starve``             an unscheduled class on port 0 ahead of a configuration cell, two port 0
                                  timeouts pending in slice 0 at once while slice 1 sends a copy in every
                                  slot (``DROPS_0_1`` reads 2), four framing errors on port 1 in the same
                                  streak, of which slice 1 keeps three and loses the fourth, a port that
                                  holds through eight frame ticks on full queues with no credit, and
                                  configuration under saturating load
-   ``test=reset_core``           ``rst_core_n`` alone in mid-traffic, with an access in the first cycle after
-   ``test=reset_port``           ``rst_rxN_n`` alone in mid-traffic, with an access in the first cycle after
-   ``test=reset_fab``            ``rst_fab_n`` alone in mid-traffic, with an access in the first cycle after
-   ``test=admission``            zero-mask drops, rejections and framing errors on every port
-   ``test=calendar_invalid``     traffic before any calendar is loaded
+   ``reset_core``                ``rst_core_n`` alone in mid-traffic, with an access in the first cycle after
+   ``reset_port``                ``rst_rxN_n`` alone in mid-traffic, with an access in the first cycle after
+   ``reset_fab``                 ``rst_fab_n`` alone in mid-traffic, with an access in the first cycle after
+   ``admission``                 zero-mask drops, rejections and framing errors on every port
+   ``calendar_invalid``          traffic before any calendar is loaded
+   ``credit_realign``            frame starts at the launch of a loaded slot, whose copy ends on the edge of a
+                                 discard, then ``rst_core_n`` alone, with ``CREDITS`` checked against the
+                                 fabric's free buffers and more cells sent than there are credits
+   ``realign_twice``             a second frame start 8 to 15 edges after the first, which falls on each beat
+                                 of a loaded slot in turn, with slots 0 and 1 idle and every removed copy
+                                 discarded and counted
+   ``cut_cells``                 reserved-type, zero-mask and (ports 1 to 3) configuration cells cut after 4
+                                 to 31 words by ``rxN_first``, or after 12 by ``rst_rxN_n``, counted as
+                                 framing errors only or not at all
+   ``march_core_reset``          ``rst_core_n`` alone after a march polled with the start bit at 1, with every
+                                 ``rxN_ready`` high from 2 us after the reset, the shadow calendar kept and
+                                 traffic flowing
    ============================  =============================================================================
 
 Every run carries the assertions of the RTL. They flag a collision in a chain
