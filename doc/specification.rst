@@ -564,7 +564,9 @@ stage shares the ties out after global placement (section 9.9). Release 1.0
 counted one tie cell per tied pin. With the shared count the slice's 3,639
 tied pins take 607 tie cells (4,405 um2) in place of 3,639 (26,410 um2), and
 the slice comes out at 1,124.16 x 1,043.28 um, 40.80 um narrower than release
-1.0's 1,164.96 um.
+1.0's 1,164.96 um. That outline is now fixed: the flow keeps the core width at
+1,113.60 um and the top strip at 665.28 um, so later RTL changes move the
+starting utilization instead of the outline.
 
 9.3 Placement
 -------------
@@ -654,16 +656,19 @@ the west edge to the east edge, where the chip's supply reaches them.
 9.7 Floorplan as built
 ----------------------
 
-The flow sizes each core from the synthesized area, so the outline moved
-from the estimate above. The slice has 272 core rows, which makes it taller
-and narrower than the estimate and keeps the outline near 5:1. Release 1.1
-shares the tie cells (section 9.9), which narrows the slice and shortens the
-outline. The floorplan of both releases is listed below.
+The flow sized each core from the synthesized area up to release 1.2, so the
+outline moved from the estimate above. The slice has 272 core rows, which
+makes it taller and narrower than the estimate and keeps the outline near
+5:1. Release 1.1 shares the tie cells (section 9.9), which narrows the slice
+and shortens the outline. Release 1.3 keeps the outline of releases 1.1 and
+1.2 with its own RTL: its slice starts at 52.17% (383,885 of 735,862 um2), and
+its strip's logic would need 670.16 um at 55% (run r34). The floorplan of the
+two outlines is listed below.
 
 .. table:: Floorplan as built
 
    ================================  ======================================  ======================================
-   Item                              Release 1.1                             Release 1.0
+   Item                              Releases 1.1 to 1.3                     Release 1.0
    ================================  ======================================  ======================================
    slice die                         1,124.16 x 1,043.28 um                  1,164.96 x 1,043.28 um
    slice core                        1,113.60 x 1,028.16 um at (5.28, 7.56)  1,154.40 x 1,028.16 um at (5.28, 7.56)

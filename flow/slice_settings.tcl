@@ -53,6 +53,9 @@ set core_rows           272
 set core_margin_x       5.28
 set core_margin_y       7.56
 set cell_utilization    0.52
+# The outline is fixed at its release 1.2 size, which the 52% start gave, so the
+# core width no longer follows the synthesized area
+set core_width          1113.60
 set macro_halo          10.0
 set north_pin_span      300.0
 set north_pin_layer     Metal2

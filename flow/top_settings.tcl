@@ -60,6 +60,7 @@ set track_x_pitch           0.48
 set track_y_pitch           0.42
 set pocket_width            25.0
 set channel_width           30.0
+# The strip keeps its release 1.2 width, so the outline stays fixed
 set strip_width             665.0
 set strip_utilization       0.55
 set band_height             30.0

@@ -43,8 +43,8 @@ foreach inst [$block getInsts] {
 }
 
 set core_height [expr {$core_rows * $row_height}]
-set core_width  [expr {($cell_area / $cell_utilization + $halo_area) / $core_height}]
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
+set sized_width [expr {($cell_area / $cell_utilization + $halo_area) / $core_height}]
+puts [format "core width %.2f um, %.2f um at %.0f%% utilization" $core_width $sized_width [expr {100 * $cell_utilization}]]
 set die_width   [expr {$core_width + 2 * $core_margin_x}]
 set die_height  [expr {$core_height + 2 * $core_margin_y}]
 set core_x1     $core_margin_x

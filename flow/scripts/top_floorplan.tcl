@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
 set strip_need   [expr {($cell_area / $strip_utilization + $blocked_area) / $slice_h + 2 * $macro_halo}]
 set pocket       [snap $pocket_width $site_width]
 set channel      [snap $channel_width $site_width]
-set strip        [snap [expr {max($strip_width, $strip_need)}] $site_width ceil]
+set strip        [snap $strip_width $site_width ceil]
 puts [format "top cell area %.0f um2 with scan flops, strip needs %.2f um at %.0f%%, strip %.2f um" \
   $cell_area $strip_need [expr {100 * $strip_utilization}] $strip]
 
