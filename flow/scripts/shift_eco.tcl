@@ -94,6 +94,44 @@ if {$::env(ECO_STEP) ne "extract"} {
   }
   set eco_hold_passes [list [list $hold_margin {}] \
     [list [expr {$hold_margin + $shift_crossing_margin}] $crossing]]
+
+  # The nets of the clk_core inputs with tight mission budgets, up to and including their input buffers'
+  # outputs, take no delay cell here. This session times shift alone, and a cell there also delays the port's
+  # mission paths: run r34's first build put 0.6 ns cells on inner_grant[3] and slice_id[0] and missed func setup
+  # by 0.11 ns on the grant feedthrough and the head clock gate. Shift hold on these paths is repaired further
+  # along. The port inputs keep theirs, because their only repair point is the port net.
+  set held_ports {inner_grant* outer_offer* outer_beat_data* outer_beat_ctrl* slice_id* bist_start}
+  set held_nets 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set held 0
+    foreach pattern $held_ports {
+      if {[string match $pattern [$bterm getName]]} {
+        set held 1
+      }
+    }
+    if {!$held} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    $net setDoNotTouch 1
+    incr held_nets
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![string match sg13g2_buf* $master]} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          [$output getNet] setDoNotTouch 1
+          incr held_nets
+        }
+      }
+    }
+  }
+  puts "shift eco: $held_nets mission input nets held out of the repair"
 }
 source $::env(FLOW_DIR)/scripts/eco_repair.tcl
 report_checks -path_delay min -group_path_count 4 -format end
