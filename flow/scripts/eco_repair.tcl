@@ -53,6 +53,72 @@ global_route -start_incremental
 if {$eco_design} {
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -match_cell_footprint
 
+  # Clock pin slew
+  # The tree builder can leave a tree buffer driving a few sinks far apart, and repair_design leaves clock nets
+  # alone. Where a level sets eco_clock_slew, each clock net with a register's or a hardened block's clock pin
+  # over it at the slow corner gets its buffer sized up through eco_clock_sizes until the pin comes under it or
+  # the sizes end. Clock gates' inputs and the delay chains that line the gated groups up are left as they are,
+  # since their delay is what balances the groups. This runs ahead of the clock trims and the hold passes,
+  # which then see the new arrivals.
+  if {[info exists eco_clock_slew]} {
+    set clock_sink_pins [dict create]
+    foreach pin [all_registers -clock_pins] {
+      if {![string match sg13g2_*gcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        dict set clock_sink_pins [get_full_name $pin] 1
+      }
+    }
+    proc worst_sink_slew {sinks} {
+      set worst 0.0
+      foreach pin $sinks {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} {
+          set worst $slew
+        }
+      }
+      return $worst
+    }
+    set clock_resized 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver ""
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+          set driver [$iterm getInst]
+        } else {
+          set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+          if {[[[$iterm getInst] getMaster] isBlock] || [dict exists $clock_sink_pins [get_full_name $pin]]} {
+            lappend sinks $pin
+          }
+        }
+      }
+      set first [worst_sink_slew $sinks]
+      if {$first <= $eco_clock_slew} {
+        continue
+      }
+      if {$driver eq "" || [lsearch -exact $eco_clock_sizes [[$driver getMaster] getName]] < 0} {
+        puts [format "eco: clock net %s, worst sink slew %.3f ns, driven by no sized buffer" [$net getName] $first]
+        continue
+      }
+      set kept [[$driver getMaster] getName]
+      set worst $first
+      set index [lsearch -exact $eco_clock_sizes $kept]
+      while {$worst > $eco_clock_slew && $index + 1 < [llength $eco_clock_sizes]} {
+        incr index
+        $driver swapMaster [[ord::get_db] findMaster [lindex $eco_clock_sizes $index]]
+        set worst [worst_sink_slew $sinks]
+      }
+      puts [format "eco: clock net %s, %s %s to %s, worst sink slew %.3f to %.3f ns" [$net getName] \
+        [$driver getName] $kept [[$driver getMaster] getName] $first $worst]
+      if {[[$driver getMaster] getName] ne $kept} {
+        incr clock_resized
+      }
+    }
+    puts "eco: $clock_resized clock buffers sized up"
+  }
+
   # SRAM inputs
   # Sign-off's slow corner reads about 11% more slew than this nominal extraction, and repair_design judges the
   # routed nets on its own estimates. Each SRAM input over eco_macro_slew gets a buffer beside its pin, so that

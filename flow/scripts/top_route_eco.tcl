@@ -15,6 +15,12 @@ set eco_macro_buffer     sg13g2_buf_4
 # SRAM outputs above this load (fF, flow extraction, slow corner) get a buffer beside the pin
 set eco_macro_out_cap    38
 
+# Clock pins: sign-off allows 150 ps at the typical corner. Run r34's sign-off read 153 ps there at the
+# fab_data[12] register, on a sg13g2_buf_4 tree buffer whose 7 sinks span 540 um, where this stage's slow
+# corner reads 231 ps; 200 ps here, about 135 ps at sign-off's typical corner, sets each clock net's buffer.
+set eco_clock_slew       0.20
+set eco_clock_sizes      {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # Slice clock pins are balanced again on the routed wires (run r13: end slices 0.2 ns early)
 set eco_trim_pins        {imw_slice clk_core}
 set eco_trim_tolerance   0.03
