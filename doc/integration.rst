@@ -8,15 +8,16 @@ Integration Notes
 Jonesboro-IMW is integrated as one hard block, ``imw_top``, which holds four
 placements of the hardened slice ``imw_slice``. It sits between the port
 framers on its north side and the fabric interface on its south side. This
-document describes release 1.2, which changes only the flow of release 1.1:
-leaner clock trees at both levels and shift hold repaired again on the routed
-wires. The ports, pin sides, outline, floorplan, clocks, modes and
-constraints are those of release 1.1. The figures in sections 1 to 3 come
-from the layouts of run r19 (``make signoff`` in the working build, with the
-flow of commit ``bf4fb78``), read by ``scripts/records/layout_facts.tcl``,
-because release 1.2 changes no floorplan, pin or power-grid script or
-setting; they were not read again on release 1.2's layouts. The figures in sections 4, 8 and 10 come
-from release run r33 (commit ``7b182b3``), unless another source is named.
+document describes release 1.3, which mends five defects of release 1.2's
+RTL in resets, credits, realignment and counting, and lays both levels out
+again with release 1.2's flow and two more routed ECO steps. The ports, pin
+sides, outline, floorplan, clocks, modes and timing constraints are those of
+release 1.2 (the constraints' crossing reasons are restated); what a reset
+does at the ports is given in the Interface Specification, section 3.2. The
+figures in sections 1 to 3 were read by ``scripts/records/layout_facts.tcl``
+on the final layouts of run r34 (commit ``f399cae``), except the IR drop,
+which is sign-off's. The figures in sections 4, 8 and 10 come from run r34,
+unless another source is named.
 Where the Design Specification gives a planned figure, the
 as-built figure here applies.
 
@@ -158,16 +159,16 @@ LEF obstructs it over the whole outline, so the straps cannot be reached
 from above or from inside. Sign-off computed static IR drop with ideal
 sources 1 um inside both ends of each strap (54 points per net) and found
 the drops below. The power behind them is the sign-off figure of the
-sustained workload run at the typical corner, 55.6 mW for the whole block,
-of which each slice takes 10.2 mW. Glitch power is left out.
+sustained workload run at the typical corner, 43.1 mW for the whole block,
+of which each slice takes 7.7 mW. Glitch power is left out.
 
-.. table:: Static IR drop at sign-off, run r19
+.. table:: Static IR drop at sign-off, run r34
 
    =====  ======  ======  ======
    Level  VDD     VSS     Limit
    =====  ======  ======  ======
-   top    0.389%  0.415%  1.0%
-   slice  0.071%  0.051%  2.0%
+   top    0.314%  0.356%  1.0%
+   slice  0.122%  0.129%  2.0%
    =====  ======  ======  ======
 
 The top's rows start 0.84 um inside its south and north edges, so the rails
@@ -188,19 +189,19 @@ The clock and reset inputs are listed below. The four functional clock
 groups are asynchronous to each other. The insertion delay is that of the
 flat design at the slow corner, from the clock pin to the block's registers,
 as the project's clock-tree check measured it on the sign-off parasitics in
-release run r33 (``tck`` from the top's sign-off).
+run r34 (``tck`` from the top's sign-off).
 
 .. table:: Clock and reset inputs
 
    ================  ======================  ==============  ============================  ==================
    Input             Source                  Pin             Requirement                   Insertion (ns)
    ================  ======================  ==============  ============================  ==================
-   ``clk_core``      chip clock pin          south centre    115 MHz                       3.34 to 4.02,
-                                                                                           register mean 3.68
-   ``clk_rxN``       port framer ``N``       north, port N   62.5 MHz, forwarded with the  3.70 to 4.06
+   ``clk_core``      chip clock pin          south centre    115 MHz                       3.15 to 4.09,
+                                                                                           register mean 3.53
+   ``clk_rxN``       port framer ``N``       north, port N   62.5 MHz, forwarded with the  3.68 to 4.03
                                                              port's words
-   ``clk_fab``       fabric interface        south centre    100 MHz                       3.67 to 3.83
-   ``tck``           chip test access port   north-west      10 MHz                        mean 3.05
+   ``clk_fab``       fabric interface        south centre    100 MHz                       3.63 to 3.79
+   ``tck``           chip test access port   north-west      10 MHz                        mean 2.98
    ``rst_core_n``    chip reset              south centre    active low, any time
    ``rst_rxN_n``     port framer ``N``       north, port N   active low, any time
    ``rst_fab_n``     fabric interface        south centre    active low, any time
@@ -291,9 +292,9 @@ pins (``clk_core``, ``clk_rx0`` to ``clk_rx3``, ``clk_fab`` and ``tck``), with
 The block's trees are balanced for one scan clock that reaches the seven
 pins at the same time. The flat timing in shift and capture applied the scan
 clock to all seven pins at the same instant, with the constraints' hold
-uncertainty of 50 ps, and kept 21 ps (shift) and 21 ps (capture) of hold
-slack at the fast corner in release run r33 (34 ps in release 1.1, 5 ps and
-15 ps in release 1.0). Nothing
+uncertainty of 50 ps, and kept 28 ps (shift) and 28 ps (capture) of hold
+slack at the fast corner in run r34 (21 ps in release 1.2, 34 ps in release
+1.1, 5 ps and 15 ps in release 1.0). Nothing
 beyond that uncertainty covers skew between the pins, so the chip must
 deliver the scan clock to the seven pins with less than 50 ps of skew. In
 shift the scan inputs are timed from the clock at the block's registers,
@@ -333,7 +334,7 @@ cycles. Every other chain takes one cycle per register. A
 full load of the longest chain takes 668 cycles (26.7 us at 25 MHz).
 
 The project's scan shift simulation shifts a pattern through all 34 chains
-in ``make signoff``. On the release run r33 netlists all 34 chains passed.
+in ``make signoff``. On run r34's netlists all 34 chains passed.
 
 9. March Test through the Test Access Port
 ==========================================
@@ -424,10 +425,10 @@ carry is listed below.
   scan inputs have no timing arc, and no view of ``shift`` exists. Section 8
   gives the scan timing.
 * The top's ``min_clock_tree_path`` and ``max_clock_tree_path`` values do not
-  describe its clock tree (in release run r33's views ``clk_core`` reads
-  2.11 ns and 1.39 ns at the slow corner, min above max). The latest sinks are the
+  describe its clock tree (in run r34's views ``clk_core`` reads
+  1.94 ns and 1.30 ns at the slow corner, min above max). The latest sinks are the
   slices' clock pins, and the view's writer takes their latency at the pin
-  without the latency that the slice view adds inside (2.105 ns in run r33),
+  without the latency that the slice view adds inside (2.073 ns in run r34),
   as the views' own latency report shows. The insertion delays of section 4
   apply instead.
 * The load test reads the top's views only. The slice's views serve the
@@ -438,12 +439,18 @@ carry is listed below.
 
 Release 1.0 was signed off by one ``make signoff`` from a clean checkout at
 the release bars (run r18, README), release 1.1 by run r20 and release 1.2 by
-run r33. Release 1.1 closed the release 1.0 item on supply shapes beyond the
+run r33. Release 1.3 passed the sign-off command at the release bars at both
+levels in run r34, and is not signed off while the two open targets of the
+README stand; the first is listed below. Release 1.1 closed the release 1.0 item on supply shapes beyond the
 top's south and north edges, because every supply shape lies inside the
 outline (section 3). The items below remain for integration.
 
-* The scan inputs keep 126 ps of flat shift hold at the fast corner in run
-  r33, against 50 ps of hold uncertainty, and the flat design keeps 21 ps in
+* The ``clk_core`` sinks of the five trees spread over 0.941 ns in run r34
+  (flat, slow corner), against 0.7 ns: the top's registers are clocked about
+  0.39 ns after the slices' (section 4 gives the range of insertion).
+
+* The scan inputs keep 136 ps of flat shift hold at the fast corner in run
+  r34, against 50 ps of hold uncertainty, and the flat design keeps 28 ps in
   shift and capture, so the chip's scan clock skew and scan input timing
   decide whether they hold (section 8).
 * Neither level's sign-off checked metal density, so the chip's fill and

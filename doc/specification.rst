@@ -661,8 +661,9 @@ outline moved from the estimate above. The slice has 272 core rows, which
 makes it taller and narrower than the estimate and keeps the outline near
 5:1. Release 1.1 shares the tie cells (section 9.9), which narrows the slice
 and shortens the outline. Release 1.3 keeps the outline of releases 1.1 and
-1.2 with its own RTL: its slice starts at 52.17% (383,885 of 735,862 um2), and
-its strip's logic would need 670.16 um at 55% (run r34). The floorplan of the
+1.2 with its own RTL: its slice starts at 52.17% at the floorplan stage
+(383,885 of 735,862 um2) and 52.07% after the scan stage, where the
+project's floorplan figures check reads it, and its strip's logic would need 670.16 um at 55% (run r34). The floorplan of the
 two outlines is listed below.
 
 .. table:: Floorplan as built
@@ -704,7 +705,8 @@ the band's lowest row was left out over the slices and the channels.
 ----------------------
 
 The requirement's figure of about 83,000 instances matches the synthesized
-netlists, 83,444 logic cells over all levels. The placed designs of run r17
+netlists, 83,444 logic cells over all levels in release 1.0 and 84,167 in
+release 1.3. The placed designs of run r17
 hold 128,142 standard cells, 54% more. The kinds of placed instance are
 listed below per level, as ``scripts/records/instance_kinds.tcl`` counts them
 in each level's final database. Fillers and macros are not counted as
@@ -773,6 +775,12 @@ slice and 18,628 at the top). Its leaner trees hold 693 buffers per slice and
 cells, and its hold cells number 396 per slice and 1,357 at the top
 (``runs/r33_instance_kinds.txt``; the run record of runs r24 to r33 compares
 the two releases by level).
+
+Release 1.3's run r34 synthesizes 84,167 logic cells by the sign-off
+command's count (17,887 per slice and 12,619 at the top) and places 110,989
+standard cells (22,985 per slice and 19,049 at the top). Its trees hold 699
+buffers per slice and 717 at the top, and its hold cells number 337 per
+slice and 1,499 at the top (``runs/r34_instance_kinds.txt``).
 
 9.9 Tie cells
 -------------
@@ -1266,10 +1274,13 @@ the bench's time budget.
 13.2 Mutants that no test can catch
 -----------------------------------
 
-Four mutants drawn by the sign-off command's mutation check survive every
-run. Each was traced cycle by cycle in simulation against the unmutated
-design, and none changes a port in any cycle, so no test is written for
-them. The reasons are listed below.
+The mutants below survive every run in which the sign-off command's
+mutation check draws them. Each was traced cycle by cycle in simulation
+against the unmutated design, and none changes a port in any cycle, so no
+test is written for them. The reasons are listed below. Run r34 drew three
+of them, ``copy_c4`` and the two bank enables, which survived; the
+frame-error synchronizer's mutant was traced on release 1.2's two-stage
+synchronizer, which now has three stages, and was not drawn in run r34.
 
 .. table:: Surviving mutants
 

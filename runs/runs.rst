@@ -55,6 +55,11 @@ macros. A dash means the run did not reach that stage.
    r32    both       clean clone, stopped by hand   --        --        --         --        --     --          r24_release.rst
    r33    slice      release 1.2, release bars      +0.259    0         +0.034     0         0      422,659     r24_release.rst
    r33    top        release 1.2, release bars      +0.621    0         +0.064     0         0      394,859     r24_release.rst
+   r34    slice      release 1.3, working build     +0.165    0         +0.056     0         0      423,223     r34_release.rst
+   r34    top        release 1.3, working build     +0.598    0         +0.065     0         0      401,888     r34_release.rst
+   r35    both       clean clone, stopped by hand   --        --        --         --        --     --          r34_release.rst
+   r36    slice      make signoff, clean clone      +0.165    0         +0.056     0         0      423,223     r34_release.rst
+   r36    top        make signoff, clean clone      +0.598    0         +0.065     0         0      401,888     r34_release.rst
    =====  =========  =============================  ========  ========  =========  ========  =====  ==========  =============================================
 
 The r01 cell area is the synthesized area at depth 22. Slack of r05 and r06

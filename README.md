@@ -6,21 +6,207 @@ slices (`imw_slice`) each take 64-byte cells from one 1 Gb/s port, store them
 once in two 512x64 SRAM banks and queue one pointer per destination class. The
 top level (`imw_top`) steps through a 256-slot frame calendar, grants one
 slice per slot round-robin and sends the copy on a 64-bit fabric bus. The
-design holds 14 SRAM macros, 83,444 synthesized cells and 110,224 placed
+design holds 14 SRAM macros, 84,167 synthesized cells and 110,989 placed
 standard cells over both levels, in an outline of 5,272.32 x 1,073.52 um.
 
-![Routed slice of release run r33 by unit: macros grey, class queues cyan, rx FIFO green, clock tree red, hold cells orange](runs/imw_slice_r33_final.png)
+![Routed slice of run r34 by unit: macros grey, class queues cyan, rx FIFO green, clock tree red, hold cells orange](runs/imw_slice_r34_final.png)
 
-This is release 1.2, built from commit `7b182b3` and signed off in release
+This is release 1.3, built from commit `f399cae`. Its figures come from run
+r34, the working build of that commit, in which `signoff run --release`
+gave `SIGNOFF PASS imw_slice` (30 checks) and `SIGNOFF PASS imw_top` (31
+checks) at the release bars. Release 1.3 mends five RTL defects, each with a
+test that fails on release 1.2's RTL, and lays both levels out again. Of the
+project's own checks on the same layouts, every one passed but the clock-tree
+check: the `clk_core` sinks of the five trees spread over 0.941 ns against
+0.7 ns. That target and the top's hold cells (6.09% against 3.0%) are open,
+and the design is not signed off while they stand (see "What stays open").
+Run r36, one `make signoff` in a fresh clone of `f399cae` beside the locked limits, with an empty build folder and an empty home, gave the same verdicts and byte-identical final DEF at both levels, and 17 of its 18 steps passed; the checks across the hierarchy failed on the same spread. Release 1.2 (run r33), release 1.1 (run r20) and release
+1.0 (run r18) follow further down.
+
+## Release 1.3
+
+### What changed from release 1.2
+
+Release 1.3 mends five defects in the RTL and lays both levels out again on
+the release 1.2 outline. Each mend has a test of its own that fails on the
+release 1.2 RTL (commit `5d5a1bf`) and passes now.
+
+* The transmitter's K counter counts a copy that completes and a discard
+  that starts on the same `clk_fab` edge as two steps: the second follows
+  one cycle later. After a realignment and a traffic reset, `CREDITS`
+  equals the fabric's free buffers (`test=credit_realign`).
+* Slot 0 of every realignment drops the copy at the head of the egress FIFO,
+  whatever its tag, since no copy is ever prepared for it. A copy prepared
+  for a slot that an earlier realignment removed is discarded and counted,
+  however close the frame starts come (`test=realign_twice`; the cell
+  protocol model's run `cell_protocol_realign`).
+* The cell writer counts a rejected, zero-mask or timed-out cell when the
+  discarded cell's last beat is consumed. A cell cut by a new first word is
+  counted once, as a framing error, and one cut by the port reset not at all
+  (`test=cut_cells`).
+* The march start synchronizer in `clk_core` resets to 1, as the BIST units'
+  start flops do, so a core reset with the start bit left at 1 starts no
+  march; the fail bits that `tck` reads are held in `clk_core` without a
+  reset (`test=march_core_reset`).
+* Each reset clears only its own clock's registers asynchronously. A traffic
+  reset reaches the fabric and port sides, and a fabric or port reset the
+  core side, as a level through a two-stage synchronizer and a four-phase
+  clear handshake for each asynchronous FIFO (Design Specification, section
+  7; the Interface Specification, section 3.2, gives the port timing). The sign-off
+  crossing check, with each reset entry limited to its own clock's
+  synchronizers, lists the old RTL's crossings and passes on the new.
+* The flow keeps the release 1.2 outline fixed instead of sizing the slice
+  from its synthesized area (Design Specification, sections 9.2 and 9.7).
+  The slice starts at 52.07% after its scan stage.
+* The slice's routed shift repair leaves the nets of the `clk_core` inputs
+  whose budgets are tight (`inner_grant`, `outer_offer`, `outer_beat_data`,
+  `outer_beat_ctrl`, `slice_id`, `bist_start`) without delay cells.
+* The top's routed ECO sizes up the buffer of each clock net whose register
+  or slice clock pin slews over 0.20 ns at the slow corner, about 135 ps at
+  sign-off's typical corner, where the limit is 150 ps. In run r34 it sized
+  up three (`sg13g2_buf_4` to `sg13g2_buf_8`).
+
+No ECO or metal change of the release 1.2 layout was made for these mends,
+so no such script stays behind. The runs are recorded in
+`runs/r34_release.rst`.
+
+### Release 1.3 targets
+
+Each mend's test was run on the release 1.2 RTL with the new testbench and
+fails there; on the release 1.3 RTL every one passes, in the sign-off runs
+of run r34 at both levels. The runs record, `runs/r34_release.rst`, gives
+each failure's message.
+
+| Target | Release 1.2 RTL (`5d5a1bf`) | Release 1.3, run r34 | Source | State |
+|---|---|---|---|---|
+| `CREDITS` equals the fabric's free buffers after realignments and a traffic reset | `test=credit_realign` fails: 0x9b read against 151 free buffers, then a copy sent without credit | passes | sign-off bench, run `credit,credit_realign` | met |
+| A copy prepared for a removed slot is never sent, however close two frame starts come | `test=realign_twice` fails: a copy in slot 0 right after a realignment | passes; the protocol model's `cell_protocol_realign` passes and its bad variant `realign_tag_only` fails | sign-off bench, run `frame,realign_twice`; `make model` | met |
+| A cut cell counts once, as a framing error, or not at all after a port reset | `test=cut_cells` fails: `DROPS_0_0` reads 8 against 1 | passes | sign-off bench, run `admission,cut_cells` | met |
+| A core reset starts no march | `test=march_core_reset` fails: `rx0_ready` low 2,006 ns after the core reset ended | passes | sign-off bench, run `reset_core,march_core_reset` | met |
+| Each reset clears only its own clock's registers asynchronously | the crossing check, with each reset entry limited to its own clock's synchronizers, lists 4 crossings at the slice and 12 at the top with no entry | passes at both levels | sign-off `crossings` | met |
+| Sign-off at the release bars | | `SIGNOFF PASS imw_slice` (30 checks), `SIGNOFF PASS imw_top` (31 checks) | sign-off | met |
+| Every release 1.1 and 1.2 target still met | | all but the top's hold cells and the `clk_core` spread of the five trees, which stay open | see below | two open |
+
+### Release 1.1 and 1.2 targets in run r34
+
+Figures of run r34 at commit `f399cae`, at the typical corner with the
+workload's activity for power. Sign-off figures are the `signoff`
+command's; "own check" marks a figure from the project's own scripts on the
+same layouts.
+
+| Target | Limit | Run r33 (release 1.2) | Run r34 | Source | State |
+|---|---|---|---|---|---|
+| Clock power, slice | at most 3.30 mW | 1.88 mW | 1.87 mW | sign-off, own split | met |
+| Clock power, top's own cells | at most 4.40 mW | 3.01 mW | 2.83 mW | sign-off, own split | met |
+| Total power, slice / top | at most 9.30 / 51.00 mW | 7.67 / 42.78 mW | 7.72 / 43.11 mW | sign-off | met |
+| Tree buffers and dummy loads, slice | at most 850, 25,000 um2 | 693 cells, 7,644 um2 | 699 cells, 7,757 um2 | own record | met |
+| Tree buffers and dummy loads, top | at most 1,150, 28,000 um2 | 712 cells, 13,329 um2 | 717 cells, 13,134 um2 | own record | met |
+| Hold cells, top / slice | at most 3.0% / 3.0% | 5.61% / 1.53% | 6.09% / 1.30% | own check | open at the top |
+| Flat shift hold at the slice scan inputs, fast | at least +0.050 ns | +0.126 ns | +0.136 ns (slices 0 and 2; +0.136 to +0.179 ns over the four) | own check | met |
+| Tie cells on reset pins | at most 600 per slice, 550 at the top | 471, 374 | 471 per slice, 383 at the top | own check | met |
+| Largest tie-net fanout | at most 8, electrical check passes | 8 | 8, electrical check passes at both levels | own check, sign-off | met |
+| Slice die area | at most 1,185,000 um2 at 52% start | 1,172,814 um2, 51.88% | 1,172,814 um2 (1,124.16 x 1,043.28 um), start 52.07% | sign-off, own check | met |
+| Top die area | at most 5,700,000 um2 | 5,659,941 um2 | 5,659,941 um2 (5,272.32 x 1,073.52 um) | sign-off | met |
+| Supply shapes past the top's outline | none, on any layer | none | none | own check | met |
+| Flat shift hold, fast | at least +0.020 ns | +0.021 ns | +0.028 ns in shift and capture | own check | met |
+| Fabric throughput | 8 `clk_fab` cycles per copy | 8 | 8 | bench `test=workload` | met |
+| Port throughput | 32 port cycles per cell | 32 | 32 | bench `test=workload` | met |
+| Testbench | every run passes | every run | every run at both levels, on RTL and netlists | sign-off | met |
+| Coverage | 90% lines and branches | 98.7%, 97.6% (top) | 99.0% lines, 97.9% branches (top); 99.1%, 98.5% (slice) | sign-off | met |
+| Mutants, own bench | sign-off's release bar | top 93.3%, 95.0% | top 96.7% of all, 95.0% of control; slice 96.7%, 100% | sign-off | met |
+| Size, synthesized | about 83,000 instances | 83,444 | 84,167 over the levels (slice 17,887, top 12,619; sign-off's count) | sign-off | met |
+| Size, placed | about 83,000 instances | 110,224 | 110,989 (slice 22,985, top 19,049), 34% above | own record | reported |
+| Outline, locked goal | slice 1,216,000 um2, top 5,836,000 um2 | met | 1,172,814 um2, 5,659,941 um2 | sign-off | met |
+| Setup, slow corner | 0 ns | +0.259, +0.621 ns | slice +0.165 ns, top +0.598 ns | sign-off | met |
+| Hold, 3 corners, 2 modes | 0 ns | +0.034, +0.064 ns | slice +0.056 ns, top +0.065 ns (both fast) | sign-off | met |
+| Hold across the hierarchy, 3 modes | 0 ns | +0.021 ns | +0.028 ns (flat, func, shift and capture, fast) | own check | met |
+| Hold at 1.2 V, 25 C, every level and mode | 0 ns | +0.078 ns | +0.027 ns (flat), +0.068 ns (top), +0.087 ns (slice) | own check | met |
+| Grant and offer budgets, 4 placements | met flat | +4.27 ns, +0.13 ns | at least +3.24 ns setup, +0.055 ns hold | own check | met |
+| Hold buffers | under 10% of cell area | 1.53%, 5.61% | slice 1.30%, top 6.09% | own check | met |
+| clk_core insertion | 5.1 ns | 4.016 ns | 4.087 ns (flat) | own check | met |
+| clk_core skew, five trees | 0.7 ns | 0.679 ns | 0.941 ns (flat) | own check | missed |
+| Macro clock lead | 0.2 to 0.5 ns | 0.243 to 0.352 ns | 0.234 to 0.383 ns (18 pins) | own check | met |
+| Port and fabric domain skew | 0.5 ns | 0.241, 0.164 ns | 0.255 ns (each `clk_rx`), 0.156 ns (`clk_fab`) (flat) | own check | met |
+| Static IR drop | 2.0% slice, 1.0% top | 0.076%, 0.311% | 0.129%, 0.356% (strap ends as sources) | sign-off | met |
+| Scan chains | at most 700 flops | 7 x 580, 6 x 668 | slice 7 x 581 or fewer, top 6 x 677 or fewer; 34 chains shift | own check | met |
+| Channel between slices | under 40 um | 30.24 um | 30.24 um | own check | met |
+| Outline | about 5:1 | 4.91:1 | 4.91:1 | own check | met |
+| DRC and LVS | clean | clean | 0 markers and LVS clean at both levels | sign-off | met |
+| Hand-off package | every view of each level | complete | complete: slice 24 files, top 43 files | own check | met |
+| One clean make signoff passes | every level and check | 18 of 18 steps | run r36 at `f399cae`: 17 of 18 steps in 2 h 02, SIGNOFF PASS at both levels; checks across the hierarchy failed on the spread | run r36 | missed |
+
+The hold, instance, margin and power records of run r34 are
+`runs/r34_hold_signoff.txt`, `runs/r34_instance_kinds.txt`,
+`runs/r34_margins.txt` and `runs/r34_power_kinds.txt`.
+
+### Smallest margins of run r34
+
+The three smallest setup and hold margins of each level, as
+`runs/r34_margins.txt` gives them.
+
+| Level | Check | Slack (ns) | Path | What limits it |
+|---|---|---|---|---|
+| slice | setup, func slow | +0.165, +0.165, +0.167 | `inner_grant[5]` to `outer_grant[5]`, and bits 1 and 2 | the 20% of the period that the port budgets leave for the grant's feedthrough across the slice |
+| slice | hold, func fast | +0.056, +0.062, +0.066 | `u_bank0.write_data[23]` to bank 1's `A_DIN[23]`, a class queue entry to the copy reader's scan input, `write_data[24]` | the macros' input hold at the fast corner |
+| top | setup, func slow | +0.598, +0.702, +0.772 | `u_config_unit.west_ctrl[3]` to the enable of egress FIFO entries 1, 26 and 18 | the configuration unit's `west_ctrl` register through the egress FIFO's write decode to the entry clock gates' enables, in one cycle |
+| top | hold, func fast | +0.065, +0.071, +0.074 | BIST address to calendar 0's `A_BIST_ADDR[3]`, a configuration address to an answer register's scan input, an egress FIFO scan hop | the calendars' input hold and the scan hops |
+| flat | setup, func slow | +0.451, +0.548, +0.563 | the top's `west_ctrl[3]` paths above, and `east_ctrl[1]` to a drop counter | as for the top, read 0.15 ns lower in the flat session |
+| flat | hold, shift and capture fast | +0.028, +0.038, +0.038 | `u_slice1/inner_beat_ctrl[1]` to the top's `west_ctrl[1]`, and `write_data[23]` to bank 1's `A_DIN[23]` in slices 0 and 1 | the slices' clocks, 0.39 ns ahead of the top's registers (the open spread), for the first; the slice's +0.056 ns, 18 ps less with the top's tree delivering the slice's clock, for the others |
+
+### What stays open
+
+These are the open targets, met targets with thin margins, weaknesses found
+along the way, and things that no check covers.
+
+* The `clk_core` sinks of the five trees spread over 0.941 ns against
+  0.7 ns (flat, slow corner, run r34; 0.679 ns in release run r33). The
+  top's register mean arrives 0.39 ns after the slices' (3.829 ns against
+  3.434 to 3.466 ns). The top's clock-tree stage delays its registers by a
+  chain of 13 `sg13g2_buf_1` until their mean meets the slices' clock pins
+  plus the slices' latency, with the pins as placement estimates give them,
+  1.93 ns; the routed wires deliver the pins at 1.64 to 1.67 ns, and the
+  routed trim lines the four pins up with each other only. No remedy was
+  tried in this release. Shortening the top's chain on the routed database
+  would also move the top's registers against its `clk_fab`, `clk_rx` and
+  `tck` trees, which the flow lines up with the `clk_core` register tree for
+  `shift`. The same offset puts the worst flat hold on a slice-to-top path
+  (`inner_beat_ctrl[1]` to `west_ctrl[1]`, +0.028 ns at the fast corner,
+  +0.027 ns typical). The row stands in `signoff/pending`.
+* The top's hold cells take 6.09% of its cell area (1,499 cells,
+  24,478 um2) against the release 1.2 target of 3.0%, inside the 10% limit;
+  5.61% in release run r33. The breakdown by cause was read on run r30's
+  layout, under release 1.2 ("What stayed open in release 1.2" below), and was
+  not read again on run r34's. Three flows of release 1.2 missed the target,
+  the best at 5.35% in run r28. The row stands in `signoff/pending`.
+* Flat hold at the fast corner is +0.028 ns in all three modes against the
+  project's flat target of +0.020 ns, and +0.027 ns at the typical corner.
+* The testbench's sign-off runs took 42 s together at the top, over the
+  40 s that the sign-off command names as the point where gate-level runs
+  and mutants become slow; the four new tests run after the tests closest to
+  them, so that the lists keep twelve runs (Design Specification, section
+  13.1).
+* The protocol models run in `make model` and not in CI; `make model` needs
+  Debian's `rumur`.
+* Carried over from release 1.2: the top's sign-off and the project's own
+  timing sessions read the top's hold differently, a difference not traced;
+  the timing views have no supply pins and no `shift` view, and the top's
+  clock-tree-path values are not usable (Integration Notes, section 10);
+  neither level's sign-off checked metal density; `test=spacing` fails with
+  Verilator's random initial values for the traced reason given under
+  release 1.1; mutants that change no port survive (Design Specification,
+  section 13.2); the counters' saturation is tested on the counter module
+  alone; the slice and top flow scripts still repeat each other in places.
+
+
+## Release 1.2
+
+Release 1.2 was built from commit `7b182b3` and signed off in release
 run r33: one `make signoff` in a fresh clone of that commit, beside the
 locked limits, with an empty build folder and an empty home, gave `SIGNOFF
 PASS imw_slice` (30 checks) and `SIGNOFF PASS imw_top` (31 checks) at the
 release bars, and every own check passed (18 of 18 steps, 85 minutes). Release 1.2 recovers
 clock power at both levels. One of its targets stays open: the top's hold
-cells take 5.61% of its cell area against 3.0% (see "What stays open").
-Release 1.1 (run r20) and release 1.0 (run r18) follow further down.
-
-## Release 1.2
+cells take 5.61% of its cell area against 3.0% (see "What stayed open in release 1.2").
 
 ### What changed from release 1.1
 
@@ -133,7 +319,7 @@ The three smallest setup and hold margins of each level, as
 | flat | setup, func slow | +0.393, +0.404, +0.454 | the top's `engine_select_q` to `waited_q` paths above | as for the top, read 0.23 ns lower in the flat session |
 | flat | hold, shift and capture fast | +0.021, +0.021, +0.022 | `u_sliceN/u_bank0.write_data[31]` to its `A_DIN[31]`, slices 0 to 2 | the slice's +0.034 ns, 13 ps less with the top's tree delivering the slice's clock |
 
-### What stays open
+### What stayed open in release 1.2
 
 These are the open target, met targets with thin margins, weaknesses found
 along the way, and things that no check covers.
@@ -413,9 +599,9 @@ capture, and the hold reports by mode and corner, the flat checks' among
 them, with a manifest that the same target checks for completeness. The
 Integration Notes give the as-built outline, pins, supply, clocks, scan
 chains and march test, and the configuration register map is in the
-Interface Specification, section 7.3. `runs/r33_hold_signoff.txt` summarizes
-hold by level, mode and corner for release run r33 (`runs/r20_hold_signoff.txt`
-for release 1.1's run r20).
+Interface Specification, section 7.3. `runs/r34_hold_signoff.txt` summarizes
+hold by level, mode and corner for run r34 (`runs/r33_hold_signoff.txt` for
+release 1.2's run r33, `runs/r20_hold_signoff.txt` for release 1.1's run r20).
 
 ## Layout
 
