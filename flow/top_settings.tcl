@@ -206,7 +206,8 @@ set antenna_margin          30
 set antenna_rounds          3
 set route_end_iter          12
 set eco_slew_margin         10
-set eco_cap_margin          10
+# Sign-off's slow corner scales the extracted capacitance by 1.12, so the routed repair keeps 15% in hand
+set eco_cap_margin          15
 
 # ----------------------------------------------------------------
 # Fill, stream and views

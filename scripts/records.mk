@@ -4,9 +4,9 @@
 RECORD_LABEL   ?= make signoff at $(shell git rev-parse --short HEAD)
 RECORD_LEVELS  := imw_slice imw_top
 
-.PHONY: records record-instances record-margins record-power record-power-bad
+.PHONY: records record-instances record-hold-causes record-margins record-power record-power-bad
 
-records: record-instances record-margins record-power record-power-bad
+records: record-instances record-hold-causes record-margins record-power record-power-bad
 
 # Placed instances by kind, each level
 record-instances:
@@ -19,6 +19,19 @@ record-instances:
 	      || exit 1; \
 	  done; } > runs/instance_kinds.txt.new && mv runs/instance_kinds.txt.new runs/instance_kinds.txt \
 	  && cat runs/instance_kinds.txt
+
+# Hold cells by the path that each one pads, each level
+record-hold-causes:
+	@set -o pipefail; { echo "Hold cells by cause, $(RECORD_LABEL)"; \
+	  echo "Written by scripts/records/hold_causes.tcl from each level's 6_final.odb."; \
+	  echo "A register is named by the clock port that its clock pin hangs from, and an ending register by its pin."; \
+	  for level in $(RECORD_LEVELS); do \
+	    echo; echo "$$level"; \
+	    CAUSES_DETAIL=1 CAUSES_DB=build/$$level/6_final.odb $(OPENROAD) -no_init -no_splash -exit \
+	      scripts/records/hold_causes.tcl 2>&1 | grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^license' \
+	      || exit 1; \
+	  done; } > runs/hold_causes.txt.new && mv runs/hold_causes.txt.new runs/hold_causes.txt \
+	  && cat runs/hold_causes.txt
 
 # Three smallest setup and hold margins per level
 record-margins:

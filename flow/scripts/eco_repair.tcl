@@ -11,6 +11,11 @@ if {![info exists eco_stage]} {
 if {![info exists eco_design]} {
   set eco_design 1
 }
+# A hold ECO in another mode repairs slew and capacitance too where it sets eco_electrical, for nets that the
+# first ECO's mode holds constant and so does not judge
+if {![info exists eco_electrical]} {
+  set eco_electrical $eco_design
+}
 # Hold passes in order, each a margin and the endpoints that it repairs (empty: every endpoint)
 if {![info exists eco_hold_passes] && [info exists eco_hold_margin]} {
   set eco_hold_passes [list [list $eco_hold_margin {}]]
@@ -50,8 +55,10 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------
 remove_fillers
 global_route -start_incremental
-if {$eco_design} {
+if {$eco_electrical} {
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -match_cell_footprint
+}
+if {$eco_design} {
 
   # Clock pin slew
   # The tree builder can leave a tree buffer driving a few sinks far apart, and repair_design leaves clock nets
@@ -235,6 +242,151 @@ if {$eco_design} {
 }
 
 # ----------------------------------------------------------------
+# Register tree against the hardened blocks
+# ----------------------------------------------------------------
+# Where a level sets eco_register_chain, its register tree's delay chain is checked on the extracted wires
+# against the hardened blocks' clock pins, after their trims: the registers' mean should come at the latest
+# block pin plus eco_register_latency, the blocks' own register latency. A mean later than that by more than
+# eco_register_tolerance loses as many of the chain's first stages as the chain's stage delay calls for, always
+# keeping its last; an early mean is reported and left, since no stage can be taken from it. The register trees
+# of eco_register_followers are then lined up with the new mean, each by taking stages from the front of its
+# chain or by adding stages of eco_register_buffer there, as many as its own stage delay calls for.
+set eco_nets_touched {}
+
+proc chain_stages {prefix} {
+  set block [ord::get_db_block]
+  set stages {}
+  for {set k 1} {$k < 1000} {incr k} {
+    set inst [$block findInst ${prefix}_$k]
+    if {$inst eq "NULL"} {
+      break
+    }
+    lappend stages $inst
+  }
+  return $stages
+}
+
+proc chain_stage_delay {stages} {
+  set first [get_property [get_pins [[lindex $stages 0] getName]/A] arrival_max_rise]
+  set last  [get_property [get_pins [[lindex $stages end] getName]/X] arrival_max_rise]
+  return [expr {($last - $first) / [llength $stages]}]
+}
+
+# The first count stages leave the chain, and the next stage takes the chain's input net.
+proc chain_shorten {stages count} {
+  set source [[[lindex $stages 0] findITerm A] getNet]
+  set next [[lindex $stages $count] findITerm A]
+  $next disconnect
+  foreach inst [lrange $stages 0 [expr {$count - 1}]] {
+    set out [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    if {$out ne "NULL"} {
+      odb::dbNet_destroy $out
+    }
+  }
+  $next connect $source
+  lappend ::eco_nets_touched $source
+}
+
+# count buffers of master between the chain's input net and its first stage, beside that stage
+proc chain_lengthen {stages count master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set first [lindex $stages 0]
+  lassign [$first getLocation] x y
+  set pin [get_pins [$first getName]/A]
+  for {set k 1} {$k <= $count} {incr k} {
+    insert_buffer -buffer_cell $master -load_pins $pin -buffer_name eco_clock_chain \
+      -net_name eco_clock_chain_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    [[$first findITerm A] getNet] setSigType CLOCK
+  }
+}
+
+proc register_clock_mean {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match sg13g2_* $cell] || [string match sg13g2_*gcp* $cell]} {
+      continue
+    }
+    set rise [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    if {$rise ne "" && $fall ne ""} {
+      lappend arrivals [expr {min($rise, $fall)}]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "no $clock register arrivals"
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+}
+
+if {$eco_design && [info exists eco_register_chain]} {
+  set stages [chain_stages $eco_register_chain]
+  if {[llength $stages] < 2} {
+    error "the register tree's delay chain $eco_register_chain has [llength $stages] stages"
+  }
+  lassign $eco_register_pins block_master pin_name
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $block_master} {
+      lappend pins [get_property [get_pins [$inst getName]/$pin_name] arrival_max_rise]
+    }
+  }
+  set target [expr {[tcl::mathfunc::max {*}$pins] + $eco_register_latency}]
+  set mean [register_clock_mean $eco_register_clock]
+  set stage_delay [chain_stage_delay $stages]
+  set late [expr {$mean - $target}]
+  puts [format "eco: %s register mean %.3f ns, latest %s pin %.3f ns plus %.3f ns, %+.3f ns; chain %s %d stages of %.3f ns" \
+    $eco_register_clock $mean $block_master [tcl::mathfunc::max {*}$pins] $eco_register_latency $late \
+    $eco_register_chain [llength $stages] $stage_delay]
+  set moved 0.0
+  if {$late > $eco_register_tolerance} {
+    set count [expr {min([llength $stages] - 1, int(round($late / $stage_delay)))}]
+    if {$count > 0} {
+      set moved [expr {$count * $stage_delay}]
+      chain_shorten $stages $count
+      puts [format "eco: %s chain %s shortened by %d stages, about %.3f ns" $eco_register_clock \
+        $eco_register_chain $count $moved]
+    }
+  } elseif {$late < -$eco_register_tolerance} {
+    puts [format "eco: %s registers %.3f ns early on the blocks, left as they are" $eco_register_clock [expr {-$late}]]
+  }
+  set register_aim [expr {$mean - $moved}]
+  foreach {clock chain} $eco_register_followers {
+    set follower [chain_stages $chain]
+    if {[llength $follower] < 2} {
+      error "the $clock chain $chain has [llength $follower] stages"
+    }
+    set follower_delay [chain_stage_delay $follower]
+    set follower_mean [register_clock_mean $clock]
+    set count [expr {int(round(($follower_mean - $register_aim) / $follower_delay))}]
+    if {$count > 0} {
+      set count [expr {min([llength $follower] - 1, $count)}]
+      chain_shorten $follower $count
+      set action "shortened by $count stages"
+    } elseif {$count < 0} {
+      chain_lengthen $follower [expr {-$count}] $eco_register_buffer
+      set action "lengthened by [expr {-$count}] stages"
+    } else {
+      set action kept
+    }
+    puts [format "eco: %s register mean %.3f ns against %.3f ns, chain %s of %d stages of %.3f ns %s" $clock \
+      $follower_mean $register_aim $chain [llength $follower] $follower_delay $action]
+  }
+}
+
+# ----------------------------------------------------------------
+# Setup on the extracted wires
+# ----------------------------------------------------------------
+# Where a level sets eco_setup_margin, setup is repaired on the extracted wires with that margin, ahead of the
+# macro leads and the hold passes, which keep their own setup margin.
+if {$eco_design && [info exists eco_setup_margin]} {
+  puts [format "eco: setup pass at %.3f ns" $eco_setup_margin]
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -match_cell_footprint
+}
+
+# ----------------------------------------------------------------
 # Macro clock leads
 # ----------------------------------------------------------------
 # Macro taps are chosen on global-route estimates, which read the trees up to 0.45 ns slower than the routed
@@ -404,8 +556,8 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-puts "eco: [llength $changed] new or resized cells"
-if {![llength $changed]} {
+puts "eco: [llength $changed] new or resized cells, [llength $eco_nets_touched] nets rewired"
+if {![llength $changed] && ![llength $eco_nets_touched]} {
   report_hold_share
   write_db $out_dir/${eco_stage}.odb
   return
@@ -434,7 +586,7 @@ foreach inst $changed {
     }
   }
 }
-set nets [lsort -unique $nets]
+set nets [lsort -unique [concat $nets $eco_nets_touched]]
 foreach net $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

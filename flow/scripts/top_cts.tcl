@@ -54,6 +54,21 @@ proc legalize {} {
   estimate
 }
 
+# A change to the chains, legalized. Once the trees are routed globally, the nets that it touches are routed
+# again before the next estimate.
+proc chain_change {script} {
+  if {$::parasitics eq "-global_routing"} {
+    global_route -start_incremental
+    uplevel 1 $script
+    detailed_placement
+    global_route -end_incremental
+    estimate
+  } else {
+    uplevel 1 $script
+    legalize
+  }
+}
+
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -512,12 +527,14 @@ foreach iterm [$core_net getITerms] {
 set delay_stages 0
 set delay_chain {}
 if {$register_mean < $register_target} {
+  set delay_on_registers 1
   set delay_loads $root_loads
   set delay_source $core_net
   lassign [[[lindex $root_loads 0] getInst] getLocation] delay_x delay_y
   set delay_measure {mean [register_arrivals $core_clock]}
   set delay_target $register_target
 } else {
+  set delay_on_registers 0
   set delay_loads [list [$hub findITerm A]]
   set delay_source [[$hub findITerm A] getNet]
   lassign [$hub getLocation] delay_x delay_y
@@ -527,11 +544,12 @@ if {$register_mean < $register_target} {
 
 # One stage first to learn its delay, then the count that delay calls for, then one at a time
 proc build_delay {stages} {
-  destroy_chain $::delay_chain
-  set ::delay_chain [build_chain clock_delay $::delay_source [um $::delay_x] [um $::delay_y] [um $::delay_x] \
-    [expr {[um $::delay_y] + $::row_height}] $stages $::delay_buffer $::delay_loads $::delay_end_buffer]
+  chain_change {
+    destroy_chain $::delay_chain
+    set ::delay_chain [build_chain clock_delay $::delay_source [um $::delay_x] [um $::delay_y] [um $::delay_x] \
+      [expr {[um $::delay_y] + $::row_height}] $stages $::delay_buffer $::delay_loads $::delay_end_buffer]
+  }
   set ::delay_stages $stages
-  legalize
   return [uplevel #0 $::delay_measure]
 }
 
@@ -699,12 +717,16 @@ dict for {inst pins} $calendars {
 # sign-off times both pins at one arrival; the view's insertion on both pins is reported as a cross-check.
 # The clk_fab and tck registers are matched to the top's clk_core registers. In mission mode these clocks
 # are asynchronous and their port budgets follow the trees.
-proc balance_chain {name source_net loads path measure target {last_master ""}} {
+# A chain already in place is sized again from its stage count, its start taken as the arrival less its delay.
+proc balance_chain {name source_net loads path measure target {last_master ""} {chain {}}} {
   estimate
-  set start [uplevel #0 $measure]
-  set reached $start
-  set chain {}
-  set stages 0
+  set reached [uplevel #0 $measure]
+  set start $reached
+  set stages [llength $chain]
+  if {$stages > 0} {
+    set start [expr {$reached - [pin_arrival [[lindex $chain end] findITerm X]] \
+      + [pin_arrival [[lindex $chain 0] findITerm A]]}]
+  }
   for {set round 0} {$round < 6} {incr round} {
     set stage_delay $::delay_stage_guess
     if {$stages > 0} {
@@ -717,17 +739,18 @@ proc balance_chain {name source_net loads path measure target {last_master ""}} 
     if {$wanted > $::delay_buffer_limit} {
       error "the $name chain passed $::delay_buffer_limit stages"
     }
-    destroy_chain $chain
-    set chain {}
-    if {$wanted > 0} {
-      set chain [build_chain $name $source_net {*}$path $wanted $::delay_buffer $loads $last_master]
-    } else {
-      foreach iterm $loads {
-        $iterm connect $source_net
+    chain_change {
+      destroy_chain $chain
+      set chain {}
+      if {$wanted > 0} {
+        set chain [build_chain $name $source_net {*}$path $wanted $::delay_buffer $loads $last_master]
+      } else {
+        foreach iterm $loads {
+          $iterm connect $source_net
+        }
       }
     }
     set stages $wanted
-    legalize
     set reached [uplevel #0 $measure]
   }
   puts [format "%-24s %2d x %s, %.3f ns against %.3f ns" $name $stages $::delay_buffer $reached $target]
@@ -761,7 +784,7 @@ foreach bterm [$block getBTerms] {
   set path [list [um $x] [expr {[um $y] - 3 * $row_height}] [um $pin_x] $row_y]
   set chain [balance_chain "clock_port_[$bterm getName]" $net $loads $path \
     [list pin_arrival $rx_pin] [pin_arrival $core_pin] $delay_end_buffer]
-  lappend port_chains [list [$bterm getName] $rx_pin $core_pin [llength $chain]]
+  lappend port_chains [list [$bterm getName] $rx_pin $core_pin $chain $net $loads $path]
 }
 
 # clk_fab and tck: the chain goes between the port and the root of the tree that the tree builder made.
@@ -772,9 +795,10 @@ foreach clock {clk_fab tck} {
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   lassign [$bterm getFirstPinLocation] found port_x port_y
   lassign [[[lindex $loads 0] getInst] getLocation] x y
-  set chain [balance_chain "clock_port_$clock" $net $loads [list [um $port_x] [um $port_y] [um $x] [um $y]] \
-    "mean \[register_arrivals $clock\]" $register_mean $delay_end_buffer]
-  lappend root_chains [list $clock [llength $chain]]
+  set path [list [um $port_x] [um $port_y] [um $x] [um $y]]
+  set chain [balance_chain "clock_port_$clock" $net $loads $path "mean \[register_arrivals $clock\]" \
+    $register_mean $delay_end_buffer]
+  lappend root_chains [list $clock $chain $net $loads $path]
 }
 
 # ----------------------------------------------------------------
@@ -793,6 +817,76 @@ foreach {layer adjustment} $route_adjustments {
 global_route
 set parasitics -global_routing
 estimate
+
+# ----------------------------------------------------------------
+# Register tree delay and root chains on routed wire
+# ----------------------------------------------------------------
+# Placement estimates read the slice trunk's long wires about 0.2 ns slower than routing delivers them, and the
+# register tree's short wires within a few tens of ps, so a chain sized on them leaves the top's registers late on
+# the slices'. Global-route estimates read the slice pins, the register tree and the port chains all slower by
+# similar amounts, so the offsets between them come close to the routed ones. The register tree's delay chain is
+# therefore sized again here against the slice pins, and so are the chains that follow clk_core for shift:
+# clk_fab and tck to the new register mean, and each clk_rx pin to the latest clk_core pin of the slices, the one
+# that the routed trim lines the other three up with. The routed ECO checks the register mean once more.
+set slice_arrivals [lmap iterm $slice_pins {pin_arrival $iterm}]
+set slice_arrival [tcl::mathfunc::max {*}$slice_arrivals]
+set register_target [expr {$slice_arrival + $slice_latency}]
+set register_mean [mean [register_arrivals $core_clock]]
+puts [format "routed estimate: slice pins %s ns, register mean %.3f ns against %.3f ns" \
+  [join [lmap arrival $slice_arrivals {format %.3f $arrival}] " "] $register_mean $register_target]
+if {$delay_on_registers} {
+  set delay_target $register_target
+} else {
+  set delay_target $register_mean
+}
+set reached [uplevel #0 $delay_measure]
+if {abs($reached - $delay_target) > $register_tolerance} {
+  set stage_delay $delay_stage_guess
+  if {$delay_stages > 0} {
+    set stage_delay [expr {max(0.02, ([pin_arrival [[lindex $delay_chain end] findITerm X]] \
+      - [pin_arrival [[lindex $delay_chain 0] findITerm A]]) / $delay_stages)}]
+  }
+  set best_stages $delay_stages
+  set best_error [expr {abs($reached - $delay_target)}]
+  for {set round 0} {$round < 6} {incr round} {
+    set wanted [expr {max(0, $delay_stages + int(round(($delay_target - $reached) / $stage_delay)))}]
+    if {$wanted == $delay_stages} {
+      break
+    }
+    if {$wanted > $delay_buffer_limit} {
+      error "the clock delay chain passed $delay_buffer_limit stages"
+    }
+    set previous $reached
+    set previous_stages $delay_stages
+    set reached [build_delay $wanted]
+    set stage_delay [expr {max(0.02, ($reached - $previous) / ($delay_stages - $previous_stages))}]
+    if {abs($reached - $delay_target) < $best_error} {
+      set best_error [expr {abs($reached - $delay_target)}]
+      set best_stages $delay_stages
+    }
+  }
+  if {$best_stages != $delay_stages} {
+    set reached [build_delay $best_stages]
+  }
+}
+set register_mean [mean [register_arrivals $core_clock]]
+puts [format "routed estimate: delay chain %d x %s, register mean %.3f ns against %.3f ns" $delay_stages \
+  $delay_buffer $register_mean $register_target]
+
+set slice_arrival [tcl::mathfunc::max {*}[lmap iterm $slice_pins {pin_arrival $iterm}]]
+set port_chains [lmap entry $port_chains {
+  lassign $entry name rx_pin core_pin chain net loads path
+  set chain [balance_chain "clock_port_$name" $net $loads $path [list pin_arrival $rx_pin] $slice_arrival \
+    $delay_end_buffer $chain]
+  list $name $rx_pin $core_pin $chain $net $loads $path
+}]
+set root_chains [lmap entry $root_chains {
+  lassign $entry clock chain net loads path
+  set chain [balance_chain "clock_port_$clock" $net $loads $path "mean \[register_arrivals $clock\]" \
+    $register_mean $delay_end_buffer $chain]
+  list $clock $chain $net $loads $path
+}]
+
 set register_mean [mean [register_arrivals $core_clock]]
 set calendar_target [expr {$register_mean - $calendar_clock_lead}]
 set calendar_report {}
@@ -854,7 +948,8 @@ foreach clock [all_clocks] {
     [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
 }
 foreach entry $port_chains {
-  lassign $entry name rx_pin core_pin stages
+  lassign $entry name rx_pin core_pin chain
+  set stages [llength $chain]
   set core_arrival [pin_arrival $core_pin]
   set rx_arrival [pin_arrival $rx_pin]
   puts $report [format "slice    %-9s clk_core pin %.3f ns, registers about %.3f ns (view %.3f)" \
@@ -864,7 +959,8 @@ foreach entry $port_chains {
     [expr {$rx_arrival + $rx_latency - $core_arrival - $slice_latency}] $name $stages]
 }
 foreach entry $root_chains {
-  lassign $entry clock stages
+  lassign $entry clock chain
+  set stages [llength $chain]
   puts $report [format "chain    %-9s %2d stages to the register tree" $clock $stages]
 }
 puts $report [format "chain    %-9s %2d stages to the register tree" $core_clock $delay_stages]

@@ -26,6 +26,35 @@ set eco_trim_pins        {imw_slice clk_core}
 set eco_trim_tolerance   0.03
 set eco_trim_buffers     {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 
+# The top's clk_core registers against the slices on the extracted wires. The clock-tree stage sizes the register
+# tree's delay chain on global-route estimates, which read the slice pins somewhat slower than the registers,
+# and the clock-pin slew step above can speed a branch up, so the registers can still come a stage late. The
+# slices' register latency is the earliest sink of their slow view plus their SRAM lead. The clk_fab and tck
+# trees follow clk_core for shift; their global-route estimates read their chains up to 1.2 ns slower than the
+# extracted wires, so they are lined up with the register mean here.
+proc slice_latency {} {
+  set file $::env(SLICE_VIEWS)/${::slice_master}_slow.lib
+  set text [read [set channel [open $file]]]
+  close $channel
+  set start [string first "pin(\"$::core_clock\")" $text]
+  if {$start < 0 || ![regexp -start $start \
+      {timing_type : min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
+    error "$file gives no min_clock_tree_path for $::core_clock"
+  }
+  return [expr {$value + $::slice_sram_lead}]
+}
+set eco_register_clock     clk_core
+set eco_register_chain     clock_delay
+set eco_register_pins      [list $slice_master $core_clock]
+set eco_register_latency   [slice_latency]
+set eco_register_tolerance 0.06
+set eco_register_followers {clk_fab clock_port_clk_fab tck clock_port_tck}
+set eco_register_buffer    $delay_buffer
+
+# Setup: sign-off's slow corner scales the wire capacitance by 1.12 and reads the long enable paths of the egress
+# FIFO's clock gates up to 0.4 ns slower than this nominal extraction.
+set eco_setup_margin       0.45
+
 # Calendar clock leads on the extracted wires: a window of 0.2 to 0.5 ns over the register mean, aimed at 0.3;
 # it acts above 0.36 ns, because the earliest macros also set the five trees' clk_core spread (limit 0.7 ns):
 # run r24's working build read 0.706 ns with the calendars 0.39 and 0.42 ns ahead of the top's registers

@@ -24,6 +24,9 @@ if {![info exists ::load_spef_read]} {
 
 set eco_stage            6_4_scan
 set eco_design           0
+# The mission mode holds the scan inputs constant, so the first ECO leaves the nets from their port buffers to
+# the first scan flops alone; they are repaired here on the sign-off capacitance scale
+set eco_electrical       1
 set eco_hold             1
 set eco_hold_passes      [list [list $hold_margin {}] [list [slice_scan_margin] [slice_scan_pins]]]
 report_checks -path_delay min -scenes fast -group_path_count 8 -format end

@@ -81,10 +81,45 @@ proc first_stage {inst} {
 # Order
 # ----------------------------------------------------------------
 # Trees follow one another in a fixed order, falling-edge flops ahead of the rising-edge flops of their clock, so
-# each tree is entered once. Inside a tree the flops run in a serpentine over rows of scan_band_height.
+# each tree is entered once. Inside a tree the flops behind one clock gate run one after another: each gate's
+# subtree arrives on its own, so a scan hop from one gate's group to another's needs hold padding for the
+# difference, while a hop inside a group rarely does. The groups and the ungated flops, each group at the centre
+# of its flops, run in a serpentine over rows of scan_band_height, and so do the flops inside a group.
 proc location {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The clock gate that drives a flop's clock pin, through buffers and inverters, or "" for an ungated flop
+proc clock_gate {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      return ""
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    switch -glob [[$inst getMaster] getName] {
+      sg13g2_slgcp_* { return $inst }
+      sg13g2_buf_* - sg13g2_inv_* { set net [[$inst findITerm A] getNet] }
+      default { return "" }
+    }
+  }
+  return ""
+}
+
+# Serpentine order of entries {name x y}, by rows of scan_band_height, alternate rows right to left
+proc serpentine {entries} {
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry name x y
+    set row [expr {int($y) / $::band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $name]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
 }
 
 set groups {}
@@ -107,17 +142,31 @@ foreach key [dict keys $groups] {
 
 set band [expr {round($scan_band_height * $dbu)}]
 set sequence {}
+set gate_groups 0
 foreach key $group_order {
-  set keyed {}
+  # Units in database order: a gate's group under the gate's name, an ungated flop under its own
+  set members [dict create]
   foreach inst [dict get $groups $key] {
-    lassign [location $inst] x y
-    set row [expr {$y / $band}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    set gate [clock_gate [$inst findITerm CLK]]
+    dict lappend members [expr {$gate eq "" ? "flop [$inst getName]" : "gate [$gate getName]"}] $inst
   }
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend sequence [lindex $entry 2]
+  set units {}
+  dict for {unit insts} $members {
+    set xs [lmap inst $insts {lindex [location $inst] 0}]
+    set ys [lmap inst $insts {lindex [location $inst] 1}]
+    lappend units [list $unit [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
+      [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
+    if {[string match "gate *" $unit]} {
+      incr gate_groups
+    }
+  }
+  foreach unit [serpentine $units] {
+    set insts [dict get $members $unit]
+    set entries [lmap inst $insts {concat [list $inst] [location $inst]}]
+    lappend sequence {*}[serpentine $entries]
   }
 }
+puts "scan order: [llength $sequence] flops, $gate_groups clock gate groups kept together"
 
 # ----------------------------------------------------------------
 # Chains
