@@ -52,8 +52,9 @@ set eco_register_followers {clk_fab clock_port_clk_fab tck clock_port_tck}
 set eco_register_buffer    $delay_buffer
 
 # Setup: sign-off's slow corner scales the wire capacitance by 1.12 and reads the long enable paths of the egress
-# FIFO's clock gates up to 0.4 ns slower than this nominal extraction.
-set eco_setup_margin       0.45
+# FIFO's clock gates up to 0.35 ns slower than this nominal extraction, and the project's flat session, with the
+# slices' netlists in place, up to 0.5 ns slower.
+set eco_setup_margin       0.70
 
 # Calendar clock leads on the extracted wires: a window of 0.2 to 0.5 ns over the register mean, aimed at 0.3;
 # it acts above 0.36 ns, because the earliest macros also set the five trees' clk_core spread (limit 0.7 ns):
