@@ -20,16 +20,16 @@ imw_top,bench_fabric_cycles_per_copy,8
 imw_top,bench_port_cycles_per_cell,32
 imw_top,bench_saturated_from_ns,91425
 imw_top,bench_saturated_to_ns,111899
-imw_top,cell_area_um2,387331
+imw_top,cell_area_um2,387338
 imw_top,core_area_um2,5.64001e+06
 imw_top,die_area_um2,5.65994e+06
 imw_top,excepted_endpoints,2754
 imw_top,exceptions,17
-imw_top,hold_slack_ns,0.080752
+imw_top,hold_slack_ns,0.080734
 imw_top,max_delays_ns,8
 imw_top,period_ns,8.695
-imw_top,power_mw,43.2545
-imw_top,setup_slack_ns,0.130016
+imw_top,power_mw,43.254
+imw_top,setup_slack_ns,0.289068
 imw_top,synth_cells,12627
 imw_top,timed_endpoints,19635
 imw_top,wire_length_um,1.57969e+06
