@@ -15,9 +15,10 @@ sides, outline, floorplan, clocks, modes and timing constraints are those of
 release 1.2 (the constraints' crossing reasons are restated); what a reset
 does at the ports is given in the Interface Specification, section 3.2. The
 figures in sections 1 to 3 were read by ``scripts/records/layout_facts.tcl``
-on the final layouts of run r34 (commit ``f399cae``), except the IR drop,
-which is sign-off's. The figures in sections 4, 8 and 10 come from run r34,
-unless another source is named.
+on the final layouts of run r38 (commit ``fa6511b``; the slice layout is
+release 1.3's, unchanged), except the IR drop, which is sign-off's. The
+figures in sections 4, 8 and 10 come from run r38, unless another source is
+named.
 Where the Design Specification gives a planned figure, the
 as-built figure here applies.
 
@@ -159,15 +160,15 @@ LEF obstructs it over the whole outline, so the straps cannot be reached
 from above or from inside. Sign-off computed static IR drop with ideal
 sources 1 um inside both ends of each strap (54 points per net) and found
 the drops below. The power behind them is the sign-off figure of the
-sustained workload run at the typical corner, 43.1 mW for the whole block,
+sustained workload run at the typical corner, 43.3 mW for the whole block,
 of which each slice takes 7.7 mW. Glitch power is left out.
 
-.. table:: Static IR drop at sign-off, run r34
+.. table:: Static IR drop at sign-off, run r38 (slice: run r34)
 
    =====  ======  ======  ======
    Level  VDD     VSS     Limit
    =====  ======  ======  ======
-   top    0.314%  0.356%  1.0%
+   top    0.318%  0.357%  1.0%
    slice  0.122%  0.129%  2.0%
    =====  ======  ======  ======
 
@@ -189,19 +190,19 @@ The clock and reset inputs are listed below. The four functional clock
 groups are asynchronous to each other. The insertion delay is that of the
 flat design at the slow corner, from the clock pin to the block's registers,
 as the project's clock-tree check measured it on the sign-off parasitics in
-run r34 (``tck`` from the top's sign-off).
+run r38 (``tck`` from the flow's own extraction of the top).
 
 .. table:: Clock and reset inputs
 
    ================  ======================  ==============  ============================  ==================
    Input             Source                  Pin             Requirement                   Insertion (ns)
    ================  ======================  ==============  ============================  ==================
-   ``clk_core``      chip clock pin          south centre    115 MHz                       3.15 to 4.09,
-                                                                                           register mean 3.53
-   ``clk_rxN``       port framer ``N``       north, port N   62.5 MHz, forwarded with the  3.68 to 4.03
+   ``clk_core``      chip clock pin          south centre    115 MHz                       3.12 to 3.79,
+                                                                                           register mean 3.50
+   ``clk_rxN``       port framer ``N``       north, port N   62.5 MHz, forwarded with the  3.58 to 3.93
                                                              port's words
-   ``clk_fab``       fabric interface        south centre    100 MHz                       3.63 to 3.79
-   ``tck``           chip test access port   north-west      10 MHz                        mean 2.98
+   ``clk_fab``       fabric interface        south centre    100 MHz                       3.36 to 3.57
+   ``tck``           chip test access port   north-west      10 MHz                        mean 3.30
    ``rst_core_n``    chip reset              south centre    active low, any time
    ``rst_rxN_n``     port framer ``N``       north, port N   active low, any time
    ``rst_fab_n``     fabric interface        south centre    active low, any time
@@ -292,20 +293,20 @@ pins (``clk_core``, ``clk_rx0`` to ``clk_rx3``, ``clk_fab`` and ``tck``), with
 The block's trees are balanced for one scan clock that reaches the seven
 pins at the same time. The flat timing in shift and capture applied the scan
 clock to all seven pins at the same instant, with the constraints' hold
-uncertainty of 50 ps, and kept 28 ps (shift) and 28 ps (capture) of hold
-slack at the fast corner in run r34 (21 ps in release 1.2, 34 ps in release
+uncertainty of 50 ps, and kept 38 ps (shift) and 38 ps (capture) of hold
+slack at the fast corner in run r38 (28 ps in release 1.3, 21 ps in release 1.2, 34 ps in release
 1.1, 5 ps and 15 ps in release 1.0). Nothing
 beyond that uncertainty covers skew between the pins, so the chip must
 deliver the scan clock to the seven pins with less than 50 ps of skew. In
 shift the scan inputs are timed from the clock at the block's registers,
 with 0 ns hold and 10 ns setup (Design Specification, section 3.3). The
-worst of them, a ``slice2_scan_in`` input into slice 2, keeps 126 ps at the fast corner
+worst of them, a ``slice0_scan_in`` input into slice 0, keeps 209 ps at the fast corner in run r38
 (67 ps in release 1.1 and 5 ps in release 1.0), so the chip should launch the scan inputs with
 margin, for example from the falling edge of the scan clock.
 
-The block has 34 chains, seven per slice and six at the top, with 20,204
-scan registers in all (4,050 per slice and 4,004 at the top). They are listed
-below as the databases hold them, and each chain runs from its scan input to
+The block has 34 chains, seven per slice and six at the top, with 20,313
+scan registers in all (4,063 per slice and 4,061 at the top). They are listed
+below as the databases of run r38 hold them, and each chain runs from its scan input to
 the scan output of the same name and index. Each chain ends on a ``clk_core``
 register, and where it passes from one clock tree to the next it passes
 through a lockup latch (``sg13g2_dllrq_1``) gated by the launching tree.
@@ -315,23 +316,23 @@ through a lockup latch (``sg13g2_dllrq_1``) gated by the launching tree.
    =================================  ======  =========  =====================================  ======================================
    Scan input                         Chains  Registers  Clock trees in shift order             Lockup latches
    =================================  ======  =========  =====================================  ======================================
-   ``sliceN_scan_in[k]``, k = 0 to 5  24      580        ``clk_rxN`` 88, ``clk_core`` 492       ``scan_lockup_k`` after register 88
-   ``sliceN_scan_in[6]``              4       570        ``clk_rxN`` 84, ``clk_core`` 486       ``scan_lockup_6`` after register 84
-   ``scan_in[0]``                     1       668        ``tck`` falling 7, ``tck`` rising 59,  ``scan_lockup_0_1`` after register 66,
-                                                         ``clk_fab`` 176, ``clk_core`` 426      ``scan_lockup_0_2`` after register 242
-   ``scan_in[1]`` to ``scan_in[4]``   4       668        ``clk_core`` 668                       none
-   ``scan_in[5]``                     1       664        ``clk_core`` 664                       none
+   ``sliceN_scan_in[k]``, k = 0 to 5  24      581        ``clk_rxN`` 89, ``clk_core`` 492       ``scan_lockup_k`` after register 89
+   ``sliceN_scan_in[6]``              4       577        ``clk_rxN`` 85, ``clk_core`` 492       ``scan_lockup_6`` after register 85
+   ``scan_in[0]``                     1       677        ``tck`` falling 7, ``tck`` rising 59,  ``scan_lockup_0_1`` after register 66,
+                                                         ``clk_fab`` 182, ``clk_core`` 429      ``scan_lockup_0_2`` after register 248
+   ``scan_in[1]`` to ``scan_in[4]``   4       677        ``clk_core`` 677                       none
+   ``scan_in[5]``                     1       676        ``clk_core`` 676                       none
    =================================  ======  =========  =====================================  ======================================
 
 In the slice the seven lockup latches sit beside the last port-clock register
 of their chains, between x = 573.60 and 881.28 um and y = 608.58 and 850.50 um of the
 slice's frame. At the top, ``scan_lockup_0_1`` is in the north band at
-(2,083.20, 1,066.80) and ``scan_lockup_0_2`` in the strip at
-(2,341.44, 896.70). The
+(1,944.96, 1,059.24) and ``scan_lockup_0_2`` in the strip at
+(2,330.40, 934.50). The
 falling-edge ``tck`` registers lead chain 0, so no latch is needed between
-them and the rising-edge ones, and the chain shifts its 668 registers in 667
+them and the rising-edge ones, and the chain shifts its 677 registers in 676
 cycles. Every other chain takes one cycle per register. A
-full load of the longest chain takes 668 cycles (26.7 us at 25 MHz).
+full load of the longest chain takes 677 cycles (27.1 us at 25 MHz).
 
 The project's scan shift simulation shifts a pattern through all 34 chains
 in ``make signoff``. On run r34's netlists all 34 chains passed.
@@ -425,8 +426,8 @@ carry is listed below.
   scan inputs have no timing arc, and no view of ``shift`` exists. Section 8
   gives the scan timing.
 * The top's ``min_clock_tree_path`` and ``max_clock_tree_path`` values do not
-  describe its clock tree (in run r34's views ``clk_core`` reads
-  1.94 ns and 1.30 ns at the slow corner, min above max). The latest sinks are the
+  describe its clock tree (in run r38's views ``clk_core`` reads
+  1.61 ns and 1.30 ns at the slow corner, min above max). The latest sinks are the
   slices' clock pins, and the view's writer takes their latency at the pin
   without the latency that the slice view adds inside (2.073 ns in run r34),
   as the views' own latency report shows. The insertion delays of section 4
@@ -439,18 +440,19 @@ carry is listed below.
 
 Release 1.0 was signed off by one ``make signoff`` from a clean checkout at
 the release bars (run r18, README), release 1.1 by run r20 and release 1.2 by
-run r33. Release 1.3 passed the sign-off command at the release bars at both
-levels in run r34, and is not signed off while the two open targets of the
-README stand; the first is listed below. Release 1.1 closed the release 1.0 item on supply shapes beyond the
+run r33. Release 1.4 passed the sign-off command at the release bars at both
+levels, the top in its working build r38 and the slice, whose layout is
+release 1.3's, again in the clean run r39, and every check across the
+hierarchy passed on run r38's layouts; a clean ``make signoff`` of release
+1.4 has not completed (README). Release 1.1 closed the release 1.0 item on supply shapes beyond the
 top's south and north edges, because every supply shape lies inside the
 outline (section 3). The items below remain for integration.
 
-* The ``clk_core`` sinks of the five trees spread over 0.941 ns in run r34
-  (flat, slow corner), against 0.7 ns: the top's registers are clocked about
-  0.39 ns after the slices' (section 4 gives the range of insertion).
-
-* The scan inputs keep 136 ps of flat shift hold at the fast corner in run
-  r34, against 50 ps of hold uncertainty, and the flat design keeps 28 ps in
+* The ``clk_core`` sinks of the five trees spread over 0.669 ns in run r38
+  (flat, slow corner), against 0.7 ns (section 4 gives the range of
+  insertion).
+* The scan inputs keep 209 ps of flat shift hold at the fast corner in run
+  r38, against 50 ps of hold uncertainty, and the flat design keeps 38 ps in
   shift and capture, so the chip's scan clock skew and scan input timing
   decide whether they hold (section 8).
 * Neither level's sign-off checked metal density, so the chip's fill and

@@ -484,7 +484,12 @@ slice has 4,050 flops in seven chains of 580 or fewer, and the top 4,004 in
 six chains of 668 or fewer (run r17). Each slice chain takes the port-clock registers
 first and passes to the core clock through a lockup latch, so every chain
 ends on a core-clock register, which the top budgets the scan outputs
-against. Every clock gate is enabled by ``scan_en``.
+against. Every clock gate is enabled by ``scan_en``. At the top, the flops
+behind one clock gate follow one another in their chain, because each gate's
+subtree reaches its flops at its own time and a scan hop from one gate's group
+to another's needs hold padding for the difference. The groups and the
+ungated flops, each group at the centre of its flops, run in a serpentine
+over rows 20 um high, and so do the flops inside a group.
 
 8.2 Test access port and MBIST
 ------------------------------
@@ -782,6 +787,11 @@ standard cells (22,985 per slice and 19,049 at the top). Its trees hold 699
 buffers per slice and 717 at the top, and its hold cells number 337 per
 slice and 1,499 at the top (``runs/r34_instance_kinds.txt``).
 
+Release 1.4's run r38 places 110,118 standard cells (22,985 per slice, the
+slice layout being release 1.3's, and 18,178 at the top). The top's hold
+cells number 596 and its clock-root delay chains 430 cells
+(``runs/r38_instance_kinds.txt``).
+
 9.9 Tie cells
 -------------
 
@@ -890,6 +900,21 @@ with each other. The branches are balanced at placement estimates, and the
 long branches to the end slices come out about 0.2 ns faster once routed, so
 the top's repair stage measures each slice's ``clk_core`` pin again on the
 extracted wires and trims an early one with a buffer beside the pin.
+
+Placement estimates read the slice trunk's long wires about 0.2 ns slower
+than routing delivers them, and the register tree's short wires within a few
+tens of picoseconds, so the register chain is sized a second time once the
+trees are routed globally, on global-route estimates, which read both kinds of
+wire slower by similar amounts. The ``clk_rx`` chains are sized again there
+against the latest slice ``clk_core`` pin, and the ``clk_fab`` and ``tck``
+chains against the new register mean. The routed ECO then measures the
+register mean on the extracted wires against the latest slice pin plus the
+slice's register latency; a mean more than 0.06 ns late loses as many of the
+chain's first stages as its stage delay calls for. The ``clk_fab`` and
+``tck`` register means are lined up with the new mean there as well, by
+taking stages from the front of their chains or adding ``sg13g2_buf_1``
+stages, because their global-route estimates run up to 1.2 ns slower than
+the extracted wires.
 
 Clock gates (``sg13g2_slgcp_1`` behind ``imw_clock_gate``) gate each class
 queue, each FIFO entry group and each large register group at both levels,
@@ -1130,7 +1155,13 @@ On run r29's top that session read ``fab_credit``
 into ``u_fabric_tx.credit_q`` at +0.064 ns in ``shift`` at the fast corner,
 where the top alone on the fast hand-off parasitics reads +0.025 ns and the
 flat design +0.019 ns, so the path was left below the project's flat target
-of +0.020 ns.
+of +0.020 ns. The same stage repairs slew and capacitance with a 15% margin,
+because the mission mode holds the scan inputs constant and its routed ECO
+does not judge the nets from their port buffers to the first scan flops.
+The mission-mode ECO repairs setup once more on its nominal extraction with
+a 0.70 ns margin, because sign-off's slow corner reads the long enable paths
+of the egress FIFO's clock gates up to 0.35 ns slower, and the flat session
+up to 0.5 ns slower.
 
 12. Known Hazards
 =================

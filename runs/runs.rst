@@ -60,9 +60,16 @@ macros. A dash means the run did not reach that stage.
    r35    both       clean clone, stopped by hand   --        --        --         --        --     --          r34_release.rst
    r36    slice      make signoff, clean clone      +0.165    0         +0.056     0         0      423,223     r34_release.rst
    r36    top        make signoff, clean clone      +0.598    0         +0.065     0         0      401,888     r34_release.rst
+   r37    top        routed, not signed off         +0.931    0         --         0         --     400,382     r38_release.rst
+   r38    top        release 1.4, working build     +0.289    0         +0.081     0         0      387,338     r38_release.rst
+   r39    slice      make signoff, clean clone      +0.165    0         +0.056     0         0      423,223     r38_release.rst
+   r39    top        clean clone, ended by stop     --        --        --         --        --     --          r38_release.rst
    =====  =========  =============================  ========  ========  =========  ========  =====  ==========  =============================================
 
 The r01 cell area is the synthesized area at depth 22. Slack of r05 and r06
 is the sign-off command's, after extraction. ``signoff.csv`` in this folder
 is written by ``signoff run --record`` and holds the recorded figures. The r02 hold figure is
 before the clock tree and hold repair, on the banks' data inputs.
+
+Run r37's slack and cell area are the flow's own, on its nominal extraction;
+it was not signed off. Run r39's slice figures are its sign-off's.

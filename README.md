@@ -6,22 +6,158 @@ slices (`imw_slice`) each take 64-byte cells from one 1 Gb/s port, store them
 once in two 512x64 SRAM banks and queue one pointer per destination class. The
 top level (`imw_top`) steps through a 256-slot frame calendar, grants one
 slice per slot round-robin and sends the copy on a 64-bit fabric bus. The
-design holds 14 SRAM macros, 84,167 synthesized cells and 110,989 placed
+design holds 14 SRAM macros, 84,167 synthesized cells and 110,118 placed
 standard cells over both levels, in an outline of 5,272.32 x 1,073.52 um.
 
 ![Routed slice of run r34 by unit: macros grey, class queues cyan, rx FIFO green, clock tree red, hold cells orange](runs/imw_slice_r34_final.png)
 
-This is release 1.3, built from commit `f399cae`. Its figures come from run
-r34, the working build of that commit, in which `signoff run --release`
-gave `SIGNOFF PASS imw_slice` (30 checks) and `SIGNOFF PASS imw_top` (31
-checks) at the release bars. Release 1.3 mends five RTL defects, each with a
-test that fails on release 1.2's RTL, and lays both levels out again. Of the
-project's own checks on the same layouts, every one passed but the clock-tree
-check: the `clk_core` sinks of the five trees spread over 0.941 ns against
-0.7 ns. That target and the top's hold cells (6.09% against 3.0%) are open,
-and the design is not signed off while they stand (see "What stays open").
-Run r36, one `make signoff` in a fresh clone of `f399cae` beside the locked limits, with an empty build folder and an empty home, gave the same verdicts and byte-identical final DEF at both levels, and 17 of its 18 steps passed; the checks across the hierarchy failed on the same spread. Release 1.2 (run r33), release 1.1 (run r20) and release
-1.0 (run r18) follow further down.
+This is release 1.4, built from commit `fa6511b`. It keeps release 1.3's
+RTL, testbench and slice layout and lays the top out again, with its
+`clk_core` register tree aimed at the slices' clock pins as routing delivers
+them and its scan chains kept together by clock gate. Its figures come from
+run r38, the working build of that commit, in which `signoff run --release`
+gave `SIGNOFF PASS imw_top` (31 checks) at the release bars, and the
+project's checks across the hierarchy, the scan shift of all 34 chains and
+the top's floorplan and supply checks passed on its layouts; the four-state
+reset simulation and the slice's floorplan check, whose inputs did not
+change, were not run again. The
+slice layout is release 1.3's, whose final DEF run r38 reproduced byte for
+byte; its sign-off, `SIGNOFF PASS imw_slice` (30 checks) at the release
+bars, was given again in the clean run r39. The
+`clk_core` sinks of the five trees spread over 0.669 ns against 0.7 ns, and
+the top's hold cells take 2.51% of its cell area against the 3.0% target.
+Run r39, one `make signoff` in a fresh clone beside the locked limits with an
+empty build folder and an empty home, rebuilt the slice with a final DEF
+byte-identical to run r38's and signed it off, and was ended by this
+session's stop while it built the top, so the clean rebuild of release 1.4
+is open (see "What stays open"). Releases 1.3 (run r34), 1.2 (run r33), 1.1
+(run r20) and 1.0 (run r18) follow further down.
+
+## Release 1.4
+
+### What changed from release 1.3
+
+Release 1.4 changes the top's flow alone. The RTL, testbench, constraints,
+pins, outline and slice layout stay as release 1.3 has them.
+
+* The top's register tree is delayed by a chain of `sg13g2_buf_1` until its
+  mean meets the slices' clock pins plus the slices' register latency. The
+  chain is sized on placement estimates and again once the trees are routed
+  globally, on global-route estimates, because placement estimates read the
+  slice trunk's long wires about 0.2 ns slow. The `clk_rx` chains are sized
+  there again against the latest slice `clk_core` pin, and the `clk_fab` and
+  `tck` chains against the new register mean.
+* The routed ECO measures the register mean on the extracted wires against
+  the latest slice pin plus the slice's latency and takes stages from the
+  front of the chain when it is more than 0.06 ns late (two in run r38). It
+  then lines the `clk_fab` and `tck` register means up with the new mean,
+  taking or adding chain stages (seven `sg13g2_buf_1` added to `tck` in run
+  r38), because their global-route estimates run up to 1.2 ns slow.
+* Inside each clock tree the scan chains take the flops behind one clock
+  gate one after another (Design Specification, section 8.1). On release
+  1.3's layout all 830 hold cells on scan-data hops padded hops between two
+  gates' groups.
+* The routed ECO repairs setup with a 0.70 ns margin on its nominal
+  extraction, the routed capacitance margin is 15%, above sign-off's 1.12
+  scale of the slow corner, and the routed shift ECO repairs slew and
+  capacitance too, since the mission mode holds the scan inputs constant
+  (Design Specification, section 11.4).
+* `make record-hold-causes` writes the hold cells of each level by the kind
+  of path that each pads (`scripts/records/hold_causes.tcl`).
+
+No ECO or metal-change script of release 1.3's layout was made, so none
+stays behind. The runs are recorded in `runs/r38_release.rst`.
+
+### Release 1.4 targets
+
+Figures of run r38 at commit `fa6511b`, at the typical corner with the
+workload's activity for power. Sign-off figures are the `signoff` command's;
+"own check" marks a figure from the project's own scripts on the same
+layouts. The slice's figures are those of release 1.3's slice layout, which
+run r38 left unchanged.
+
+| Target | Limit | Run r34 (release 1.3) | Run r38 | Source | State |
+|---|---|---|---|---|---|
+| clk_core skew, five trees | 0.7 ns | 0.941 ns | 0.669 ns (flat) | own check | met |
+| clk_core insertion | 5.1 ns | 4.087 ns | 3.790 ns (flat) | own check | met |
+| Hold cells, top / slice | at most 3.0% / 3.0% | 6.09% / 1.30% | 2.51% (596 cells) / 1.30% | own check | met |
+| Hold buffers | under 10% of cell area | 1.30%, 6.09% | slice 1.30%, top 2.51% | own check | met |
+| Macro clock lead | 0.2 to 0.5 ns | 0.234 to 0.383 ns | 0.237 to 0.329 ns (18 pins) | own check | met |
+| Port and fabric domain skew | 0.5 ns | 0.255, 0.156 ns | 0.255 ns (each `clk_rx`), 0.206 ns (`clk_fab`) (flat) | own check | met |
+| Setup, slow corner | 0 ns | +0.165, +0.598 ns | slice +0.165 ns, top +0.289 ns | sign-off | met |
+| Hold, 3 corners, 2 modes | 0 ns | +0.056, +0.065 ns | slice +0.056 ns, top +0.081 ns (fast) | sign-off | met |
+| Hold across the hierarchy, 3 modes | 0 ns | +0.028 ns | +0.038 ns (flat, func, shift and capture, fast) | own check | met |
+| Flat shift hold, fast | at least +0.020 ns | +0.028 ns | +0.038 ns in shift and capture | own check | met |
+| Setup across the hierarchy | 0 ns | +0.451 ns | +0.130 ns (flat, func, slow) | own check | met |
+| Hold at 1.2 V, 25 C, every level and mode | 0 ns | +0.027 ns | +0.087 ns (flat), +0.109 ns (top), +0.087 ns (slice) | own check | met |
+| Flat shift hold at the slice scan inputs, fast | at least +0.050 ns | +0.136 ns | +0.209 ns (slice 0; +0.209 to +0.293 ns over the four) | own check | met |
+| Grant and offer budgets, 4 placements | met flat | at least +3.24 ns setup, +0.055 ns hold | at least +3.78 ns setup, +0.211 ns hold | own check | met |
+| Clock power, top's own cells | at most 4.40 mW | 2.83 mW | 2.87 mW | sign-off, own split | met |
+| Total power, slice / top | at most 9.30 / 51.00 mW | 7.72 / 43.11 mW | 7.72 / 43.25 mW | sign-off | met |
+| Tree buffers and dummy loads, top | at most 1,150, 28,000 um2 | 717 cells, 13,134 um2 | 717 cells, 13,122 um2 | own record | met |
+| Static IR drop | 2.0% slice, 1.0% top | 0.129%, 0.356% | 0.129%, 0.357% | sign-off | met |
+| Scan chains | at most 700 flops | slice 7 x 581, top 6 x 677 | slice 7 x 581 or fewer, top 6 x 677 or fewer; 34 chains shift | own check | met |
+| Size, placed | about 83,000 instances | 110,989 | 110,118 (slice 22,985, top 18,178), 33% above | own record | reported |
+| DRC and LVS | clean | clean | 0 markers and LVS clean at both levels | sign-off | met |
+| Sign-off at the release bars | | SIGNOFF PASS at both levels | `SIGNOFF PASS imw_slice` (30 checks), `SIGNOFF PASS imw_top` (31 checks) | sign-off | met |
+| One clean make signoff passes | every level and check | run r36: 17 of 18 steps | run r39: slice rebuilt byte for byte and signed off; ended by the session's stop during the top's build | run r39 | open |
+
+Every other release 1.1 to 1.3 target keeps its run r34 figure below, since
+the RTL, testbench, slice layout and the top's outline did not change. The
+records of run r38 are `runs/r38_hold_signoff.txt`,
+`runs/r38_hold_causes.txt`, `runs/r38_instance_kinds.txt`,
+`runs/r38_margins.txt` and `runs/r38_power_kinds.txt`, and the routed top
+is pictured in `runs/imw_top_r38_final.png`.
+
+### Smallest margins of run r38
+
+The three smallest setup and hold margins of each level, as
+`runs/r38_margins.txt` gives them.
+
+| Level | Check | Slack (ns) | Path | What limits it |
+|---|---|---|---|---|
+| slice | setup, func slow | +0.165, +0.165, +0.167 | `inner_grant[5]` to `outer_grant[5]`, and bits 1 and 2 | the 20% of the period that the port budgets leave for the grant's feedthrough across the slice |
+| slice | hold, func fast | +0.056, +0.062, +0.066 | `u_bank0.write_data[23]` to bank 1's `A_DIN[23]`, a class queue entry to the copy reader's scan input, `write_data[24]` | the macros' input hold at the fast corner |
+| top | setup, func slow | +0.289, +0.320, +0.335 | `u_config_unit.west_ctrl[0]` to the enable of egress FIFO entries 22, 10 and 29 | the `west_ctrl` register through the egress FIFO's write decode to the entry clock gates' enables, in one cycle, on longer routed wires than in run r34 |
+| top | hold, fast | +0.081, +0.082, +0.088 | BIST and mission addresses to calendar 1's address pins, a drop counter to a configuration register's scan input | the calendars' input hold |
+| flat | setup, func slow | +0.130, +0.176, +0.183 | the top's `west_ctrl[0]` paths above | as for the top, read 0.16 ns lower in the flat session |
+| flat | hold, shift and capture fast | +0.038 (six paths) | `write_data[23]` to bank 1's `A_DIN[23]` in slices 0 to 2 | the slice's +0.056 ns, 18 ps less with the top's tree delivering the slice's clock |
+
+### What stays open
+
+* No clean `make signoff` of release 1.4 has completed: run r39 was ended by
+  the session's stop during the top's build (`signoff/pending`). Run r39
+  was started on commit `6fb2da5` and its clone was moved to `8d1c836`,
+  which changes the top's routed ECO margin and the recorded figures only,
+  before its top build began.
+* The spread of the five trees, 0.669 ns, leaves 0.031 ns under the
+  0.7 ns limit, and the top's own tree sets it: its registers spread over
+  0.639 ns (0.534 ns in run r34), from its calendars' clock pins at
+  the earliest to its latest register.
+* The scan chains kept together by clock gate lengthen the top's wiring from
+  1.14 m to 1.58 m (sign-off's wire length), and the top's sign-off setup
+  margin falls from +0.598 ns to +0.289 ns on the same paths, the
+  configuration unit's `west_ctrl` registers to the egress FIFO entry gates'
+  enables, whose routed wires came out longer.
+* The top's `tck` registers arrive 0.9 ns before its `clk_core` registers on
+  the extracted wires until the routed ECO adds seven stages to their chain:
+  the flow's estimates of that chain, at placement and at global route, are
+  0.7 to 1.2 ns slow, and the cause was not traced.
+* The testbench's sign-off runs took 42 s together at the top, over the
+  40 s that the sign-off command names as the point where gate-level runs
+  and mutants become slow (Design Specification, section 13.1).
+* The protocol models run in `make model` and not in CI; `make model` needs
+  Debian's `rumur`.
+* Carried over from release 1.3: the top's sign-off and the project's own
+  timing sessions read the top's timing differently (flat setup 0.16 ns
+  below the top's sign-off on the same paths), a difference not traced; the
+  timing views have no supply pins and no `shift` view, and the top's
+  clock-tree-path values are not usable (Integration Notes, section 10);
+  neither level's sign-off checked metal density; `test=spacing` fails with
+  Verilator's random initial values for the traced reason given under
+  release 1.1; mutants that change no port survive (Design Specification,
+  section 13.2); the counters' saturation is tested on the counter module
+  alone; the slice and top flow scripts still repeat each other in places.
 
 ## Release 1.3
 
@@ -153,10 +289,11 @@ The three smallest setup and hold margins of each level, as
 | flat | setup, func slow | +0.451, +0.548, +0.563 | the top's `west_ctrl[3]` paths above, and `east_ctrl[1]` to a drop counter | as for the top, read 0.15 ns lower in the flat session |
 | flat | hold, shift and capture fast | +0.028, +0.038, +0.038 | `u_slice1/inner_beat_ctrl[1]` to the top's `west_ctrl[1]`, and `write_data[23]` to bank 1's `A_DIN[23]` in slices 0 and 1 | the slices' clocks, 0.39 ns ahead of the top's registers (the open spread), for the first; the slice's +0.056 ns, 18 ps less with the top's tree delivering the slice's clock, for the others |
 
-### What stays open
+### What stayed open in release 1.3
 
-These are the open targets, met targets with thin margins, weaknesses found
-along the way, and things that no check covers.
+These were the open targets, met targets with thin margins, weaknesses found
+along the way, and things that no check covered, at release 1.3. Release
+1.4 meets the first two.
 
 * The `clk_core` sinks of the five trees spread over 0.941 ns against
   0.7 ns (flat, slow corner, run r34; 0.679 ns in release run r33). The
