@@ -30,8 +30,8 @@ builds and checks.
                                             flat setup -0.014 ns
    r38: top from its routed ECO  fa6511b    setup pass at 0.70 ns; SIGNOFF PASS imw_top (31 checks) at
                                             the release bars; every check across the hierarchy passed
-   r39: ``make signoff``         8d1c836    slice rebuilt and signed off; ended by the session's stop
-                                            during the top's build
+   r39: ``make signoff``         8d1c836    both levels rebuilt byte for byte and signed off; 15 of 18
+                                            steps passed; ended by the session's stop
    ============================  =========  ==============================================================
 
 Run r38's builds ran in a copy of the build folder, whose stage digests name
@@ -188,8 +188,15 @@ recorded sign-off figures. The slice's final DEF is byte-identical to the
 working build's (its GDS differs in the library header's date), and its
 sign-off gave ``SIGNOFF PASS imw_slice`` (30 checks) at the release bars.
 The top's synthesized netlist and its placed database (``4_place.odb``) are
-byte-identical to run r38's. The run was ended by the session's stop during
-the top's build, so no clean rebuild of release 1.4 has passed.
+byte-identical to run r38's, and so are the top's final DEF and netlist
+(the top's RTL to GDS step took 3,813 s). The top's sign-off gave
+``SIGNOFF PASS imw_top`` (31 checks) at the release bars. The run was ended by the session's
+stop during its 16th of 18 steps, the checks across the hierarchy, after
+the first 15 had passed (both builds, both sign-offs, the hold reports, the
+scan shift of the slice and of the whole design, the four-state reset
+simulation, both floorplan checks, the supply check and the bad-input runs
+of the supply check and the build comparison). No clean rebuild of release
+1.4 has completed all its steps.
 
 6. Not Run or Open
 ==================

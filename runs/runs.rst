@@ -63,7 +63,7 @@ macros. A dash means the run did not reach that stage.
    r37    top        routed, not signed off         +0.931    0         --         0         --     400,382     r38_release.rst
    r38    top        release 1.4, working build     +0.289    0         +0.081     0         0      387,338     r38_release.rst
    r39    slice      make signoff, clean clone      +0.165    0         +0.056     0         0      423,223     r38_release.rst
-   r39    top        clean clone, ended by stop     --        --        --         --        --     --          r38_release.rst
+   r39    top        make signoff, ended by stop    +0.289    0         +0.081     0         0      387,338     r38_release.rst
    =====  =========  =============================  ========  ========  =========  ========  =====  ==========  =============================================
 
 The r01 cell area is the synthesized area at depth 22. Slack of r05 and r06

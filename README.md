@@ -27,10 +27,12 @@ bars, was given again in the clean run r39. The
 `clk_core` sinks of the five trees spread over 0.669 ns against 0.7 ns, and
 the top's hold cells take 2.51% of its cell area against the 3.0% target.
 Run r39, one `make signoff` in a fresh clone beside the locked limits with an
-empty build folder and an empty home, rebuilt the slice with a final DEF
-byte-identical to run r38's and signed it off, and was ended by this
-session's stop while it built the top, so the clean rebuild of release 1.4
-is open (see "What stays open"). Releases 1.3 (run r34), 1.2 (run r33), 1.1
+empty build folder and an empty home, rebuilt both levels with final DEFs
+byte-identical to run r38's and gave `SIGNOFF PASS imw_slice` (30 checks)
+and `SIGNOFF PASS imw_top` (31 checks) at the release bars; its first 15 of 18 steps passed, up to
+the build comparison's bad-input run, and it was ended by this session's
+stop during the checks across the hierarchy, so the clean rebuild of
+release 1.4 is not complete (see "What stays open"). Releases 1.3 (run r34), 1.2 (run r33), 1.1
 (run r20) and 1.0 (run r18) follow further down.
 
 ## Release 1.4
@@ -100,7 +102,7 @@ run r38 left unchanged.
 | Size, placed | about 83,000 instances | 110,989 | 110,118 (slice 22,985, top 18,178), 33% above | own record | reported |
 | DRC and LVS | clean | clean | 0 markers and LVS clean at both levels | sign-off | met |
 | Sign-off at the release bars | | SIGNOFF PASS at both levels | `SIGNOFF PASS imw_slice` (30 checks), `SIGNOFF PASS imw_top` (31 checks) | sign-off | met |
-| One clean make signoff passes | every level and check | run r36: 17 of 18 steps | run r39: slice rebuilt byte for byte and signed off; ended by the session's stop during the top's build | run r39 | open |
+| One clean make signoff passes | every level and check | run r36: 17 of 18 steps | run r39: both levels rebuilt byte for byte, `SIGNOFF PASS imw_top` (31 checks) and `SIGNOFF PASS imw_slice`; 15 of 18 steps passed; ended by the session's stop during the checks across the hierarchy | run r39 | open |
 
 Every other release 1.1 to 1.3 target keeps its run r34 figure below, since
 the RTL, testbench, slice layout and the top's outline did not change. The
@@ -125,8 +127,10 @@ The three smallest setup and hold margins of each level, as
 
 ### What stays open
 
-* No clean `make signoff` of release 1.4 has completed: run r39 was ended by
-  the session's stop during the top's build (`signoff/pending`). Run r39
+* No clean `make signoff` of release 1.4 has completed: run r39 rebuilt both
+  levels byte for byte, passed sign-off and 15 of its 18 steps, and was
+  ended by the session's stop during the checks across the hierarchy, which
+  the working build passed (`signoff/pending`). Run r39
   was started on commit `6fb2da5` and its clone was moved to `8d1c836`,
   which changes the top's routed ECO margin and the recorded figures only,
   before its top build began.
