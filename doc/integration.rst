@@ -8,9 +8,8 @@ Integration Notes
 Jonesboro-IMW is integrated as one hard block, ``imw_top``, which holds four
 placements of the hardened slice ``imw_slice``. It sits between the port
 framers on its north side and the fabric interface on its south side. This
-document describes release 1.3, which mends five defects of release 1.2's
-RTL in resets, credits, realignment and counting, and lays both levels out
-again with release 1.2's flow and two more routed ECO steps. The ports, pin
+document describes release 1.4, which keeps release 1.3's RTL and slice
+layout and lays the top out again. The ports, pin
 sides, outline, floorplan, clocks, modes and timing constraints are those of
 release 1.2 (the constraints' crossing reasons are restated); what a reset
 does at the ports is given in the Interface Specification, section 3.2. The
@@ -335,7 +334,7 @@ cycles. Every other chain takes one cycle per register. A
 full load of the longest chain takes 677 cycles (27.1 us at 25 MHz).
 
 The project's scan shift simulation shifts a pattern through all 34 chains
-in ``make signoff``. On run r34's netlists all 34 chains passed.
+in ``make signoff``. On run r38's netlists all 34 chains passed.
 
 9. March Test through the Test Access Port
 ==========================================
