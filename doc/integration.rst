@@ -439,11 +439,9 @@ carry is listed below.
 
 Release 1.0 was signed off by one ``make signoff`` from a clean checkout at
 the release bars (run r18, README), release 1.1 by run r20 and release 1.2 by
-run r33. Release 1.4 passed the sign-off command at the release bars at both
-levels, the top in its working build r38 and the slice, whose layout is
-release 1.3's, again in the clean run r39, and every check across the
-hierarchy passed on run r38's layouts; a clean ``make signoff`` of release
-1.4 has not completed (README). Release 1.1 closed the release 1.0 item on supply shapes beyond the
+run r33, and release 1.4 by run r40, which passed the sign-off command at
+the release bars at both levels and every check across the hierarchy with
+run r38's figures. Release 1.1 closed the release 1.0 item on supply shapes beyond the
 top's south and north edges, because every supply shape lies inside the
 outline (section 3). The items below remain for integration.
 

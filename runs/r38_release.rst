@@ -10,10 +10,10 @@ Release 1.3 (run r34, commit ``f399cae``) left two targets open: the
 the top's hold cells took 6.09% of its cell area against 3.0%. Release 1.4
 changes the top's flow; the RTL, testbench, constraints and slice layout
 stay as they were. Runs r37 and r38 are working builds of the top on release
-1.3's slice; run r39 is a clean ``make signoff``. The table lists the
+1.3's slice; runs r39 and r40 are clean ``make signoff`` runs. The table lists the
 builds and checks.
 
-.. table:: Builds and checks of runs r37 to r39
+.. table:: Builds and checks of runs r37 to r40
 
    ============================  =========  ==============================================================
    Step                          Commit     Reached
@@ -32,6 +32,8 @@ builds and checks.
                                             the release bars; every check across the hierarchy passed
    r39: ``make signoff``         8d1c836    both levels rebuilt byte for byte and signed off; 15 of 18
                                             steps passed; ended by the session's stop
+   r40: ``make signoff``         f3ad02e    all 18 steps passed; SIGNOFF PASS at both levels at the
+                                            release bars; every figure and record equal to run r38's
    ============================  =========  ==============================================================
 
 Run r38's builds ran in a copy of the build folder, whose stage digests name
@@ -195,8 +197,42 @@ stop during its 16th of 18 steps, the checks across the hierarchy, after
 the first 15 had passed (both builds, both sign-offs, the hold reports, the
 scan shift of the slice and of the whole design, the four-state reset
 simulation, both floorplan checks, the supply check and the bad-input runs
-of the supply check and the build comparison). No clean rebuild of release
-1.4 has completed all its steps.
+of the supply check and the build comparison).
+
+Run r40 ran ``make signoff`` in a fresh clone of commit ``f3ad02e`` beside
+the locked limits, with an empty build folder and an empty home, on a new
+machine on which no earlier build was left. ``f3ad02e`` differs from
+``fa6511b`` in documents, records and the pending list alone. The run started
+at 21:29 and ended at 23:55 with exit status 0 and all 18 steps passed: the
+slice's RTL to GDS and views (3,139 s), the top's RTL to GDS and hand-off
+views (3,267 s), the flat shift and capture hold, both sign-offs at the
+release bars (``SIGNOFF PASS imw_slice``, 30 checks; ``SIGNOFF PASS
+imw_top``, 31 checks, 767 s), the hold reports, the scan shift of the slice
+and of the whole design, the four-state reset simulation, both floorplan
+checks, the supply check and its bad-input run, the build comparison's
+bad-input run, the checks across the hierarchy (1,147 s), the records and
+the hand-off package. Its sign-off figures equal run r38's as
+``signoff.csv`` records them (slice setup +0.165 ns, hold +0.056 ns,
+7.72 mW; top setup +0.289 ns, hold +0.081 ns, 43.25 mW, cell area
+387,338 um2, wire 1.58 m), and the five records that it wrote (hold by level
+and corner, hold cells by cause, instances by kind, margins, power by kind)
+equal run r38's files in this folder line for line, apart from their heading
+line. No build of run r38 or r39 was left on the machine, so the final DEFs
+were not compared byte for byte; their SHA-256 digests, for a later
+comparison, begin:
+
+.. table:: Final DEF and netlist digests of run r40
+
+   ==========================  ================
+   File                        SHA-256
+   ==========================  ================
+   ``imw_slice/6_final.def``   8bf04631662b9468
+   ``imw_slice/6_final.v``     8222a51346b83393
+   ``imw_top/6_final.def``     2052be1bf11108ba
+   ``imw_top/6_final.v``       dd456308c66b90e6
+   ==========================  ================
+
+Run r40 is the clean rebuild of release 1.4.
 
 6. Not Run or Open
 ==================
@@ -206,8 +242,8 @@ of the supply check and the build comparison). No clean rebuild of release
   of all 34 chains and of the slice's seven, and the top's floorplan and
   supply checks were run and passed. The four-state reset simulation, the
   slice's floorplan check and the bad-input runs of ``make signoff`` were not
-  run again, since none of their inputs changed.
-* No clean ``make signoff`` of release 1.4 has completed (section 5).
+  run again on run r38, since none of their inputs changed; run r40 ran
+  them and every other step of ``make signoff`` (section 5).
 
 * The spread of the five trees, 0.669 ns, leaves 0.031 ns under the
   limit; the top's own register spread rose from 0.534 ns to 0.639 ns

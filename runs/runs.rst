@@ -64,6 +64,8 @@ macros. A dash means the run did not reach that stage.
    r38    top        release 1.4, working build     +0.289    0         +0.081     0         0      387,338     r38_release.rst
    r39    slice      make signoff, clean clone      +0.165    0         +0.056     0         0      423,223     r38_release.rst
    r39    top        make signoff, ended by stop    +0.289    0         +0.081     0         0      387,338     r38_release.rst
+   r40    slice      make signoff, clean clone      +0.165    0         +0.056     0         0      423,223     r38_release.rst
+   r40    top        make signoff, clean clone      +0.289    0         +0.081     0         0      387,338     r38_release.rst
    =====  =========  =============================  ========  ========  =========  ========  =====  ==========  =============================================
 
 The r01 cell area is the synthesized area at depth 22. Slack of r05 and r06
@@ -72,4 +74,4 @@ is written by ``signoff run --record`` and holds the recorded figures. The r02 h
 before the clock tree and hold repair, on the banks' data inputs.
 
 Run r37's slack and cell area are the flow's own, on its nominal extraction;
-it was not signed off. Run r39's slice figures are its sign-off's.
+it was not signed off. The slice figures of runs r39 and r40 are their sign-offs'.

@@ -16,23 +16,19 @@ RTL, testbench and slice layout and lays the top out again, with its
 `clk_core` register tree aimed at the slices' clock pins as routing delivers
 them and its scan chains kept together by clock gate. Its figures come from
 run r38, the working build of that commit, in which `signoff run --release`
-gave `SIGNOFF PASS imw_top` (31 checks) at the release bars, and the
-project's checks across the hierarchy, the scan shift of all 34 chains and
-the top's floorplan and supply checks passed on its layouts; the four-state
-reset simulation and the slice's floorplan check, whose inputs did not
-change, were not run again. The
-slice layout is release 1.3's, whose final DEF run r38 reproduced byte for
-byte; its sign-off, `SIGNOFF PASS imw_slice` (30 checks) at the release
-bars, was given again in the clean run r39. The
-`clk_core` sinks of the five trees spread over 0.669 ns against 0.7 ns, and
-the top's hold cells take 2.51% of its cell area against the 3.0% target.
-Run r39, one `make signoff` in a fresh clone beside the locked limits with an
-empty build folder and an empty home, rebuilt both levels with final DEFs
-byte-identical to run r38's and gave `SIGNOFF PASS imw_slice` (30 checks)
-and `SIGNOFF PASS imw_top` (31 checks) at the release bars; its first 15 of 18 steps passed, up to
-the build comparison's bad-input run, and it was ended by this session's
-stop during the checks across the hierarchy, so the clean rebuild of
-release 1.4 is not complete (see "What stays open"). Releases 1.3 (run r34), 1.2 (run r33), 1.1
+gave `SIGNOFF PASS imw_top` (31 checks) at the release bars and the
+project's checks across the hierarchy passed on its layouts. Run r40, one
+`make signoff` of commit `f3ad02e` (which differs from `fa6511b` in
+documents, records and the pending list alone) in a fresh clone beside the locked limits, with
+an empty build folder and an empty home, passed all 18 of its steps in
+2 h 25 min: it rebuilt both levels, gave `SIGNOFF PASS imw_slice` (30
+checks) and `SIGNOFF PASS imw_top` (31 checks) at the release bars, and
+passed the scan shift of all 34 chains, the four-state reset simulation, the
+floorplan and supply checks, the bad-input runs and the checks across the
+hierarchy, with every sign-off figure and every record equal to run r38's.
+The `clk_core` sinks of the five trees spread over 0.669 ns against 0.7 ns,
+and the top's hold cells take 2.51% of its cell area against the 3.0%
+target. Releases 1.3 (run r34), 1.2 (run r33), 1.1
 (run r20) and 1.0 (run r18) follow further down.
 
 ## Release 1.4
@@ -102,14 +98,15 @@ run r38 left unchanged.
 | Size, placed | about 83,000 instances | 110,989 | 110,118 (slice 22,985, top 18,178), 33% above | own record | reported |
 | DRC and LVS | clean | clean | 0 markers and LVS clean at both levels | sign-off | met |
 | Sign-off at the release bars | | SIGNOFF PASS at both levels | `SIGNOFF PASS imw_slice` (30 checks), `SIGNOFF PASS imw_top` (31 checks) | sign-off | met |
-| One clean make signoff passes | every level and check | run r36: 17 of 18 steps | run r39: both levels rebuilt byte for byte, `SIGNOFF PASS imw_top` (31 checks) and `SIGNOFF PASS imw_slice`; 15 of 18 steps passed; ended by the session's stop during the checks across the hierarchy | run r39 | open |
+| One clean make signoff passes | every level and check | run r36: 17 of 18 steps | run r40: 18 of 18 steps, `SIGNOFF PASS imw_slice` (30 checks) and `SIGNOFF PASS imw_top` (31 checks), every figure and record equal to run r38's | run r40 | met |
 
 Every other release 1.1 to 1.3 target keeps its run r34 figure below, since
 the RTL, testbench, slice layout and the top's outline did not change. The
 records of run r38 are `runs/r38_hold_signoff.txt`,
 `runs/r38_hold_causes.txt`, `runs/r38_instance_kinds.txt`,
 `runs/r38_margins.txt` and `runs/r38_power_kinds.txt`, and the routed top
-is pictured in `runs/imw_top_r38_final.png`.
+is pictured in `runs/imw_top_r38_final.png`. Run r40 wrote the same
+records, apart from their heading line.
 
 ### Smallest margins of run r38
 
@@ -127,13 +124,6 @@ The three smallest setup and hold margins of each level, as
 
 ### What stays open
 
-* No clean `make signoff` of release 1.4 has completed: run r39 rebuilt both
-  levels byte for byte, passed sign-off and 15 of its 18 steps, and was
-  ended by the session's stop during the checks across the hierarchy, which
-  the working build passed (`signoff/pending`). Run r39
-  was started on commit `6fb2da5` and its clone was moved to `8d1c836`,
-  which changes the top's routed ECO margin and the recorded figures only,
-  before its top build began.
 * The spread of the five trees, 0.669 ns, leaves 0.031 ns under the
   0.7 ns limit, and the top's own tree sets it: its registers spread over
   0.639 ns (0.534 ns in run r34), from its calendars' clock pins at
