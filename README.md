@@ -124,6 +124,10 @@ The three smallest setup and hold margins of each level, as
 
 ### What stays open
 
+No row stands in `signoff/pending` or `tb/pending`, since every check of
+both levels passes. The items below are small margins, weaknesses and
+items not run.
+
 * The spread of the five trees, 0.669 ns, leaves 0.031 ns under the
   0.7 ns limit, and the top's own tree sets it: its registers spread over
   0.639 ns (0.534 ns in run r34), from its calendars' clock pins at
@@ -302,13 +306,13 @@ along the way, and things that no check covered, at release 1.3. Release
   `tck` trees, which the flow lines up with the `clk_core` register tree for
   `shift`. The same offset puts the worst flat hold on a slice-to-top path
   (`inner_beat_ctrl[1]` to `west_ctrl[1]`, +0.028 ns at the fast corner,
-  +0.027 ns typical). The row stands in `signoff/pending`.
+  +0.027 ns typical). The row stood in `signoff/pending`.
 * The top's hold cells take 6.09% of its cell area (1,499 cells,
   24,478 um2) against the release 1.2 target of 3.0%, inside the 10% limit;
   5.61% in release run r33. The breakdown by cause was read on run r30's
   layout, under release 1.2 ("What stayed open in release 1.2" below), and was
   not read again on run r34's. Three flows of release 1.2 missed the target,
-  the best at 5.35% in run r28. The row stands in `signoff/pending`.
+  the best at 5.35% in run r28. The row stood in `signoff/pending`.
 * Flat hold at the fast corner is +0.028 ns in all three modes against the
   project's flat target of +0.020 ns, and +0.027 ns at the typical corner.
 * The testbench's sign-off runs took 42 s together at the top, over the
@@ -471,7 +475,7 @@ along the way, and things that no check covers.
   1 ps under its target. Two remedies were considered and not built: stitching the
   top's chains again after the tree in the order of the clock groups, and
   bypassing the `clk_rx` alignment delay in `func` by a clock mux on
-  `test_mode`. The row stands in `signoff/pending`.
+  `test_mode`. The row stood in `signoff/pending`.
 * Flat hold at the fast corner is +0.021 ns in all three modes, on bank 0's
   `A_DIN[31]` in each slice, 1 ps above the project's flat target of
   +0.020 ns; the slice's own sign-off reads that input at +0.034 ns.
@@ -575,8 +579,8 @@ Release 1.0's figures (run r18) follow further down.
 | Hand-off package | every view of each level | complete: slice 24 files, top 43 files | own check | met |
 | One clean make signoff passes | every level and check | passed in 2 h 45, 17 of 17 steps | run r20 | met |
 
-`signoff/pending` is empty, because every check of both levels passes. The
-one open item is the clean rebuild, which is an exit criterion and not a
+`signoff/pending` was empty, because every check of both levels passed. The
+one open item was the clean rebuild, which is an exit criterion and not a
 check. Against release 1.0, standard-cell area fell by 21,573 um2 per slice
 (482,786 to 461,213 um2) and by 3,378 um2 at the top (435,483 to 432,105
 um2), where the ties' gain of 18,593 um2 was spent mostly on shift hold
@@ -742,7 +746,7 @@ rtl/          SystemVerilog: common wrappers, slice, top
 tb/, model/   self-checking testbench, reference model, Murphi models
 constraints/  SDC by level and mode (func, shift, capture)
 flow/         Yosys and OpenROAD scripts, one per stage, driven by make
-signoff/      sign-off configuration, locked limits and the pending list
+signoff/      sign-off configuration, locked limits, and the pending list while a target is unmet
 scripts/      own checks (floorplan, scan shift, four-state reset, flat timing, clock trees), records, hand-off
 runs/         run table, run records, hold, size and margin summaries, layout pictures
 tests/cases/  bad inputs that each own check must fail on
