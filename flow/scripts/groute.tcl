@@ -46,6 +46,11 @@ foreach bterm [$block getBTerms] {
   incr diodes
 }
 puts "input diodes: $diodes"
+
+# Diodes on the SRAM inputs
+source $::env(FLOW_DIR)/scripts/sram_diodes.tcl
+add_sram_input_diodes $block $sram_masters $diode_master $antenna_pin $macro_halo $row_height \
+  [list [lindex $tie_high 0] [lindex $tie_low 0]] sram_diode_
 global_connect
 detailed_placement
 

@@ -81,6 +81,11 @@ foreach inst [$block getInsts] {
 }
 puts "slice-edge diodes: $slice_inputs at slice inputs, $gate_loads at gates the slices drive,\
   $channel_only channel nets between slices left to the slices' own diodes"
+
+# Diodes on the SRAM inputs
+source $::env(FLOW_DIR)/scripts/sram_diodes.tcl
+add_sram_input_diodes $block $sram_masters $diode_master $antenna_pin $macro_halo $row_height \
+  [list [lindex $tie_high 0] [lindex $tie_low 0]] sram_diode_
 global_connect
 detailed_placement
 check_placement -verbose
