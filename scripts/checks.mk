@@ -9,7 +9,8 @@ KIT_CELLS         ?= $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 KIT_PRIMITIVES    ?= $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
 KIT_MACROS        ?= $(KIT_REF)/sg13g2_sram/verilog
 
-.PHONY: scan-shift-slice scan-shift-slice-bad scan-shift-top xcheck xcheck-bad counter-unit counter-unit-bad
+.PHONY: scan-shift-slice scan-shift-slice-bad scan-shift-top xcheck xcheck-bad counter-unit counter-unit-bad \
+        bench-starts bench-starts-bad
 
 # ----------------------------------------------------------------
 # Scan shift
@@ -85,6 +86,29 @@ xcheck-bad: $(XCHECK_RTL) scripts/xcheck/xcheck_tb.sv scripts/xcheck/xcheck.py t
 	if [ $$status -ne 1 ] || [ "$$(grep -c ' FAIL$$' $(XCHECK_BUILD)/unreset.log)" -ne 1 ] \
 	  || ! grep -q '^xcheck: tdo_en .* FAIL$$' $(XCHECK_BUILD)/unreset.log; then \
 	  echo "xcheck did not fail on tdo_en alone with tests/cases/xcheck_unreset_top.sv"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------
+# Testbench from all-ones and random starts
+# ----------------------------------------------------------------
+STARTS_BUILD      ?= build/starts
+STARTS_MODELS     := $(foreach model,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist \
+                       RM_IHPSG13_1P_256x16_c2_bm_bist sg13g2_slgcp_1,tb/models/$(model).sv)
+STARTS_ARGS       := --design $(XCHECK_DESIGN) --models $(STARTS_MODELS)
+STARTS_CASE       := tests/cases/class_queues_full_unreset.txt
+
+bench-starts: $(XCHECK_RTL) scripts/starts/bench_starts.py
+	$(PYTHON) scripts/starts/bench_starts.py $(STARTS_ARGS) --out $(STARTS_BUILD)/imw_top
+
+# The check must fail on the class queues' full flag without its reset, with a miss (exit 1) and not an
+# error (exit 2), and the workload run from all ones must be among the failures.
+bench-starts-bad: $(XCHECK_RTL) scripts/starts/bench_starts.py $(STARTS_CASE)
+	@mkdir -p $(STARTS_BUILD)
+	@$(PYTHON) scripts/starts/bench_starts.py $(STARTS_ARGS) --out $(STARTS_BUILD)/full_unreset \
+	  --case $(STARTS_CASE) --starts ones > $(STARTS_BUILD)/full_unreset.log 2>&1; \
+	status=$$?; cat $(STARTS_BUILD)/full_unreset.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^bench_starts: ones +test=workload .* FAIL: ' $(STARTS_BUILD)/full_unreset.log; then \
+	  echo "the starts check did not fail on $(STARTS_CASE)"; exit 1; \
 	fi
 
 # ----------------------------------------------------------------

@@ -23,6 +23,8 @@ step "slice: scan shift through every chain" make scan-shift-slice
 step "slice: scan shift check fails on a broken chain" make scan-shift-slice-bad
 step "top: four-state reset simulation" make xcheck
 step "top: four-state check fails on an unreset output" make xcheck-bad
+step "top: testbench from all-ones and random starts" make bench-starts
+step "top: starts check fails on a full flag without its reset" make bench-starts-bad
 step "top: register counter unit testbench" make counter-unit
 step "top: counter unit testbench fails on a wrapping counter" make counter-unit-bad
 step "top: power source comparison fails on another outline" make top-power-check-bad

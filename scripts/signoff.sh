@@ -35,6 +35,7 @@ step "hold reports" python3 scripts/records/hold_reports.py --out runs/hold_sign
 step "scan shift, slice" make scan-shift-slice
 step "scan shift, whole design" make scan-shift-top
 step "four-state reset simulation" make xcheck
+step "testbench from all-ones and random starts" make bench-starts
 step "floorplan check, slice" make slice-check
 step "floorplan check, top" make top-check
 step "supply inside the top's outline, final layout" make top-check-supply
