@@ -189,6 +189,69 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -repair_clock_nets
 
+# ----------------------------------------------------------------
+# Tree fanout
+# ----------------------------------------------------------------
+# The tree builder leaves out a branch buffer where the branch is short, so a tree buffer can drive more pins
+# than the kit's fanout limit (the leaf cluster size): one tck root drove all 16 of its leaf buffers. Each such
+# buffer gets one level below it, a tree buffer for every group of at most that many loads, the groups taken in
+# order along the wider spread of the loads and each buffer placed at its group's centre. The tck and clk_fab
+# chains are sized afterwards on the finished trees, so the extra level is made up there.
+proc split_clock_fanout {limit master} {
+  set added 0
+  foreach inst [$::block getInsts] {
+    if {![string match $::cts_buffer_pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    set count [llength $loads]
+    if {$count <= $limit} {
+      continue
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+      ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set groups [expr {($count + $limit - 1) / $limit}]
+    for {set g 0} {$g < $groups} {incr g} {
+      set first [expr {$g * $count / $groups}]
+      set last  [expr {($g + 1) * $count / $groups - 1}]
+      set group [lrange $loads $first $last]
+      set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+      set name "[$inst getName]_fanout_$g"
+      set buffer [odb::dbInst_create $::block [$::db findMaster $master] $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set group_net [odb::dbNet_create $::block "${name}_clk"]
+      $group_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $group_net
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      incr added
+    }
+    puts "[$inst getName]: $count loads over $limit, split under $groups buffers"
+  }
+  return $added
+}
+puts "tree fanout: [split_clock_fanout $cts_cluster_size $cts_tree_buffer] buffers added"
+
 set_propagated_clock [all_clocks]
 estimate
 set register_mean [mean [register_arrivals $core_clock]]
