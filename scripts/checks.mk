@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------
-# checks.mk : scan shift, four-state reset and counter unit checks
+# checks.mk : scan shift, four-state reset, bench starts, antennas and counter unit checks
 # ----------------------------------------------------------------
 PYTHON            ?= python3
 OPENROAD          ?= openroad
@@ -10,7 +10,7 @@ KIT_PRIMITIVES    ?= $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
 KIT_MACROS        ?= $(KIT_REF)/sg13g2_sram/verilog
 
 .PHONY: scan-shift-slice scan-shift-slice-bad scan-shift-top xcheck xcheck-bad counter-unit counter-unit-bad \
-        bench-starts bench-starts-bad
+        bench-starts bench-starts-bad antenna-slice antenna-top antenna-bad
 
 # ----------------------------------------------------------------
 # Scan shift
@@ -109,6 +109,36 @@ bench-starts-bad: $(XCHECK_RTL) scripts/starts/bench_starts.py $(STARTS_CASE)
 	status=$$?; cat $(STARTS_BUILD)/full_unreset.log; \
 	if [ $$status -ne 1 ] || ! grep -q '^bench_starts: ones +test=workload .* FAIL: ' $(STARTS_BUILD)/full_unreset.log; then \
 	  echo "the starts check did not fail on $(STARTS_CASE)"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------
+# Antennas on the final GDS, a diode counted only from the metal that joins it
+# ----------------------------------------------------------------
+ANTENNA_BUILD     ?= build/antenna
+ANTENNA_THREADS   ?= 4
+ANTENNA_CASE      := tests/cases/antenna_case.py
+
+antenna-slice: scripts/antenna/strict_antenna.py
+	$(PYTHON) scripts/antenna/strict_antenna.py --gds build/imw_slice/6_final.gds --top imw_slice \
+	  --out $(ANTENNA_BUILD)/imw_slice --threads $(ANTENNA_THREADS)
+
+antenna-top: scripts/antenna/strict_antenna.py
+	$(PYTHON) scripts/antenna/strict_antenna.py --gds build/imw_top/6_final.gds --top imw_top \
+	  --out $(ANTENNA_BUILD)/imw_top --threads $(ANTENNA_THREADS)
+
+# The check must fail on both gates of the case, with a miss (exit 1) and not an error (exit 2): the plain one
+# from Metal1 and the one whose diode only Metal3 joins from Metal2.
+antenna-bad: scripts/antenna/strict_antenna.py $(ANTENNA_CASE)
+	@mkdir -p $(ANTENNA_BUILD)
+	@klayout -b -r $(ANTENNA_CASE) -rd out=$(ANTENNA_BUILD)/case.gds > $(ANTENNA_BUILD)/case_gds.log 2>&1 \
+	  || { cat $(ANTENNA_BUILD)/case_gds.log; echo "the antenna case was not written"; exit 1; }
+	@$(PYTHON) scripts/antenna/strict_antenna.py --gds $(ANTENNA_BUILD)/case.gds --top antenna_case \
+	  --out $(ANTENNA_BUILD)/case --threads 2 > $(ANTENNA_BUILD)/case.log 2>&1; \
+	status=$$?; cat $(ANTENNA_BUILD)/case.log; \
+	if [ $$status -ne 1 ] || [ "$$(grep -c '^antenna: gate at .* FAIL$$' $(ANTENNA_BUILD)/case.log)" -ne 2 ] \
+	  || ! grep -q '^antenna: gate at ( *0.965, *0.500) .* from Ant.b_Metal1,.* FAIL$$' $(ANTENNA_BUILD)/case.log \
+	  || ! grep -q '^antenna: gate at ( *0.965, *20.500) .* from Ant.b_Metal2,.* FAIL$$' $(ANTENNA_BUILD)/case.log; then \
+	  echo "the antenna check did not fail on both gates of $(ANTENNA_CASE)"; exit 1; \
 	fi
 
 # ----------------------------------------------------------------

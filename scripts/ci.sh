@@ -27,6 +27,7 @@ step "top: testbench from all-ones and random starts" make bench-starts
 step "top: starts check fails on a full flag without its reset" make bench-starts-bad
 step "top: register counter unit testbench" make counter-unit
 step "top: counter unit testbench fails on a wrapping counter" make counter-unit-bad
+step "antennas: strict check fails on a diode that only Metal3 joins" make antenna-bad
 step "top: power source comparison fails on another outline" make top-power-check-bad
 step "top: synthesis" make top-synth
 step "top: early sign-off on the synthesized netlist" \

@@ -13,7 +13,12 @@ step "slice: RTL to GDS and views" make slice-all
 mkdir -p build/signoff
 signoff run signoff/imw_slice.toml --release --out build/signoff/imw_slice > build/signoff/imw_slice.log 2>&1 &
 slice_signoff=$!
+# The strict antenna check reads each GDS for the better part of an hour, so it runs beside the next steps.
+make antenna-slice > build/antenna_slice.log 2>&1 &
+slice_antenna=$!
 step "top: RTL to GDS and hand-off views" make top-all
+make antenna-top > build/antenna_top.log 2>&1 &
+top_antenna=$!
 step "top: flat hold in shift and capture, fast" make top-flat-hold
 slice_verdict() {
   wait $slice_signoff
@@ -22,10 +27,19 @@ slice_verdict() {
   return $status
 }
 step "slice: sign-off" slice_verdict
+antenna_verdict() {
+  wait $1
+  local status=$?
+  tail -n 40 $2
+  return $status
+}
+step "slice: antennas on the GDS, strict" antenna_verdict $slice_antenna build/antenna_slice.log
 # A stale [power] block counts as a failure here, and is then rewritten from the layout for the top's run.
 step "power sources in the top's configuration" make top-power-check
 make top-power-sources
 step "top: sign-off" signoff run signoff/imw_top.toml --release --out build/signoff/imw_top
+
+step "top: antennas on the GDS, strict" antenna_verdict $top_antenna build/antenna_top.log
 
 # Hold by level, mode and corner, for the record
 step "hold reports" python3 scripts/records/hold_reports.py --out runs/hold_signoff.txt \
