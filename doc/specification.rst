@@ -855,6 +855,37 @@ slice lie below the floorplan's count of 607 (section 9.2), so the starting
 utilization read again after the tie stage is lower than the floorplan's
 (section 9.7). The final counts of run r19 are given in section 9.8.
 
+9.10 Antenna diodes
+-------------------
+
+The router's antenna check counts only the metal that the router lays and
+the gates that the database holds. Three kinds of net reach gates that it
+cannot see, and each takes an ``sg13g2_antennanp`` diode at the global-route
+stage, before the first global route, so that the router joins the diode
+within a few micrometres of the pin:
+
+* Slice inputs: the top's wire is outside the slice's database, so each
+  input port's net takes a diode beside its first load in the slice.
+* Slice pins at the top: the slice's abstract holds neither the gates behind
+  an input nor the driver behind an output, so a diode goes beside each slice
+  input that a top wire reaches, just outside the slice edge, and beside each
+  top gate that a slice drives.
+* SRAM inputs, at both levels: the macro's LEF gives the cumulative ratio of
+  the wire inside the macro from each input pin to its gates, up to 82 for an
+  address pin and up to 24 for any other input, against the kit's limit of
+  200. The router adds its own metal to none of it, so each SRAM input that
+  logic drives takes a diode just outside the macro's halo on the edge that
+  the pin lies on. Inputs that a tie cell drives take none: a tie serves
+  pins within 40 um of it (section 9.9), which keeps the wire's ratio well
+  under the limit, and a diode would count against the tie's fanout limit of
+  8.
+
+The router's own repair then runs as before. ``make antenna-slice`` and
+``make antenna-top`` measure the result on each level's final GDS, with the
+metal and gates inside the macros and slices, in a run-time copy of the
+kit's antenna deck that counts a diode or driver only from the metal that
+joins it (section 13.3).
+
 10. Clock Trees
 ===============
 
@@ -1367,7 +1398,32 @@ Each is a script with a make target and is seen to fail on a bad input under
                                                         orientation, chains and routing layers
    register counter unit testbench                      counting, saturation at 65,535 and clear
                                                         (section 13.1)
+   testbench from all-ones and random starts            every testbench run passes on the RTL when the
+                                                        registers start at all ones or at random, so a
+                                                        register that loses its reset shows at the ports
+   antenna ratios on each final GDS                     no gate over the kit's ratio of 200, a diode or
+                                                        driver counted only from the metal that joins it
+                                                        (section 9.10)
    ===================================================  ===================================================
+
+The sign-off command's testbench runs start every register at zero, so a
+register whose reset to zero is lost behaves there as if reset. ``make
+bench-starts`` builds the same testbench with Verilator's unique initial
+values and repeats all 12 runs from all ones and from two random starts
+(seeds 11 and 23). Its bad input is the class queues' full flag without its
+reset: from all ones every class queue reads full after reset, no cell is
+admitted, and all 12 runs fail with copies never sent. A random start can
+also show a simulator effect rather than a design fault: with seed 4,
+``test=spacing`` fails because a reset synchronizer that starts low never
+makes the falling edge that the simulator's asynchronous reset waits for
+(release 1.1's open points in the README). Seeds 1 to 8 were also tried
+on ``test=spacing`` alone, and only seed 4 failed, so a failure from a
+random start is traced before it is taken for a design fault.
+
+``make antenna-bad`` writes a case of two gates in the kit's layers, one
+behind a plain Metal1 wire and one behind a Metal2 wire whose diode only
+Metal3 joins, and the antenna check must fail on both; the kit's own deck
+passes the second.
 
 14. RTL Freeze
 ==============
