@@ -8,8 +8,7 @@
 # the kit's deck, written into the build folder, in which a diode or driver protects a gate only on the layers
 # at and above the one that joins them, and lists every ratio that the copy reports.
 #
-# A ratio above the limit and no more than --stand (220, against the limit of 200) is listed as standing, as the
-# ihp-sg13g2 part of the tool's closing notes allows for this copy of the deck; any other item fails.
+# Every item that the copy reports fails, a ratio just over the limit too.
 #
 # Exit 0 when nothing fails, 1 when an item fails, 2 when the check cannot run.
 import argparse
@@ -100,8 +99,6 @@ def main():
     parser.add_argument("--top", required=True, help="top cell")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--stand", type=float, default=220.0,
-                        help="a metal ratio up to this stands, listed, above the deck's limit")
     parser.add_argument("--timeout", type=int, default=4 * 3600)
     args = parser.parse_args()
 
@@ -146,14 +143,8 @@ def main():
     gates = {}
     for category, x, y, ratio in items:
         gates.setdefault((round(x, 3), round(y, 3)), []).append((category, ratio))
-    failures = 0
-    standing = 0
     for (x, y), found in sorted(gates.items()):
         found.sort(key=lambda entry: order[entry[0]])
-        fails = False
-        for category, ratio in found:
-            if ratio is None or not category.startswith("Ant.b_") or ratio > args.stand:
-                fails = True
         first, ratio = found[0]
         highest = max((entry[1] for entry in found if entry[1] is not None), default=None)
         if ratio is not None:
@@ -161,15 +152,9 @@ def main():
             figure = f"ratio {ratio:8.1f} against {limit:g} from {first}, highest {highest:.1f}, {len(found)} rules"
         else:
             figure = f"{first}, {len(found)} rules"
-        print(f"antenna: gate at ({x:10.3f}, {y:10.3f}) {figure}  {'FAIL' if fails else 'stands'}")
-        if fails:
-            failures += 1
-        else:
-            standing += 1
-    print(f"antenna: {len(items)} items on {len(gates)} gates, {failures} failing, {standing} standing up to "
-          f"{args.stand:g}, "
-          f"{time.time() - started:.0f} s")
-    if failures:
+        print(f"antenna: gate at ({x:10.3f}, {y:10.3f}) {figure}  FAIL")
+    print(f"antenna: {len(items)} items on {len(gates)} gates, {time.time() - started:.0f} s")
+    if gates:
         print("antenna: FAIL")
         return 1
     print("antenna: PASS")
