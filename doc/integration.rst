@@ -18,6 +18,14 @@ on the final layouts of run r38 (commit ``fa6511b``; the slice layout is
 release 1.3's, unchanged), except the IR drop, which is sign-off's. The
 figures in sections 4, 8 and 10 come from run r38, unless another source is
 named.
+Release 1.5 (run r42, commit ``98b8b2f``) keeps the RTL, ports, pin sides,
+outline, floorplan, clocks, modes and constraints of release 1.4 and changes
+the layouts of both levels in two ways: a diode beside each SRAM input that
+logic drives (Design Specification, section 9.10), and at the top two
+buffers under the ``tck`` tree's root, whose fanout the tree builder had
+left over the limit. Its timing, power and size figures are in the README
+(release 1.5) and ``runs/r42_release.rst``; the figures in this document
+are release 1.4's, as above, where not stated otherwise.
 Where the Design Specification gives a planned figure, the
 as-built figure here applies.
 
@@ -441,16 +449,20 @@ Release 1.0 was signed off by one ``make signoff`` from a clean checkout at
 the release bars (run r18, README), release 1.1 by run r20 and release 1.2 by
 run r33, and release 1.4 by run r40, which passed the sign-off command at
 the release bars at both levels and every check across the hierarchy with
-run r38's figures. Release 1.1 closed the release 1.0 item on supply shapes beyond the
+run r38's figures. Release 1.5 was signed off by run r42 in the same way,
+and its antenna check on each final GDS found no gate over the kit's limit
+of 200. The sign-off command's own antenna check cannot see the metal and
+gates inside the SRAMs and slices, so that item stays open, with the
+project's check in its place. Release 1.1 closed the release 1.0 item on supply shapes beyond the
 top's south and north edges, because every supply shape lies inside the
 outline (section 3). The items below remain for integration.
 
 * The ``clk_core`` sinks of the five trees spread over 0.669 ns in run r38
-  (flat, slow corner), against 0.7 ns (section 4 gives the range of
+  and 0.675 ns in run r42 (flat, slow corner), against 0.7 ns (section 4 gives the range of
   insertion).
 * The scan inputs keep 209 ps of flat shift hold at the fast corner in run
-  r38, against 50 ps of hold uncertainty, and the flat design keeps 38 ps in
-  shift and capture, so the chip's scan clock skew and scan input timing
+  r38 (182 ps in run r42), against 50 ps of hold uncertainty, and the flat
+  design keeps 38 ps in shift and capture (34 ps in run r42), so the chip's scan clock skew and scan input timing
   decide whether they hold (section 8).
 * Neither level's sign-off checked metal density, so the chip's fill and
   density check must cover the block.

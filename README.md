@@ -6,13 +6,155 @@ slices (`imw_slice`) each take 64-byte cells from one 1 Gb/s port, store them
 once in two 512x64 SRAM banks and queue one pointer per destination class. The
 top level (`imw_top`) steps through a 256-slot frame calendar, grants one
 slice per slot round-robin and sends the copy on a 64-bit fabric bus. The
-design holds 14 SRAM macros, 84,167 synthesized cells and 110,118 placed
-standard cells over both levels, in an outline of 5,272.32 x 1,073.52 um.
+design holds 14 SRAM macros, 84,375 synthesized cells and 111,795 placed
+standard cells over both levels (run r42), in an outline of 5,272.32 x
+1,073.52 um.
 
-![Routed slice of run r34 by unit: macros grey, class queues cyan, rx FIFO green, clock tree red, hold cells orange](runs/imw_slice_r34_final.png)
+![Routed slice of run r42 by unit: macros grey, class queues cyan, clock tree red, hold cells orange](runs/imw_slice_r42_final.png)
 
-This is release 1.4, built from commit `fa6511b`. It keeps release 1.3's
-RTL, testbench and slice layout and lays the top out again, with its
+This is release 1.5, built from commit `98b8b2f`. It keeps release 1.4's
+RTL and testbench. Every SRAM input that logic drives now takes an antenna
+diode at both levels, the top's clock-tree stage adds a buffer level
+wherever a tree buffer drives more than the fanout limit of 8, and two
+project checks are new: the testbench on the RTL from all-ones and random
+starts, and antenna ratios on each final GDS with a diode counted only from
+the metal that joins it. Its figures come from run r42, one `make signoff`
+of that commit in a fresh clone beside the locked limits, with an empty
+build folder and an empty home: all 21 steps passed in 62 minutes. It gave
+`SIGNOFF PASS imw_slice` (30 checks) and `SIGNOFF PASS imw_top` (31 checks)
+at the release bars, the antenna check found no gate over the limit of 200
+at either level, and every other project check passed. The sign-off's own
+antenna check cannot see the metal and gates inside the SRAMs and slices,
+so that item stays open in `signoff/pending` with a reason that starts
+with 'tool:', and `make antenna-slice` and `make antenna-top` stand in for
+it. Releases 1.4 (run r38), 1.3 (run r34), 1.2 (run r33), 1.1 (run r20) and
+1.0 (run r18) follow further down.
+
+## Release 1.5
+
+### What changed from release 1.4
+
+Release 1.5 changes the flow at both levels and adds two checks. The RTL,
+testbench, constraints, pins and outline stay as release 1.4 has them.
+
+* Each SRAM input that logic drives takes an `sg13g2_antennanp` just
+  outside the macro's halo, on the edge the pin lies on, before the first
+  global route (`flow/scripts/sram_diodes.tcl`; Design Specification,
+  section 9.10): 377 in each slice and 114 at the top. The macro's LEF gives
+  the ratio of its own wire from each pin to its gates, up to 82 for an
+  address pin, which the router's check never adds to its metal. On
+  release 1.4's slice layout the check below found two gates inside bank 1,
+  beside its address pins, at 245.8 against 200 (run r43). Inputs driven by
+  a tie cell take none, since their wires stay within 40 um of the tie and
+  a diode would count against the tie's fanout.
+* The top's clock-tree stage splits the loads of any tree buffer that
+  drives more than 8 pins under new tree buffers. With the new slice the
+  tree builder left the `tck` root driving 16 leaf buffers, which failed the
+  top's sign-off in run r41; in run r42 the stage added two buffers there.
+* `make bench-starts` builds the testbench with Verilator's unique initial
+  values and runs all 12 of its runs from all ones and from two random
+  starts. The sign-off command's testbench runs start every register at
+  zero, so a register that loses its reset to zero passed every CI step.
+  `make bench-starts-bad` applies that fault to the class queues' full flag
+  (`tests/cases/class_queues_full_unreset.txt`), and all 12 runs from all
+  ones fail with copies never sent.
+* `make antenna-slice` and `make antenna-top` run a copy of the kit's
+  antenna deck, written into the build folder at run time, on each final
+  GDS, in which a diode or driver protects a gate only from the layer that
+  joins them. `make antenna-bad` writes a two-gate case
+  (`tests/cases/antenna_case.py`) that the check must fail on both gates:
+  a plain Metal1 wire, and a Metal2 wire whose diode only Metal3 joins,
+  which the kit's own deck passes.
+
+The runs are recorded in `runs/r42_release.rst`.
+
+### Release 1.5 targets
+
+Figures of run r42 at commit `98b8b2f`, at the typical corner with the
+workload's activity for power. Sign-off figures are the `signoff` command's;
+"own check" marks a figure from the project's own scripts on the same
+layouts.
+
+| Target | Limit | Run r38 (release 1.4) | Run r42 | Source | State |
+|---|---|---|---|---|---|
+| Antenna ratio on the GDS, inside macros and slices | 200 | not measured; 245.8 on the same slice layout rebuilt (run r43) | no gate over 200 at either level | own check | met |
+| Antenna, sign-off's check | clean | passed | passed at both levels | sign-off | met; cannot see inside macros, see `signoff/pending` |
+| Testbench from all-ones and random starts | every run passes | not run | 36 of 36 runs | own check | met |
+| clk_core skew, five trees | 0.7 ns | 0.669 ns | 0.675 ns (flat) | own check | met |
+| clk_core insertion | 5.1 ns | 3.790 ns | 3.817 ns (flat) | own check | met |
+| Hold cells, top / slice | at most 3.0% / 3.0% | 2.51% / 1.30% | 2.45% (581 cells) / 1.30% (338 cells) | own check | met |
+| Hold buffers | under 10% of cell area | slice 1.30%, top 2.51% | slice 1.30%, top 2.45% | own check | met |
+| Macro clock lead | 0.2 to 0.5 ns | 0.237 to 0.329 ns | 0.221 to 0.292 ns over the mean of all five trees (18 pins) | own check | met |
+| Port and fabric domain skew | 0.5 ns | 0.255, 0.206 ns | 0.307 ns (each `clk_rx`), 0.288 ns (`clk_fab`) (flat) | own check | met |
+| Setup, slow corner | 0 ns | slice +0.165, top +0.289 ns | slice +0.087 ns, top +0.330 ns | sign-off | met |
+| Hold, 3 corners, 2 modes | 0 ns | slice +0.056, top +0.081 ns | slice +0.052 ns, top +0.081 ns (fast) | sign-off | met |
+| Hold across the hierarchy, 3 modes | 0 ns | +0.038 ns | +0.034 ns (flat, func, shift and capture, fast) | own check | met |
+| Flat shift hold, fast | at least +0.020 ns | +0.038 ns | +0.034 ns in shift and capture | own check | met |
+| Setup across the hierarchy | 0 ns | +0.130 ns | +0.189 ns (flat, func, slow) | own check | met |
+| Hold at 1.2 V, 25 C, every level and mode | 0 ns | +0.087 ns | +0.096 ns (flat), +0.106 ns (top), +0.096 ns (slice) | own check | met |
+| Flat shift hold at the slice scan inputs, fast | at least +0.050 ns | +0.209 ns | +0.182 ns (slice 2; +0.182 to +0.211 ns over the four) | own check | met |
+| Grant and offer budgets, 4 placements | met flat | at least +3.78 ns setup, +0.211 ns hold | at least +3.79 ns setup, +0.200 ns hold | own check | met |
+| Clock power, top's own cells | at most 4.40 mW | 2.87 mW | 2.88 mW | sign-off, own split | met |
+| Total power, slice / top | at most 9.30 / 51.00 mW | 7.72 / 43.25 mW | 7.73 / 43.30 mW | sign-off | met |
+| Tree buffers and dummy loads, top | at most 1,150, 28,000 um2 | 717 cells, 13,122 um2 | 713 cells, 13,093 um2 | own record | met |
+| Static IR drop | 2.0% slice, 1.0% top | 0.129%, 0.357% | 0.134%, 0.358% | sign-off | met |
+| Scan chains | at most 700 flops | slice 7 x 581 or fewer, top 6 x 677 or fewer | the same; 34 chains shift | own check | met |
+| Size, placed | about 83,000 instances | 110,118 | 111,795 (slice 23,379, top 18,279), 35% above | own record | reported |
+| DRC and LVS | clean | clean | 0 markers and LVS clean at both levels | sign-off | met |
+| Sign-off at the release bars | | SIGNOFF PASS at both levels | `SIGNOFF PASS imw_slice` (30 checks), `SIGNOFF PASS imw_top` (31 checks) | sign-off | met |
+| One clean make signoff passes | every level and check | run r40: 18 of 18 steps | run r42: 21 of 21 steps | run r42 | met |
+
+The records of run r42 are `runs/r42_hold_signoff.txt`,
+`runs/r42_hold_causes.txt`, `runs/r42_instance_kinds.txt`,
+`runs/r42_margins.txt` and `runs/r42_power_kinds.txt`, and the routed top
+is pictured in `runs/imw_top_r42_final.png`.
+
+### Smallest margins of run r42
+
+The smallest setup and hold margin of each level, as `runs/r42_margins.txt`
+gives them.
+
+| Level | Check | Slack (ns) | Path |
+|---|---|---|---|
+| slice | setup, func slow | +0.087 | `inner_grant[1]` to `outer_grant[1]`, the grant's feedthrough across the slice |
+| slice | hold, func fast | +0.052 | `u_bank0.write_data[47]` to bank 1's `A_DIN[47]` |
+| top | setup, func slow | +0.330 | `u_config_unit.west_ctrl[3]` to the enable of egress FIFO entry 9 |
+| top | hold, shift fast | +0.081 | `u_slot_engine.slot_q[1]` to calendar 0's `A_ADDR[1]` |
+| flat | setup, func slow | +0.189 | the top's `west_ctrl[3]` path above |
+| flat | hold, shift and capture fast | +0.034 | each slice's `write_data[47]` to bank 1's `A_DIN[47]` |
+
+### What stays open
+
+* `signoff/pending` holds one row, `antenna_inside_macros`: the sign-off's
+  antenna check reads the router's database, where each SRAM, and each
+  slice at the top, is an abstract without the metal and gates inside it,
+  and it passed release 1.4's slice while that layout's GDS held gates at
+  245.8 against 200. The project's `make antenna-slice` and `make
+  antenna-top` stand in for it; they name no instance or net, only a gate's
+  coordinates.
+* The tied SRAM inputs have no diode, on the argument above and the
+  check's result, not on a bound measured net by net.
+* The slice's setup margin fell from +0.165 to +0.087 ns on the grant
+  feedthrough, and the spread of the five trees rose to 0.675 ns, 0.025 ns
+  under the 0.7 ns limit; neither cause was traced.
+* The random starts of `make bench-starts` use seeds 11 and 23. With seed 4,
+  `test=spacing` fails for the simulator effect traced under release 1.1
+  (a reset synchronizer that starts low makes no falling edge for the
+  simulator's asynchronous reset), so a failure from a random start is
+  traced before it is taken for a design fault.
+* The antenna checks build no GDS of their own and so run in `make signoff`
+  and not in CI; CI runs their bad case.
+* Carried over from release 1.4: the `tck` chain's estimates at placement
+  and global route are 0.7 to 1.2 ns slow, not traced; the scan order
+  lengthens the top's wiring (1.57 m in run r42); the testbench's sign-off
+  runs took 42 s in release 1.4 against the 40 s the sign-off command names; the
+  protocol models run in `make model` and not in CI; and the items of
+  release 1.3 listed under release 1.4.
+
+## Release 1.4
+
+Release 1.4 was built from commit `fa6511b`. It kept release 1.3's
+RTL, testbench and slice layout and laid the top out again, with its
 `clk_core` register tree aimed at the slices' clock pins as routing delivers
 them and its scan chains kept together by clock gate. Its figures come from
 run r38, the working build of that commit, in which `signoff run --release`
@@ -27,11 +169,8 @@ passed the scan shift of all 34 chains, the four-state reset simulation, the
 floorplan and supply checks, the bad-input runs and the checks across the
 hierarchy, with every sign-off figure and every record equal to run r38's.
 The `clk_core` sinks of the five trees spread over 0.669 ns against 0.7 ns,
-and the top's hold cells take 2.51% of its cell area against the 3.0%
-target. Releases 1.3 (run r34), 1.2 (run r33), 1.1
-(run r20) and 1.0 (run r18) follow further down.
-
-## Release 1.4
+and the top's hold cells took 2.51% of its cell area against the 3.0%
+target.
 
 ### What changed from release 1.3
 
@@ -122,11 +261,11 @@ The three smallest setup and hold margins of each level, as
 | flat | setup, func slow | +0.130, +0.176, +0.183 | the top's `west_ctrl[0]` paths above | as for the top, read 0.16 ns lower in the flat session |
 | flat | hold, shift and capture fast | +0.038 (six paths) | `write_data[23]` to bank 1's `A_DIN[23]` in slices 0 to 2 | the slice's +0.056 ns, 18 ps less with the top's tree delivering the slice's clock |
 
-### What stays open
+### What stayed open in release 1.4
 
-No row stands in `signoff/pending` or `tb/pending`, since every check of
-both levels passes. The items below are small margins, weaknesses and
-items not run.
+No row stood in `signoff/pending` or `tb/pending`, since every check of
+both levels passed. The items below were small margins, weaknesses and
+items not run; release 1.5 lists those that remain.
 
 * The spread of the five trees, 0.669 ns, leaves 0.031 ns under the
   0.7 ns limit, and the top's own tree sets it: its registers spread over
@@ -734,9 +873,11 @@ capture, and the hold reports by mode and corner, the flat checks' among
 them, with a manifest that the same target checks for completeness. The
 Integration Notes give the as-built outline, pins, supply, clocks, scan
 chains and march test, and the configuration register map is in the
-Interface Specification, section 7.3. `runs/r34_hold_signoff.txt` summarizes
-hold by level, mode and corner for run r34 (`runs/r33_hold_signoff.txt` for
-release 1.2's run r33, `runs/r20_hold_signoff.txt` for release 1.1's run r20).
+Interface Specification, section 7.3. `runs/r42_hold_signoff.txt` summarizes
+hold by level, mode and corner for run r42 (`runs/r38_hold_signoff.txt` for
+release 1.4's run r38, `runs/r34_hold_signoff.txt` for release 1.3's run r34,
+`runs/r33_hold_signoff.txt` for release 1.2's run r33,
+`runs/r20_hold_signoff.txt` for release 1.1's run r20).
 
 ## Layout
 
@@ -746,10 +887,11 @@ rtl/          SystemVerilog: common wrappers, slice, top
 tb/, model/   self-checking testbench, reference model, Murphi models
 constraints/  SDC by level and mode (func, shift, capture)
 flow/         Yosys and OpenROAD scripts, one per stage, driven by make
-signoff/      sign-off configuration, locked limits, and the pending list while a target is unmet
-scripts/      own checks (floorplan, scan shift, four-state reset, flat timing, clock trees), records, hand-off
+signoff/      sign-off configuration, locked limits, and the pending list of open items
+scripts/      own checks (floorplan, scan shift, four-state reset, testbench starts, antennas, flat timing,
+              clock trees), records, hand-off
 runs/         run table, run records, hold, size and margin summaries, layout pictures
-tests/cases/  bad inputs that each own check must fail on
+tests/cases/  bad inputs that each own check must fail on, and the generator of the antenna case
 ```
 
 ## Tools
@@ -768,12 +910,15 @@ make ci
 This runs the testbench, coverage and the mutation check through `signoff`
 at both levels, the counter unit testbench and its bad case, the slice flow
 to legal placement with its floorplan, constraint and scan checks, the
-four-state reset simulation, the top's synthesis, and the early sign-off of
-both levels. `make signoff` rebuilds both levels from RTL to GDS, runs
-sign-off on each at the release bars and every own check, writes
+four-state reset simulation, the testbench from all-ones and random starts
+with its bad case, the antenna check's bad case, the top's synthesis, and
+the early sign-off of both levels (11 minutes in a local `.ci/run` on a fresh clone of
+`a594c49`). `make signoff` rebuilds both levels from RTL to GDS, runs
+sign-off on each at the release bars and every own check, the antenna
+check on each final GDS among them, writes
 `runs/hold_signoff.txt`, `runs/instance_kinds.txt`, `runs/margins.txt` and `runs/power_kinds.txt`,
-and ends with the hand-off package (85 minutes in release run r33 on this machine; 2 h 45
-in release 1.1's run r20 on an earlier machine of the same kind). It also
+and ends with the hand-off package (62 minutes in release run r42 on this machine; 85
+minutes in run r33 and 2 h 45 in run r20 on earlier machines of the same kind). It also
 runs the flat hold gate after the top's build and the check that every
 supply shape lies inside the top's outline, with its bad case.
 `make flat-checks` runs the checks across the hierarchy on the latest
