@@ -792,6 +792,12 @@ slice layout being release 1.3's, and 18,178 at the top). The top's hold
 cells number 596 and its clock-root delay chains 430 cells
 (``runs/r38_instance_kinds.txt``).
 
+Release 1.5's run r42 synthesizes 84,375 logic cells (17,937 per slice and
+12,627 at the top) and places 111,795 standard cells (23,379 per slice and
+18,279 at the top). Its antenna diodes number 543 per slice and 729 at the
+top, of which 377 and 114 sit on SRAM inputs (section 9.10); the top's hold
+cells number 581 (``runs/r42_instance_kinds.txt``).
+
 9.9 Tie cells
 -------------
 
