@@ -54,7 +54,9 @@ testbench, constraints, pins and outline stay as release 1.4 has them.
 * `make bench-starts` builds the testbench with Verilator's unique initial
   values and runs all 12 of its runs from all ones and from two random
   starts. The sign-off command's testbench runs start every register at
-  zero, so a register that loses its reset to zero passed every CI step.
+  zero, so a register whose reset to zero is lost behaves there as if
+  reset: the class queues' full flag without its reset passed every CI
+  step.
   `make bench-starts-bad` applies that fault to the class queues' full flag
   (`tests/cases/class_queues_full_unreset.txt`), and all 12 runs from all
   ones fail with copies never sent.
@@ -93,7 +95,7 @@ layouts.
 | Setup across the hierarchy | 0 ns | +0.130 ns | +0.189 ns (flat, func, slow) | own check | met |
 | Hold at 1.2 V, 25 C, every level and mode | 0 ns | +0.087 ns | +0.096 ns (flat), +0.106 ns (top), +0.096 ns (slice) | own check | met |
 | Flat shift hold at the slice scan inputs, fast | at least +0.050 ns | +0.209 ns | +0.182 ns (slice 2; +0.182 to +0.211 ns over the four) | own check | met |
-| Grant and offer budgets, 4 placements | met flat | at least +3.78 ns setup, +0.211 ns hold | at least +3.79 ns setup, +0.200 ns hold | own check | met |
+| Grant and offer budgets, 4 placements | met flat | at least +3.78 ns setup, +0.211 ns hold | at least +3.80 ns setup, +0.200 ns hold | own check | met |
 | Clock power, top's own cells | at most 4.40 mW | 2.87 mW | 2.88 mW | sign-off, own split | met |
 | Total power, slice / top | at most 9.30 / 51.00 mW | 7.72 / 43.25 mW | 7.73 / 43.30 mW | sign-off | met |
 | Tree buffers and dummy loads, top | at most 1,150, 28,000 um2 | 717 cells, 13,122 um2 | 713 cells, 13,093 um2 | own record | met |
