@@ -11,10 +11,10 @@ which the sign-off's antenna check does not see, and a register that loses
 its reset to zero passed every CI step. Release 1.5 gives each SRAM input
 that logic drives a diode at both levels, adds a buffer level to the top's
 clock trees where a tree buffer drives more than the fanout limit, and adds
-two project checks. The RTL and testbench are release 1.4's. All three runs
+two project checks. The RTL and testbench are release 1.4's. All four runs
 ran on this machine, with 4 threads for each KLayout antenna run.
 
-.. table:: Runs r41 to r43
+.. table:: Runs r41 to r44
 
    ============================  =========  ==============================================================
    Run                           Commit     Reached
@@ -28,6 +28,8 @@ ran on this machine, with 4 threads for each KLayout antenna run.
                                             at the release bars; no gate over the antenna limit
    r43: ``make slice-all``,      0cbb16a    release 1.4's slice rebuilt (final DEF and netlist of the
    fresh clone                              same SHA-256 as run r40's) for the antenna check to read
+   r44: ``make signoff``, fresh  7282e80    all 21 steps passed; final DEFs and netlists of the same
+   clone                                    SHA-256 as run r42's; SIGNOFF PASS at both levels
    ============================  =========  ==============================================================
 
 2. SRAM Input Diodes
@@ -151,9 +153,17 @@ pictured in ``imw_slice_r42_final.png`` and ``imw_top_r42_final.png``.
    ``imw_top/6_final.v``       c1f2462ccec5f316
    ==========================  ================
 
-The release commit differs from ``98b8b2f`` in documents, records, the
+Commit ``7282e80`` differs from ``98b8b2f`` in documents, records, the
 pending list and the antenna check's report, which no longer lets a ratio
-up to 220 stand; the flow scripts and RTL are the same.
+up to 220 stand; the flow scripts and RTL are the same. Run r44 ran ``make
+signoff`` in a fresh clone of ``7282e80`` in the same way, with the
+``antenna_inside_macros`` row in ``signoff/pending``. It started at 21:08
+and ended at 22:14 with exit status 0 and all 21 steps passed, beside a
+local CI run for part of the time: ``SIGNOFF PASS imw_slice`` (30 checks)
+and ``SIGNOFF PASS imw_top`` (31 checks) at the release bars, and no
+antenna item at either level (273 s and 600 s). Its four final DEF and
+netlist files have the SHA-256 digests of run r42's above, and its five
+records equal run r42's line for line apart from their heading line.
 
 7. Not Run or Open
 ==================

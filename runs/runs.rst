@@ -71,6 +71,8 @@ macros. A dash means the run did not reach that stage.
    r42    slice      release 1.5, clean clone       +0.087    0         +0.052     0         0      425,448     r42_release.rst
    r42    top        release 1.5, clean clone       +0.330    0         +0.081     0         0      387,735     r42_release.rst
    r43    slice      release 1.4 layout rebuilt     --        --        --         --        --     --          r42_release.rst
+   r44    slice      make signoff, clean clone      +0.087    0         +0.052     0         0      425,448     r42_release.rst
+   r44    top        make signoff, clean clone      +0.330    0         +0.081     0         0      387,735     r42_release.rst
    =====  =========  =============================  ========  ========  =========  ========  =====  ==========  =============================================
 
 The r01 cell area is the synthesized area at depth 22. Slack of r05 and r06

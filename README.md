@@ -23,7 +23,11 @@ of that commit in a fresh clone beside the locked limits, with an empty
 build folder and an empty home: all 21 steps passed in 62 minutes. It gave
 `SIGNOFF PASS imw_slice` (30 checks) and `SIGNOFF PASS imw_top` (31 checks)
 at the release bars, the antenna check found no gate over the limit of 200
-at either level, and every other project check passed. The sign-off's own
+at either level, and every other project check passed. Run r44, one
+`make signoff` of commit `7282e80` (documents, records, the pending list and
+the antenna check's report changed from `98b8b2f`), passed all 21 steps in
+66 minutes with final DEFs and netlists of the same SHA-256 as run r42's.
+The sign-off's own
 antenna check cannot see the metal and gates inside the SRAMs and slices,
 so that item stays open in `signoff/pending` with a reason that starts
 with 'tool:', and `make antenna-slice` and `make antenna-top` stand in for
@@ -104,7 +108,7 @@ layouts.
 | Size, placed | about 83,000 instances | 110,118 | 111,795 (slice 23,379, top 18,279), 35% above | own record | reported |
 | DRC and LVS | clean | clean | 0 markers and LVS clean at both levels | sign-off | met |
 | Sign-off at the release bars | | SIGNOFF PASS at both levels | `SIGNOFF PASS imw_slice` (30 checks), `SIGNOFF PASS imw_top` (31 checks) | sign-off | met |
-| One clean make signoff passes | every level and check | run r40: 18 of 18 steps | run r42: 21 of 21 steps | run r42 | met |
+| One clean make signoff passes | every level and check | run r40: 18 of 18 steps | run r42: 21 of 21 steps; run r44 of `7282e80`: 21 of 21, same final DEFs | runs r42, r44 | met |
 
 The records of run r42 are `runs/r42_hold_signoff.txt`,
 `runs/r42_hold_causes.txt`, `runs/r42_instance_kinds.txt`,
